@@ -1,0 +1,488 @@
+==========================================
+Care-area decompressor: interface
+==========================================
+
+The block takes run-coded care-area masks on a 64-bit AXI4-Stream and gives
+8-bit region IDs on a 256-bit valid/ready output, 32 pixels per core cycle.
+This document gives everything that can be seen at the ports and in the
+registers. The plan (the block's specification) gives the structure behind it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - Core clock, 143 MHz (7.0 ns). Times the offset input, the pixel output and the register file.
+   * - ``clk_fabric``
+     - Fabric clock, 100 MHz (10.0 ns), asynchronous to ``clk_core``. Times the code stream and AHB-Lite.
+   * - ``rst_core_n``
+     - Core reset, active low, asserted asynchronously, released through a synchronizer on ``clk_core``.
+   * - ``rst_fabric_n``
+     - Fabric reset, active low, asserted asynchronously, released through a synchronizer on ``clk_fabric``.
+
+Each reset may be applied alone, in any state and for any length, including a
+pulse shorter than one period of either clock. The effect of each is given in
+`Resets`_.
+
+Ports
+=====
+
+All signals are sampled or launched on the rising edge of their clock. Every
+input except ``pix_ready`` is captured in a register at the block's edge, and
+every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - fabric
+     - Two code words, bits 31:0 first
+   * - ``s_axis_tdest``
+     - in
+     - 2
+     - fabric
+     - Stripe tag: the lane that takes both words of the beat
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1, 1
+     - fabric
+     - AXI4-Stream handshake
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``offset_data``
+     - in
+     - 16
+     - core
+     - Stage offset of one row, two's complement, 12 fraction bits
+   * - ``offset_valid``, ``offset_ready``
+     - in, out
+     - 1, 1
+     - core
+     - Offset handshake
+   * - ``pix_data``
+     - out
+     - 256
+     - core
+     - 32 region IDs, lane k in bits 64k+63:64k, pixel j of the lane's group in byte j
+   * - ``pix_valid``, ``pix_ready``
+     - out, in
+     - 1, 1
+     - core
+     - Output handshake
+   * - ``pix_last``
+     - out
+     - 1
+     - core
+     - High with the last beat (beat 255) of each row
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 8
+     - both
+     - Scan shift enable, test mode, chain inputs. Held at 0 in functional operation.
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - Chain outputs
+
+A transfer takes place at a rising edge where valid and ready are both high.
+Once ``pix_valid`` is high, ``pix_data``, ``pix_last`` and ``pix_valid`` hold
+until the beat is taken. The block does not depend on ``s_axis_tvalid`` or
+``offset_valid`` staying high, although both protocols require it.
+
+Swath, lanes and rows
+=====================
+
+A swath is 8,192 pixels wide and is cut into four stripes of 2,048 pixels.
+Lane k owns swath columns 2048k to 2048k+2047. A lane's row covers 2,064
+*lane columns*: column c of lane k is swath column 2048k + c - 8. Columns 0 to
+7 and 2,056 to 2,063 are guard bands that repeat the neighbouring stripes'
+mask, and region 0 where there is no neighbour (left of lane 0, right of lane
+3). The source sends the guard bands; the block does not fetch them from the
+other lanes.
+
+A row is a list of runs, each with a start column and a region ID. The first
+run starts at column 0, each run ends where the next one starts, and the last
+ends at 2,064. A row holds at most 255 runs.
+
+Codes
+=====
+
+The stream carries 32-bit code words, two a beat, bits 31:0 first. The tag
+``s_axis_tdest`` sends both words of a beat to one lane. Bits 31:28 select the
+kind of code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 31:28
+     - Code
+     - Fields
+   * - 0
+     - FILL
+     - none; a filler, used for an odd half beat
+   * - 1
+     - V(d)
+     - d in bits 5:0, two's complement, -32 to +31
+   * - 2
+     - H(L, R)
+     - length L in bits 11:0, region R in bits 19:12
+   * - 3
+     - END
+     - row number in bits 7:0, swath number in bits 15:8, swath-start mark in bit 16
+   * - 4 to 15
+     - reserved
+     - malformed
+
+Bits not named above are ignored. FILL words are dropped at the input and take
+no decode cycle.
+
+Decoding
+--------
+
+Each lane decodes its row against the lane's previous row, the *reference*.
+The first row of a swath has a blank reference, one run of region 0 from column
+0. Let the reference runs be numbered 0 to N-1, with start columns s(i), region
+IDs r(i), and s(N) = 2,064. The decoder holds the current column a0 and a
+reference index p. At the start of a row a0 = 0 and p = 0.
+
+* V(d) emits a run of region r(p) from a0, and moves a0 to s(p+1) + d. Then p
+  becomes p+1.
+* H(L, R) emits a run of region R from a0, and moves a0 to a0 + L. Then p
+  becomes the index of the reference run that covers the new a0, the largest i
+  with s(i) <= a0.
+* END(n) ends the row.
+
+So a V code continues the reference run that the previous V code reached,
+whether the edge moved left or right. Only an H code, or the row start, finds
+p from a0. For example, with a reference of region 0 at 0, region 5 at 100 and
+region 0 at 200, the codes V(-2) V(-2) V(0) give region 0 from 0, region 5
+from 98 and region 0 from 198.
+
+The row is complete when a0 reaches 2,064. The run list of the row then becomes
+the reference of the next row.
+
+Malformed codes
+---------------
+
+A code is malformed when it is reserved, when H has L = 0, when the new a0
+would be at or left of the old one or past 2,064, when V has no reference run
+to continue (p = N), or when a code other than END follows a complete row.
+
+* A malformed code in an incomplete row emits, in place of its own run, a run
+  of region 0 from a0 to 2,064, which completes the row.
+* A code that would emit the row's 255th run and leave a0 short of 2,064 emits
+  a run of region 0 from a0 to 2,064 instead.
+* An END that arrives while a0 is short of 2,064 completes the row the same
+  way.
+* Codes that follow a complete row are discarded up to the next END.
+
+Each of these events sets the lane's sticky error bit and adds one to its error
+counter. The decoder never writes outside its run list and never waits for a
+code that a malformed row left out.
+
+Row and swath numbers
+---------------------
+
+Rows of a swath are numbered from 0, modulo 256, and each lane keeps the number
+of the row it is decoding. END(n) is compared with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - (n - row) mod 256
+     - Meaning
+     - Action
+   * - 0
+     - normal
+     - the row ends
+   * - 1 to 127
+     - n - row ENDs were lost
+     - the row ends (completed as above if short), then one *filled row*
+       (region 0 from 0 to 2,064) is emitted for each lost row, and the next
+       row is n + 1; one error is counted for the lost ENDs, and one more if
+       the row was short
+   * - 128 to 255
+     - a repeated or stray END
+     - the END is discarded and one error is counted
+
+An END with bit 16 set marks the next row as row 0 of a new swath, with a blank
+reference. Its bits 15:8 carry the number of that swath. They are used only to
+align the lanes after a reset.
+
+Stream order
+------------
+
+The source must send every lane's row r before any lane's row r+1. The order of
+words within a row, across lanes, is free. A legal row then always fits its
+lane's 256-word code buffer. If the source breaks the rule, for example by
+sending several rows of one lane first, the lane's buffer fills,
+``s_axis_tready`` stays low and the block stalls until a reset.
+
+Each lane counts the words of its current row at the input. Words past the
+255th before the row's END are discarded and counted in ``OVERLONG_DISCARDS``,
+so an over-long row cannot block the stream. The END itself is kept, and the
+decoder completes the row by the rules above.
+
+Alignment after a reset
+-----------------------
+
+After either reset the input discards words of every lane until it has seen,
+in each of the four lanes, an END with the swath-start mark, and the four latest
+marked ENDs carry the same swath number. Those four ENDs are discarded too,
+and the next word of each lane starts row 0 of that swath. Discarded words are
+counted in ``ALIGN_DISCARDS``. Because a legal stream ends every lane's last
+row of a swath before it starts the next swath, no word of the aligned swath
+is lost. A reset in the middle of a swath therefore loses the rest of that
+swath, and the output resumes with the next whole swath in all lanes.
+
+Stage offset and shift
+======================
+
+One offset sample serves one row of all four lanes, in order. The value is
+``offset_data`` / 4096 pixels, from -8 to just under +8. It is rounded to the
+nearest whole pixel, halves up, giving a shift s from -8 to +8. Output pixel
+p (0 to 2,047) of lane k is the region at lane column p + 8 - s, so a positive
+shift moves the mask to the right. Examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``offset_data``
+     - value (pixels)
+     - s
+   * - 0x0000
+     - 0
+     - 0
+   * - 0x0800
+     - 0.5
+     - 1
+   * - 0xF800
+     - -0.5
+     - 0
+   * - 0xF7FF
+     - -0.50024
+     - -1
+   * - 0x7FFF
+     - 7.99976
+     - 8
+   * - 0x8000
+     - -8
+     - -8
+
+``offset_ready`` is high only when every lane holds enough of its next row to
+start it within the latency bound, or while ``CONTROL.OFFSET_DRAIN`` is set.
+With ``OFFSET_DRAIN`` set, samples are taken and dropped, and no row starts.
+After a reset, software sets ``OFFSET_DRAIN``, drains the metrology block's
+samples of the old swath, clears the bit and restarts the source with the new
+swath, so that the two streams start together.
+
+Latency bound
+-------------
+
+When a sample is taken at rising edge t of ``clk_core``, the previous row's
+last beat has been taken by edge t, the row's codes are in the code buffers,
+``pix_ready`` is high from edge t on, and the row's first group in every lane
+has at most ``EDGES_PER_CYCLE`` run edges, then the row's first beat is
+presented (``pix_valid`` high with it) at or before edge t + 6. This holds for
+every shift from -8 to +8, whatever the runs in the guard bands.
+
+Stripe window and region remap
+==============================
+
+Each lane has a window, ``WINDOW_k``, of lane columns ``START`` (inclusive)
+to ``END`` (exclusive). Pixels whose lane column lies outside it are given
+region 0. The window is applied in lane columns, before the shift, so a window
+that should include the neighbouring stripe's mask must include the guard band.
+The reset value, 0 to 2,064, includes both guard bands. A window with
+``START`` >= ``END`` is empty.
+
+Every run's region ID is then remapped through the 32-entry table ``REMAP_i``.
+The lowest-numbered valid entry whose ``MATCH`` equals the region ID replaces
+it with that entry's ``REPLACE``. With no match, the ID is kept. Remapping is
+done on the decoded ID, before the window gives region 0.
+
+Output
+======
+
+Each row leaves as 256 beats. Beat b carries stripe pixels 8b to 8b+7 of every
+lane, and beat 255 has ``pix_last`` high. Rows leave in the order of their
+codes, each with the shift of its own offset sample.
+
+Full rate
+---------
+
+The block gives one beat a core cycle (32 pixels, 4.58 Gpixel/s at 143 MHz)
+while ``pix_ready`` is high and, in every lane:
+
+* no group of 8 output pixels has more than ``EDGES_PER_CYCLE`` run edges
+  (``EDGES_PER_CYCLE`` is 6; a group with more takes extra cycles),
+* no k consecutive groups have more than k + 32 run edges,
+* each row has at most 250 codes besides its END, and
+* codes arrive at least as fast as they are used, and each row's offset sample
+  is offered before the previous row ends.
+
+The input takes one beat a fabric cycle while the tags rotate among the lanes,
+and one beat every two fabric cycles into a single lane.
+
+Registers
+=========
+
+The registers are reached through AHB-Lite. Only word accesses (``HSIZE`` = 2)
+to the addresses below are carried out. Any other access, to an unmapped
+address, of another size, or to a core register while the core is in reset,
+ends with a two-cycle ERROR response and changes nothing. Core registers are
+reached through a clock-domain crossing, so an access to them takes several
+wait states. Fabric registers answer with no wait state. Reserved bits read as
+0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - core
+     - RW
+     - 0
+     - bit 0 ``OFFSET_DRAIN``
+   * - 0x004
+     - ``STATUS``
+     - core
+     - RW1C, RO
+     - 0x10
+     - bits 3:0 ``LANE_ERROR`` (sticky, write 1 to clear), bit 4 ``IDLE`` (read only: no row in any lane, no beat in the output)
+   * - 0x010 + 4k
+     - ``WINDOW_k``
+     - core
+     - RW
+     - 0x0810_0000
+     - bits 11:0 ``START``, bits 27:16 ``END``
+   * - 0x020 + 4k
+     - ``ERROR_COUNT_k``
+     - core
+     - RO, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x030
+     - ``ROW_COUNT``
+     - core
+     - RO, write clears
+     - 0
+     - bits 15:0, rows output (``pix_last`` beats taken), wrapping
+   * - 0x100 + 4i
+     - ``REMAP_i``, i = 0 to 31
+     - core
+     - RW
+     - 0
+     - bits 7:0 ``MATCH``, bits 15:8 ``REPLACE``, bit 31 ``VALID``
+   * - 0x800
+     - ``FABRIC_STATUS``
+     - fabric
+     - RO
+     - 0x1
+     - bit 0 ``ALIGNING``, bit 1 ``CORE_IN_RESET``
+   * - 0x804
+     - ``ALIGN_DISCARDS``
+     - fabric
+     - RO, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x808
+     - ``OVERLONG_DISCARDS``
+     - fabric
+     - RO, write clears
+     - 0
+     - bits 15:0, saturating
+
+Where requests meet
+-------------------
+
+* A write and a hardware update of the same register in the same cycle: a
+  sticky error bit that hardware sets stays set, and a counter cleared by a
+  write reads 0 afterwards (the event of that cycle is lost).
+* A write to ``REMAP_i`` or ``WINDOW_k`` while rows are decoded takes effect at
+  some run (remap) or some group (window) after the write completes. Which run
+  or group is the first to see it is not defined. Writes between swaths, while
+  ``STATUS.IDLE`` is 1, take effect for the whole next swath.
+* An entry of ``REMAP_i`` is written as one word, so a run never sees half an
+  entry.
+* AHB accesses are carried out one at a time, in order.
+
+AHB-Lite behaviour
+------------------
+
+``HREADYOUT`` is high while idle. A core-register access holds it low from its
+data phase until the core has carried it out, about eight fabric cycles. A write
+takes ``HWDATA`` from the first cycle of its data phase. ``HRESP`` is OKAY
+except for the two-cycle ERROR response. ``HTRANS`` IDLE and BUSY are answered
+with OKAY and no wait state. While ``rst_fabric_n`` is low, the slave ignores
+the bus and drives ``HREADYOUT`` high with OKAY.
+
+Resets
+======
+
+No port takes a transfer while the logic behind it is in reset.
+
+``rst_core_n`` alone
+--------------------
+
+* Everything on the core side is cleared at once, registers included, and
+  ``pix_valid`` and ``offset_ready`` fall.
+* The fabric side's input stage, held beats and buffer write pointers are
+  cleared at once too, ``s_axis_tready`` falls, and it stays low until the core
+  is out of reset.
+* A core-register access in progress, or one started while the core is in
+  reset, ends with ERROR and is never carried out.
+* Afterwards the input aligns on the next swath start (see above).
+
+``rst_fabric_n`` alone
+----------------------
+
+* The fabric side (input stage, held beats, buffer write pointers, AHB slave,
+  fabric registers) is cleared at once, and ``s_axis_tready`` falls.
+* The core sees the reset two core cycles later as a synchronous flush. The
+  code buffers' read sides, decoders, editors, run FIFOs and the offset input
+  return to the start of a swath, and an offset sample that was taken for a row
+  that has not started is dropped.
+* A row whose first beat has been presented is finished: its remaining beats
+  carry region 0, the last has ``pix_last``, and each beat offered stays until
+  it is taken. Rows after it are dropped.
+* Core registers keep their contents.
+* ``s_axis_tready`` stays low until the fabric reset is released and the core's
+  flush is done. Afterwards the input aligns on the next swath start.
+
+Both ends of the register crossing are cleared while either domain is in
+reset, so no access is lost, repeated or invented across a reset.
+
+Scan and test
+=============
+
+``test_mode`` high makes every reset synchronizer pass its raw reset pin, so
+the tester controls the resets. ``scan_en`` high shifts the eight chains from
+``scan_in`` to ``scan_out`` and opens every clock gate. Both are held at 0 in
+functional operation.
