@@ -1,0 +1,175 @@
+=======================================
+Care-area decompressor: design review
+=======================================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R12 come
+from that review. S1 to S6 were found by a second reading of the plan. Each
+of them fails on the plan as first written and is fixed in the specification
+(*Care-area decompressor: plan* and *Care-area decompressor: interface*). A finding is high when a legal input
+gives wrong pixels, lost data or a hang, and medium when it costs rate, margin
+or a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The decoder makes one run a cycle, and the run FIFO held 16. A row whose
+       first 20 groups have 4 edges each needs 80 runs in 20 cycles and came
+       out at 27.3 pixels a cycle. The editor behind the FIFO needed six
+       remaps a cycle.
+     - high
+     - Editor ahead of the FIFO at one run a cycle. FIFO of 32 runs read
+       ``EDGES_PER_CYCLE`` wide. The full-rate condition includes the k + 32
+       rule.
+     - bench run ``rate``
+   * - R2
+     - Each lane shifted only its own stripe. A region across swath columns
+       1,900 to 2,200 shifted by +3 came out with region 0 at columns 2,048 to
+       2,050, and likewise at every seam.
+     - high
+     - 8-pixel guard bands on each side (2,064 lane columns), shift range -8
+       to +8, the expander gives the central 2,048.
+     - bench run ``seams``
+   * - R3
+     - Guard runs passed through the edge resolver. Twelve leading runs put
+       the latency at 7 to 8 cycles, and twelve trailing runs gave 31.75
+       pixels a cycle.
+     - medium
+     - Row's first run marked in the FIFO, trailing runs dropped by a pointer
+       jump, leading runs skipped with the first group. Five offset stages.
+     - bench runs ``latency`` and ``workload``
+   * - R4
+     - After an odd number of accesses a fabric reset alone cleared the
+       request toggle but not the core's copy, so the core carried out an
+       access nobody issued. A core reset in a write's wait states replayed
+       the write after release.
+     - high
+     - Both ends of the handshake cleared while either domain is in reset. An
+       access during or across a core reset ends with ERROR and is never
+       carried out.
+     - bench run ``resets``
+   * - R5
+     - The fabric side saw the core reset only through a synchronizer.
+       ``s_axis_tready`` stayed high for 2 to 3 cycles, held beats reached the
+       emptied buffers, and a pulse shorter than a fabric period left the
+       write pointer at 100 and the read pointer at 0.
+     - high
+     - Either reset clears the fabric input side at once and releases it
+       synchronized. The input realigns after every reset.
+     - bench run ``resets``
+   * - R6
+     - A stripe-major stream (lane 0's rows 0 to 3 first) or a row of 300
+       codes filled one lane's buffer while the others starved, and the block
+       hung.
+     - high
+     - Every lane's row r must precede any lane's row r+1. Words past the
+       255th of a row are discarded up to its END and counted.
+     - bench runs ``order`` and ``malformed``
+   * - R7
+     - A fabric reset alone dropped ``pix_valid`` under an offered beat, cut
+       the row without ``pix_last``, and kept an accepted offset sample for
+       the new swath.
+     - medium
+     - The flush finishes the row with region-0 beats and ``pix_last``, holds
+       each offered beat and drops the sample.
+     - bench run ``resets``
+   * - R8
+     - The 544-bit remap table, read by all four editors, crossed every band
+       boundary in the 150 um west column. With the rest of the traffic that
+       was about 650 to 680 nets against about 620 tracks.
+     - high
+     - Register file, table and editors together at mid-height of the west
+       column. Runs go there and back, about 25 nets each way, under 350 nets
+       a boundary.
+     - global-route record of the first placed run
+   * - R9
+     - With every band crossing registered, a one-cycle low on ``pix_ready``
+       reached the far bands a cycle late. They loaded the next beat while the
+       near bands held, and one beat mixed lanes of two.
+     - medium
+     - ``pix_ready`` and the load enable are the one unregistered crossing,
+       with 4.29 ns of budget for about 1.6 ns of path (estimate).
+     - bench run ``stalls``, placed timing
+   * - R10
+     - The SRAMs allow 0.595 ns of transition at the slow corner and 0.38 ns
+       at the fast one, and address hold grows from 0.97 to 1.38 ns with
+       clock transition. The plan allowed 0.9 ns on clocks.
+     - medium
+     - SRAM clock and input nets under 0.35 ns, and the read and hold budgets
+       derived at that transition.
+     - sign-off's electrical check
+   * - R11
+     - The block took the whole 3% of static drop, although the top's drop
+       adds to it. A 2.8% block under a 0.5% top grid is over.
+     - medium
+     - 2% per supply in the block, 1% left to the top down to our TopMetal1
+       pins.
+     - sign-off's ir check
+   * - R12
+     - Every code waited for its reference edge in the window, refilled one
+       entry a cycle. A reference of 240 runs in columns 0 to 479, then H(480)
+       and 200 H codes, took about 440 cycles.
+     - medium
+     - H codes never wait, and the reference walk runs in the background. A
+       row takes about the larger of its codes and reference runs, plus 3.
+     - bench run ``rate``
+   * - S1
+     - A V code took the reference run under a0. With a reference of region 0
+       at 0, region 5 at 100 and region 0 at 200, the codes V(-2) V(-2) V(0)
+       found run 0 again at column 98 and made a malformed row instead of
+       region 5 from 98.
+     - high
+     - A V code continues the reference run that the previous V reached. Only
+       an H code or the row start searches by a0.
+     - bench run ``vcodes``
+   * - S2
+     - The editor clipped runs to a 2,048-column window before the shift,
+       which turned the guard bands into region 0 and brought back the holes
+       of R2 at every seam.
+     - high
+     - The window is in the 2,064 lane columns, its reset value covers all of
+       them, and it is applied per pixel in the expander after the remap.
+     - bench run ``seams``
+   * - S3
+     - Each decoder discarded codes alone until a swath start. After a reset
+       near a swath boundary one lane started the next swath while the others
+       started the current one, and the stream hung.
+     - high
+     - Marked END codes carry the swath number. The input discards every
+       lane until four marked ENDs with one number have arrived.
+     - bench run ``order``
+   * - S4
+     - The core's flush came straight from a reset synchronizer, whose output
+       asserts asynchronously to ``clk_core``. One flush could reach part of a
+       state machine on one edge and the rest on the next.
+     - medium
+     - Reset synchronizer, then a ``sync_cell`` on ``clk_core`` cleared only
+       by the core reset.
+     - bench run ``resets``, sign-off's crossing check
+   * - S5
+     - A lost END left one lane a row behind the others. Its buffer filled
+       with the next row while the output waited for the row it had skipped,
+       and the block hung.
+     - high
+     - END codes carry the row number. Lost rows are emitted as filled rows,
+       and a repeated END is discarded.
+     - bench run ``malformed``
+   * - S6
+     - After a fabric reset the metrology block still held samples of the old
+       swath, and the block shifted the new swath's first rows by them.
+     - medium
+     - ``CONTROL.OFFSET_DRAIN`` takes and drops samples until software clears
+       it.
+     - bench run ``order``
+
+None of these runs has been made yet. The bench runs wait for the RTL and the
+testbench, and the layout runs (the global-route record of the first placed
+run and sign-off's electrical and ir checks) wait for the first placement and
+routing. The run table gives each result as it is made.

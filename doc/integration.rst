@@ -1,0 +1,211 @@
+==============================================
+Care-area decompressor: integration notes
+==============================================
+
+``care_area_decompressor`` is a hard block of about 1,857 x 1,395 um (die,
+estimate until RTL freeze fixes the outline) with 12 SRAM macros inside. It
+takes code words from the DMA on the north edge and stage offsets from the
+metrology block on the west edge, and gives 256-bit pixel beats to the
+defect-detection block, which abuts the east edge. It routes signals on Metal1
+to Metal5 and its supply grid on TopMetal1. TopMetal2 belongs to the top.
+
+The ports, the registers and the effect of each reset are specified in
+*Care-area decompressor: interface*. These notes give what the top needs
+around them. No figure below comes from a run of the block yet. Each is the
+specification's limit or an estimate marked as one.
+
+Ports and budgets
+=================
+
+Every input except ``pix_ready`` is captured in a register at the block's edge,
+and every output comes from a register. Budgets are the external input and
+output delays that the block is built for, counted from the mean clock
+arrival at the block's registers, with 0.0 ns as the minimum. Every port is
+timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 12 30
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+     - Left inside the block
+   * - North
+     - ``s_axis_*``, ``ahb_*``
+     - fabric
+     - 5.0 ns in and out
+     - 10.0 - 5.0 - 0.3 = 4.7 ns
+   * - North
+     - ``clk_fabric``, ``rst_fabric_n``
+     -
+     -
+     -
+   * - West
+     - ``offset_data``, ``offset_valid``, ``offset_ready``
+     - core
+     - 2.8 ns in and out
+     - 7.0 - 2.8 - 0.21 = 3.99 ns
+   * - East
+     - ``pix_data``, ``pix_valid``, ``pix_last``, ``pix_ready``
+     - core
+     - 2.5 ns in and out
+     - 7.0 - 2.5 - 0.21 = 4.29 ns
+   * - South
+     - ``clk_core``, ``rst_core_n``
+     -
+     -
+     -
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - both
+     - 25% of the period
+     - 75% of the period, less uncertainty
+
+In shift mode every port has 25% of the 40 ns period. ``pix_ready`` is the
+one input that is not registered at the edge. It drives the output registers
+of all four lanes within its 4.29 ns.
+
+Lane k's pixels leave the east edge within the lane's own quarter of the
+height (``pix_data[64k+63:64k]``, lane 0 in the south). ``pix_valid``,
+``pix_last`` and ``pix_ready`` sit at mid-height of the east edge and the
+offset ports at mid-height of the west edge. The north pins lie along the western
+900 um of the north edge. On the south edge, ``clk_core`` lies under the
+block's central channel, about 883 um from the west side of the core, and
+``rst_core_n`` and the scan ports lie west of it. The LEF gives every pin's
+place.
+
+Clocks
+======
+
+``clk_core`` (7.0 ns) enters at the south edge and ``clk_fabric`` (10.0 ns) at
+the north edge. The two are asynchronous. Every crossing between them is inside
+the block, and no port is timed against the other clock, so the top needs no
+crossing constraint for this block.
+
+On ``clk_core`` the insertion delay is at most 3.0 ns and the skew at most
+0.6 ns over every sink, macro clock pins included. The top balances the
+neighbouring blocks' trees to 3.0 ns. Because the port budgets count from the
+mean arrival at our registers, any difference between that arrival and 3.0 ns
+comes out of the top's share of each port path. The measured insertion delay
+will be in the insertion-delay report and the Liberty views of each revision.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and asserted
+asynchronously. Each is released through a synchronizer inside the block, so
+neither needs a timing relation to either clock. Either may be applied alone,
+for any length and in any state, and no port takes a transfer while the logic
+behind it is in reset. A core reset clears every register. A fabric reset
+keeps the core registers. The interface document gives the full effect of
+each.
+
+After either reset the block discards code words until the four lanes are
+aligned on one swath start, and software must restart the offset samples with
+the code stream:
+
+1. After a core reset, wait until ``FABRIC_STATUS.CORE_IN_RESET`` reads 0,
+   because core registers answer with ERROR until then. Write again every
+   window and remap entry that should differ from its reset value.
+2. Set ``CONTROL.OFFSET_DRAIN``, and let the metrology block deliver its
+   remaining samples of the old swath. The block takes and drops them.
+3. Clear ``CONTROL.OFFSET_DRAIN``.
+4. Restart the source at a swath start, and the metrology block with that
+   swath's first row. In each lane the source sends the END with the
+   swath-start mark and the new swath number (bits 15:8), then row 0.
+
+``FABRIC_STATUS.ALIGNING`` reads 1 until the lanes are aligned, and
+``ALIGN_DISCARDS`` counts the words dropped meanwhile. A reset in the middle of
+a swath loses the rest of it.
+
+Stream order
+============
+
+The source must send every lane's row r before any lane's row r+1. Within a
+row, the order of words across lanes is free. A stream that breaks the rule,
+for example one that sends several rows of one lane first, fills that lane's
+buffer and stalls with ``s_axis_tready`` low until a reset.
+
+The block takes one beat a fabric cycle while the stripe tags rotate among the
+lanes, and one beat every two fabric cycles into a single lane. At full output
+rate it uses about 89 words per lane and row on average (derived from the
+rates, END and FILL words included). The full-rate conditions are in the
+interface document, section "Full rate".
+
+Power
+=====
+
+The supplies are VDD and VSS. The block's supply pins are TopMetal1 straps
+that run vertically over its whole area, in VDD and VSS pairs. The LEF gives
+their places. The block uses no TopMetal2.
+
+We assume the top's grid has TopMetal2 straps running horizontally over the
+block, a VDD and a VSS strap each 10 um wide every 100 um, joined to our
+TopMetal1 straps by vias at every crossing. The block's drop is computed with
+the supply fed at those crossings.
+
+The 3% static drop limit is split with the top, because the top's drop adds to ours:
+
+=====================================  ==========  ========================
+Part                                   Share       At 1.20 V (typical)
+=====================================  ==========  ========================
+Block, from its TopMetal1 pins         2%          24 mV per supply
+Top, down to the block's pins          1%          12 mV per supply
+=====================================  ==========  ========================
+
+Scan
+====
+
+The block has eight scan chains, each within one clock domain, from
+``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. In shift mode both
+clocks run at 25 MHz (40 ns) from the tester, and ``scan_en`` and ``test_mode``
+are held at 1. ``test_mode`` makes every reset synchronizer pass its raw reset
+pin, so both resets must be held high during shift. In functional operation
+``scan_en`` and ``test_mode`` are held at 0. The chain lengths come with the
+netlist.
+
+Hand-off
+========
+
+Each revision is handed over as these views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - The routed layout with the macros merged in
+   * - LEF
+     - Outline, pins and obstructions (Metal1 to Metal5 and TopMetal1 over
+       the block)
+   * - Liberty
+     - One file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C). Each is written in a session with only its own
+       corner loaded, to avoid slow delays in the fast view, and from an SDC
+       without the driving cells.
+   * - Netlist
+     - The routed Verilog netlist, scan included
+   * - SPEF
+     - One file per corner (maximum RC with slow, nominal with typical,
+       minimum RC with fast)
+   * - SDC
+     - The ``func`` and ``shift`` modes
+
+The timing, insertion-delay and IR reports of each revision come with its
+views.
+
+Revision B
+==========
+
+Revision B is an ECO on revision A's routed database for the B stepping. It
+raises the hold uncertainty to 60 ps and cuts the max transition on core nets
+to 0.9 ns. Its outline, pins, macros, clock tree and RTL are those of revision
+A, so its LEF is the same, and at most 3% of its instances are added or moved.
+The top takes revision B's GDS, netlist, SPEF and Liberty for the B stepping
+without a floorplan change. Top-level timing should be run again with them,
+because cell sizes and hold buffers change along the block's port paths.
+Revision A's views stay in use for the A stepping.

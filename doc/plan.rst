@@ -1,0 +1,657 @@
+=============================
+Care-area decompressor: plan
+=============================
+
+The block turns run-coded care-area masks into 8-bit region IDs for the
+defect-detection block, 32 pixels per core cycle. Codes arrive on a 64-bit
+AXI4-Stream on the fabric clock, and each beat is steered by its stripe tag
+into one of four lanes. A lane owns a 2,048-pixel stripe of the 8,192-pixel
+swath. It decodes one code a cycle against its previous row, remaps the region
+IDs and expands the runs into 8 pixels a cycle, shifted by the row's stage
+offset. The four lanes leave the block together as one 256-bit beat.
+
+The block is flat, in IHP SG13G2, with about 31,000 standard cells (estimate)
+and 12 SRAM macros. Revision A is the base design. Revision B is an ECO on
+revision A's routed database that tightens the hold and transition limits.
+
+Everything that can be seen at the ports and in the registers, including the
+code format, the malformed cases and the effect of each reset, is specified in
+*Care-area decompressor: interface*, which this document does not repeat. The
+findings of the design review and their fixes are kept in *Care-area
+decompressor: design review*.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module, sign-off level of revision A
+     - ``care_area_decompressor``
+   * - Sign-off level of revision B
+     - ``care_area_decompressor_b``
+   * - Clocks
+     - ``clk_core`` (7.0 ns) and ``clk_fabric`` (10.0 ns), asynchronous
+   * - Resets, asserted asynchronously, active low
+     - ``rst_core_n``, ``rst_fabric_n``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 40 ns from the tester
+   * - Sizing parameter
+     - ``EDGES_PER_CYCLE``, 6, accepted range 4 to 8
+
+Units
+=====
+
+A code word goes through these units in order. The stream steering writes it
+into its lane's code buffer on the fabric clock. The row decoder reads it on
+the core clock and makes one run a cycle. The run editor remaps the run's
+region, and the run FIFO holds it until the expander turns it into pixels. The
+output stage joins the four lanes into one beat. Everything after the code
+buffers runs on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 64
+
+   * - Unit
+     - Clock
+     - Count
+     - Content
+   * - ``stream_steering``
+     - fabric
+     - 1
+     - AXI4-Stream slave with a two-entry skid, so that ``s_axis_tready`` comes
+       from a flop. Holds one beat per lane and writes it as two words on
+       consecutive cycles. Drops FILL words, cuts over-long rows and aligns
+       the lanes after a reset.
+   * - ``code_buffer``
+     - both
+     - 4
+     - Dual-clock FIFO of 256 words on one ``sram_2p_256x32``. Port A writes on
+       ``clk_fabric`` and port B reads on ``clk_core``.
+   * - ``row_decoder``
+     - core
+     - 4
+     - The code loop and two ``sram_1p_256x32`` run lists that swap between
+       reference and current row at each row end.
+   * - ``run_editor``
+     - core
+     - 4
+     - Remaps the region ID of one run a cycle through the common 32-entry
+       table.
+   * - ``run_fifo``
+     - core
+     - 4
+     - 32 runs in flops, read ``EDGES_PER_CYCLE`` at a time.
+   * - ``expander``
+     - core
+     - 4
+     - Applies the row's shift and the stripe window, and gives 8 region IDs a
+       cycle.
+   * - ``offset_input``
+     - core
+     - 1
+     - Takes the offset samples, rounds them and hands each row's shift to the
+       four expanders together.
+   * - ``output_stage``
+     - core
+     - 1
+     - Per-lane output queues and the 256-bit output register with a skid
+       entry.
+   * - ``ahb_slave``
+     - fabric
+     - 1
+     - AHB-Lite slave, fabric registers, and the fabric end of the register
+       crossing.
+   * - ``register_file``
+     - core
+     - 1
+     - Control, status, windows, counters and the remap table.
+
+The editors, run FIFOs, expanders, offset input and output stage are grouped
+in one module, ``pixel_pipeline``, which the top instantiates once. The top
+itself holds the reset synchronizers.
+
+Stream steering
+---------------
+
+The steering takes one beat a fabric cycle while the tags rotate among the
+lanes. Each lane holds one beat and writes its two words on two cycles, so a
+single lane takes one beat every two cycles. FILL words are dropped here and
+never reach the buffer.
+
+Each lane counts the words of its current row. Words past the 255th before the
+row's END are discarded and counted in ``OVERLONG_DISCARDS``, and the END is
+kept. A row therefore never needs more than the 256 words of its buffer.
+
+After either reset the steering discards every lane's words until each lane
+has delivered an END with the swath-start mark and the four latest marked ENDs
+carry one swath number. Alignment is done here rather than in the decoders
+because only the input sees all four lanes at once. It is what lets a reset
+near a swath boundary restart cleanly (S3 in the design review).
+
+Code buffers
+------------
+
+The write and read pointers are 9-bit Gray counts (8 address bits and a wrap
+bit), each carried into the other domain by ``sync_cell`` synchronizers. The
+read side reads only words that its synchronized copy of the write pointer
+covers, so the two ports never meet on one address. The read data is valid
+after the next rising edge and is captured in flops placed at the macro pins.
+The read pointer advances only after that capture, to avoid the writer
+reusing a word that is still being read. A short queue of read words ahead of
+the decoder hides the two-cycle read.
+
+Row decoder
+-----------
+
+The decoder loop holds the current column a0, the reference index p, the
+current region, and a window of the next four reference entries in flops.
+Each run list entry holds the start column (12 bits), the region ID (8 bits)
+and flags. In one cycle the loop decodes one code:
+
+* V(d) takes region r(p) and the next start s(p+1) from the window, emits the
+  run, sets a0 to s(p+1) + d and steps p by one.
+* H(L, R) emits the run, sets a0 to a0 + L and hands the new a0 to the
+  reference walk, which moves p to the run that covers it.
+* END compares its row number with the lane's own, as the interface specifies,
+  and emits a filled row (one run of region 0 from column 0) for each lost
+  row. A repeated END is discarded.
+
+The loop cannot be pipelined, because each code needs the last code's a0 and
+p. Forming both s(p+1) + d and a0 + L in parallel and selecting between them
+keeps it to one adder delay after the window mux.
+
+The window is refilled from the reference run list through a small prefetch
+queue, one entry a cycle, in the background. A V code stalls only while s(p+1)
+is not yet in the window. An H code never waits, because its run does not
+depend on the reference. Only the row start and an H code search the reference
+by a0, and a V code continues the run that the previous V code reached, even
+after an edge that moved left (S1). A row therefore decodes in about the larger
+of its code count and its reference run count, plus about three cycles of
+prefetch at the row start.
+
+Every malformed case is completed by the rules of the interface, counted, and
+never writes outside the 256 entries of the current run list.
+
+Run editor and run FIFO
+-----------------------
+
+The editor remaps each run's region ID at the decoder's rate of one run a
+cycle. The lowest-numbered valid table entry that matches wins. The editor does
+no clipping. The stripe window is applied later, per pixel, in the expander.
+
+The run FIFO holds 32 edited runs and marks each row's first entry. Its read
+side presents ``EDGES_PER_CYCLE`` runs to the expander. Runs that lie wholly
+in the guard band past the last column the row's shift can reach are dropped by
+a pointer jump, and leading ones are skipped in the same cycle as the first
+group, so that guard runs cost no expander cycles.
+
+Expander
+--------
+
+Output pixel p of lane k takes the region at lane column p + 8 - s, where s is
+the row's shift (-8 to +8). The 8-pixel guard bands of each lane's 2,064-column
+row cover the whole shift range, so no lane borrows pixels from its neighbour.
+The expander resolves up to ``EDGES_PER_CYCLE`` run edges in a group of 8
+pixels, and a group with more edges takes extra cycles.
+
+The stripe window is applied to each pixel after the shift is resolved, by
+comparing the pixel's lane column with ``START`` and ``END``. Lane columns are
+used, and the reset value spans all 2,064 of them, because clipping to the
+2,048 stripe columns before the shift erased the guard bands at every seam
+(S2).
+
+Offset input and latency
+------------------------
+
+The offset sample is registered at the west edge, rounded to the nearest pixel
+(halves up) and broadcast to the four lanes as one shift for one row.
+``offset_ready`` is high only while every lane holds enough of its next row to
+start it within the latency bound, or while ``CONTROL.OFFSET_DRAIN`` is set.
+With the drain bit set, samples are taken and dropped. Software uses it after
+a reset to remove the samples of the old swath (S6).
+
+From a sample taken at edge t to the row's first beat, five stages are
+planned against the bound of six:
+
+====  =========================================================================
+Edge  Stage
+====  =========================================================================
+t     Sample taken into the port register of ``offset_input``
+t+1   Rounded shift registered
+t+2   Shift registered in each lane's band (the band crossing)
+t+3   Leading runs skipped and the first group's edges resolved
+t+4   First group's region IDs, with the window applied, registered in the
+      output queue
+t+5   Output register loaded, ``pix_valid`` high
+t+6   Bound, one cycle of margin
+====  =========================================================================
+
+The bench run ``latency`` checks the bound at both ends of the offset range
+with dense guard bands.
+
+Output stage
+------------
+
+Each lane's 64 output bits and their skid entry sit at the east end of the
+lane's own band. ``pix_ready`` and the output load enable form the one crossing
+that reaches all four bands in the cycle it arrives, because a registered copy
+let far bands load a beat that near bands held (R9). The lanes' queue flags and
+pops cross the bands with a register stage and a credit count.
+
+On a core flush caused by the fabric reset, a row whose first beat has been
+presented is finished with region-0 beats and ``pix_last``, and every offered
+beat is held until it is taken.
+
+Register access
+---------------
+
+Fabric registers answer at once. A core register access is passed to the
+register file by a request toggle, with the address, the write data and the
+direction held in fabric flops until the acknowledge toggle returns with the
+read data. An access takes about eight fabric cycles. Both ends of the
+handshake are cleared while either domain is in reset, and an access during
+or across a core reset ends with an ERROR response.
+
+Wrappers
+--------
+
+Macros, clock gates and synchronizers are used only through these modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contains
+   * - ``sram_2p_256x32``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A writes, port B reads
+   * - ``sram_1p_256x32``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1``, test enable from ``scan_en``
+   * - ``sync_cell``
+     - Two flops, reset to 0
+   * - ``reset_sync``
+     - Two flops, asserted at once, released after two edges, bypassed by
+       ``test_mode``
+
+The macros' delay inputs (``A_DLY``, ``B_DLY``) are tied to 1 as the kit's
+datasheet asks, the bit masks to all ones on written ports, and the BIST
+inputs to 0.
+
+Decisions since the first plan
+------------------------------
+
+These change the first plan and follow from the second reading recorded in
+the design review (S1 to S6):
+
+* A V code continues the reference run that the previous V code reached, and
+  only H codes and the row start search by a0.
+* The stripe window is applied per pixel in the expander, in lane columns,
+  after the remap. The editor only remaps.
+* The input stage aligns the four lanes by swath number after a reset. The
+  decoders no longer discard codes on their own.
+* END codes carry row numbers, lost rows become filled rows, and a repeated
+  END is discarded.
+* The core's flush comes from the fabric reset through a reset synchronizer and
+  then a ``sync_cell`` on ``clk_core`` that only the core reset clears.
+* ``CONTROL.OFFSET_DRAIN`` drains offset samples left over from before a reset.
+
+Rates
+=====
+
+At full rate the block gives one beat of 32 pixels every core cycle, which is
+4.58 Gpixel/s at 143 MHz. A row is 256 beats. The goal of 31.9 pixels per cycle
+allows 256 x (32 / 31.9 - 1) = 0.80 idle cycles a row on average, so a row
+boundary must cost less than one cycle. The ``workload`` bench run measures the
+figure as output pixels over core cycles from the first beat to the last, with
+``pix_ready`` held high.
+
+The full-rate conditions are listed in the interface document (section "Full
+rate"). Each comes from one unit:
+
+* At most ``EDGES_PER_CYCLE`` edges in a group, because that is what the
+  expander resolves in one cycle.
+* At most k + 32 edges in any k consecutive groups, because the decoder makes
+  one run a cycle and the run FIFO holds 32.
+* At most 250 codes in a row besides its END. Such a row has at most 250 runs,
+  so the next row's reference has at most 250 too, and the decoder needs about
+  250 + 1 + 3 = 254 cycles against the 256 that the row spends in the output.
+* Codes arrive in time. The input takes 2 codes every 10 ns, and a row at full
+  rate lasts 256 x 7.0 ns = 1,792 ns, so the stream carries about 358 words a
+  row, or about 89 words per lane and row on average, END and FILL included.
+  Denser rows are fine as long as sparser ones make up for them within the
+  256 words of the code buffer.
+
+Clocks, resets and crossings
+============================
+
+``clk_fabric`` clocks the stream steering, the write ports of the code buffers
+and the AHB slave. Everything else is on ``clk_core``. The two clocks are
+asynchronous, and these are the only paths between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Code words (x4)
+     - fabric to core
+     - Through the two-port macro. The read side reads only words covered by
+       its synchronized write pointer.
+   * - Write pointer (x4)
+     - fabric to core
+     - 9-bit Gray count in ``sync_cell``
+   * - Read pointer (x4)
+     - core to fabric
+     - 9-bit Gray count in ``sync_cell``
+   * - Register request
+     - fabric to core
+     - Toggle in ``sync_cell``. Address, write data and direction are held
+       until the acknowledge returns (qualified by the toggle).
+   * - Register acknowledge
+     - core to fabric
+     - Toggle in ``sync_cell``. Read data and response are held until the next
+       request (qualified by the toggle).
+   * - Core reset into the fabric side
+     - core to fabric
+     - ``reset_sync`` on ``clk_fabric``. It clears the input stage, held beats,
+       write pointers and the fabric end of the handshake at once.
+   * - Fabric reset into the core
+     - fabric to core
+     - ``reset_sync`` on ``clk_core``, then ``sync_cell`` on ``clk_core``
+       cleared only by the core reset. Its output is the core's flush.
+   * - Flush in progress
+     - core to fabric
+     - ``sync_cell`` on ``clk_fabric``. It holds ``s_axis_tready`` low until the
+       flush is done.
+
+Every crossing path carries ``set_max_delay -ignore_clock_latency 7.0`` with
+``set_false_path -hold``. The bound is the core period because a Gray count
+must settle within one period of its faster destination clock, and held data
+must settle before the toggle that qualifies it can be seen.
+
+Each reset also has its own ``reset_sync`` in its own domain. The flush passes
+through a second synchronizer because the output of a reset synchronizer
+asserts asynchronously to its clock. Used directly as a synchronous flush it
+could clear half of a state machine on one edge (S4). With the second stage
+the core sees the fabric reset two core cycles after it asserts, as the
+interface states.
+
+In test mode ``test_mode`` makes every reset synchronizer pass its raw reset
+pin, so that the tester controls the resets during shift.
+
+Clock tree
+==========
+
+``clk_core`` enters at the south edge under the central channel. Its trunk runs
+up that channel, because the macro rows block vertical signal routing
+elsewhere, and branches east and west along each band's logic strip.
+``clk_fabric`` enters at the north edge and reaches the flops of the steering
+and AHB slave and the four write ports through the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target on ``clk_core``
+     - Limit
+   * - Insertion delay, every sink including macro clock pins
+     - 3.0 ns at most
+   * - Skew over every sink including macro clock pins
+     - 0.6 ns at most
+   * - Transition on clock nets
+     - 0.9 ns at most
+   * - Transition on SRAM clock and input pins, both clocks
+     - 0.35 ns at most
+
+A script of our own reports insertion delay and skew over every sink,
+macro clock pins included.
+
+The SRAM limit comes from the macros' Liberty. It allows 0.595 ns of
+transition on every input and clock pin at the slow corner and 0.38 ns at the
+fast one, and the input hold time grows with clock transition. At the slow
+corner the address hold is about 1.0 ns at 0.19 ns of clock transition and
+1.38 ns at 0.595 ns. Holding SRAM clock and input nets under 0.35 ns keeps us
+inside the fast corner's limit and keeps the hold near 1.16 ns. All read and
+hold budgets are derived at that transition.
+
+The read path sets the other constraint on the tree. The access time is about
+5.3 ns at the slow corner with 0.35 ns of clock transition:
+
+============================================  =========
+Item                                          ns
+============================================  =========
+Period                                        7.00
+Setup uncertainty                             -0.21
+Access, 5.3 ns with a 5% derate               -5.57
+Capture flop setup (about)                    -0.15
+Left for wire and skew                        1.07
+============================================  =========
+
+The capture flops are placed at the macro pins with no logic in between, so
+almost all of the 1.07 ns is margin against skew. The macro clock pins are
+tapped about 0.3 ns ahead of the lane's flops. That lead helps the read path
+and the SRAM input hold alike, and it counts against the 0.6 ns skew limit.
+The rest of the input hold, roughly 0.5 ns at the slow corner after the lead
+and the launching flop's own delay (estimate), is made up by hold buffers on
+the roughly 550 SRAM input pins that switch (43 on each single-port macro and
+52 on each two-port macro).
+
+Floorplan
+=========
+
+Macros
+------
+
+The sizes come from the kit's LEF views:
+
+==================================  =====  ================  ==========
+Macro                               Count  Size (um)         Area (um2)
+==================================  =====  ================  ==========
+Two-port 256x32 (code buffers)      4      702.83 x 136.97   385,067
+Single-port 256x32 (run lists)      8      416.64 x 118.78   395,908
+Total                               12                       780,975
+==================================  =====  ================  ==========
+
+The macros block Metal1 to Metal4 and have all signal pins on one long edge.
+Metal5, which runs horizontally, is the only signal layer over them. We
+therefore cut the core into four horizontal lane bands, lane 0 in the south.
+Each band's three macros sit in a row at the band's south edge, mirrored (MX)
+so that their pins face north into the band's own logic strip. Halos of at
+least 10 um separate every macro from its neighbours and from the logic.
+
+Band width
+----------
+
+From the west, a band holds:
+
+========================================  =========
+Part                                      Width (um)
+========================================  =========
+West column (common logic)                150
+Code buffer                               702.83
+Central channel                           60
+Run list                                  416.64
+Gap between the run lists (two halos)     20
+Run list                                  416.64
+East channel                              50
+Sum                                       1,816.11
+========================================  =========
+
+Rounded up to whole sites of 0.48 um, the core is 1,816.32 um wide. The
+central channel keeps 40 um between its halos for the clock trunk and its
+buffers.
+
+Outline
+-------
+
+Utilization is standard cells (scan flops and clock gates included) plus
+macros over the core area, and starts at 53%. The width is set by the band, so
+the core area fixes the height:
+
+    core area = (standard-cell area + 780,975 um2) / 0.53
+
+    height = core area / 1,816.32 um, rounded up to whole rows of 3.78 um
+
+With the present estimate of about 524,000 um2 of standard cells, this gives a
+core of about 1,816 x 1,357 um (1.34, about 4:3), in line with the first
+plan's 1,810 x 1,360 um. The die adds a margin of about 20 um on each side,
+in whole sites and rows (20.16 um and 18.90 um), for about 1,857 x 1,395 um.
+The estimate rests on the planned cell count, not on a synthesis run. The
+final outline is fixed at RTL freeze from the synthesized standard-cell area
+by the formula above, with each flop counted as its scan twin.
+
+Each band is a quarter of the core height, about 340 um. Over the code buffer
+the logic strip is about 340 - 137 - 10 = 193 um tall, and over the run lists
+about 211 um.
+
+Placement of the units
+----------------------
+
+The decoder sits in the band's logic strip between the code buffer's read pins
+and the run lists. The expander and the output queue sit toward the east end,
+and lane k's 64 output bits leave the east edge within band k. The register
+file, the remap table and the four run editors sit together at mid-height of
+the west column, so the 544-bit table never crosses a band boundary (R8). Each
+lane sends its decoded runs there and takes the edited runs back, about 25
+nets each way. The steering and the AHB slave sit at the north end of the west
+column, next to their pins, and the offset input at mid-height beside its
+pins on the west edge.
+
+Pins
+----
+
+======  ===================================================================
+Edge    Pins
+======  ===================================================================
+North   ``s_axis_*``, ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``, along
+        the western 900 um, with ``clk_fabric`` over the west column
+West    ``offset_*``, at mid-height
+East    ``pix_data`` bits of lane k within band k, and ``pix_valid``,
+        ``pix_last``, ``pix_ready`` at mid-height
+South   ``clk_core`` under the central channel, and ``rst_core_n``,
+        ``scan_*`` and ``test_mode`` west of it
+======  ===================================================================
+
+Band 0's code buffer lies along most of the south edge west of the central
+channel, so wires from the south pins reach the logic through the die margin
+and the west column or the central channel.
+
+Vertical traffic
+----------------
+
+Signals cross the bands in three places only:
+
+* the west column: stream words and write pointers, runs to and from the
+  editors, the windows, the offset broadcast, the register crossing and status,
+* the central channel: the ``clk_core`` trunk,
+* the east channel: ``pix_ready``, ``pix_valid``, ``pix_last`` and the queue
+  flags.
+
+The west column has about 620 vertical tracks (150 um at a pitch of 0.48 um on
+Metal2 and Metal4). We estimate fewer than 350 nets across any band boundary
+there, so the column is a little over half full and leaves room for local
+routing. The first placed run records the real count at each boundary (R8).
+
+Every signal that crosses the die or a band boundary gets its own register
+stage, with one exception. ``pix_ready`` enters at mid-height of the east edge
+and drives the output and skid registers of all four bands in the same cycle.
+Its budget is 7.0 - 2.5 (input delay) - 0.21 (uncertainty) = 4.29 ns, for about
+1.4 mm of wire and 512 loads. We estimate about 1.6 ns for that path (a
+buffered wire and a fanout tree of four levels). Placed timing reports it.
+
+Power grid
+==========
+
+The standard cells take their supply from Metal1 rails along the rows.
+TopMetal1 straps run vertically over the whole block, VDD and VSS in pairs,
+and are the block's supply pins. Over logic the straps connect down to the
+rails by stacked vias. Over each macro, Metal5 straps run horizontally across
+the macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on
+VSS) and connect up to TopMetal1. TopMetal2 belongs to the top and is not
+used. Strap pitch and width are set in the grid script and checked by the IR
+run.
+
+The static drop limit of 3% is split with the top, because the top grid's
+drop adds to ours. The block takes 2% per supply (24 mV at the typical corner's
+1.20 V), with the supply fed at the crossings of the assumed TopMetal2 grid
+that the integration notes describe. The top keeps 1% down to our TopMetal1
+pins.
+
+Scan and clock gating
+=====================
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement, in eight chains. Each chain lies within one clock
+domain, and the number of chains that each domain gets follows its share of the
+flops. No chain ends on the first stage of a synchronizer. Shift mode holds
+``scan_en`` and ``test_mode`` at 1 and runs both clocks at 40 ns. ``scan_en``
+gets its own buffer tree.
+
+Clock gates are instantiated through ``clock_gate`` for every register group
+with a common enable: configuration, run FIFO entries, the decoder window and
+pipeline stages, and the output queues. Synthesis may infer more. ``scan_en``
+opens every gate during shift.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Placed cells
+     - About 31,000 (estimate). ``EDGES_PER_CYCLE`` is set from the first
+       synthesized count.
+   * - Utilization at the start
+     - 53%, about 524,000 um2 of standard cells (estimate)
+   * - Placed timing at the slow corner, with scan, gates, OCV and uncertainty
+     - Within about 5% of 7.0 ns before routing work starts
+   * - SRAM read to capture flop
+     - 1.07 ns for wire and skew (derived above)
+   * - ``pix_ready`` to the output registers
+     - 4.29 ns, path about 1.6 ns (estimate)
+   * - Offset sample to first beat
+     - 6 cycles, 5 planned
+   * - Vertical nets at a band boundary in the west column
+     - Under 350 (estimate) against about 620 tracks
+   * - Hold buffers
+     - Under 8% of standard-cell area in both revisions. At the estimate that
+       is about 42,000 um2, room for about 2,500 ``sg13g2_dlygate4sd3_1``
+       delay cells, several for each SRAM input.
+   * - Max transition
+     - 1.2 ns on data and 0.9 ns on clocks in revision A, 0.9 ns on data in
+       revision B, 0.35 ns at SRAM pins
+   * - Static IR drop
+     - 2% per supply in the block, 1% left to the top
+   * - Output rate, ``workload`` run
+     - At least 31.9 pixels per cycle
+
+None of these figures comes from a run yet. The run table gives each measured
+figure, with the run that made it.
+
+Revision B
+==========
+
+Revision B raises the hold uncertainty from 40 ps to 60 ps and cuts the max
+transition on core nets from 1.2 ns to 0.9 ns. Setup must stay met in every
+mode, and hold buffers must stay under 8% of the standard-cell area.
+
+The clock tree, macros, pins, outline and RTL are frozen. Cells may be added or
+resized, with at most 3% of the instances added or moved, which is about 930 at
+the present estimate. The ECO is a script on revision A's routed database. Its
+netlist is proved equivalent to revision A's, and it is signed off as
+``care_area_decompressor_b`` with the same limits and a frozen table. Both
+revisions are delivered, and the clock tree must be the same in both.
+
+Revision A keeps room for the ECO from the start. It leaves free sites along
+long nets, and its first routed run reports how many nets have a transition
+between 0.9 and 1.2 ns and how many hold endpoints have less than 20 ps of
+slack. Those two counts size the ECO before it is written.
