@@ -440,13 +440,25 @@ AHB-Lite behaviour
 data phase until the core has carried it out, about eight fabric cycles. A write
 takes ``HWDATA`` from the first cycle of its data phase. ``HRESP`` is OKAY
 except for the two-cycle ERROR response. ``HTRANS`` IDLE and BUSY are answered
-with OKAY and no wait state. While ``rst_fabric_n`` is low, the slave ignores
-the bus and drives ``HREADYOUT`` high with OKAY.
+with OKAY and no wait state. While the fabric side is in reset (see
+`Resets`_), the slave ignores the bus and drives ``HREADYOUT`` high with OKAY,
+so nothing is carried out. The address phase is decoded from the port inputs
+ahead of the response flops, so that fabric registers can answer with no wait
+state.
 
 Resets
 ======
 
 No port takes a transfer while the logic behind it is in reset.
+
+Each reset is released through a two-flop synchronizer, so a domain leaves
+reset at the second rising edge of its clock after its pin rises. The first
+cycle after a reset is the cycle that follows that edge. Until then the domain
+counts as in reset: ``s_axis_tready`` and ``offset_ready`` stay low, and the AHB
+slave ignores address phases as it does while ``rst_fabric_n`` is low. The
+fabric side learns of the core's release through a synchronizer too, so a
+core-register access whose address phase comes before
+``FABRIC_STATUS.CORE_IN_RESET`` has fallen still ends with ERROR.
 
 ``rst_core_n`` alone
 --------------------
