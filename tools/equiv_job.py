@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Prepare an eqcheck job: netlist copy without scan outputs, and the job file."""
+import argparse
+import pathlib
+import re
+
+
+def drop_output_port(text, port):
+    header_end = text.index(');')
+    header = re.sub(r',\s*' + re.escape(port) + r'\b', '', text[:header_end])
+    body = re.sub(r'\boutput\s+(\[[^\]]*\]\s*)?' + re.escape(port) + r'\s*;',
+                  lambda match: 'wire ' + (match.group(1) or '') + port + ';',
+                  text[header_end:], count=1)
+    if body == text[header_end:]:
+        raise SystemExit(f'equiv_job: no output port {port} in the netlist')
+    return header + body
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--folder', required=True, help='job folder; inputs go to its in/ subfolder')
+    parser.add_argument('--top', required=True)
+    parser.add_argument('--liberty', action='append', required=True)
+    parser.add_argument('--clock', action='append', required=True)
+    parser.add_argument('--remove-port', action='append', default=[])
+    parser.add_argument('--constant', action='append', default=[], help='NAME=VALUE')
+    parser.add_argument('--hints')
+    parser.add_argument('--threads', default='4')
+    parser.add_argument('--budget', default='1800')
+    arguments = parser.parse_args()
+
+    folder = pathlib.Path(arguments.folder)
+    text = pathlib.Path(arguments.netlist).read_text()
+    for port in arguments.remove_port:
+        text = drop_output_port(text, port)
+    (folder / 'in').mkdir(parents=True, exist_ok=True)
+    (folder / 'in' / 'net.v').write_text(text)
+
+    constants = ', '.join(item.replace('=', ': ') for item in arguments.constant)
+    lines = [
+        'input_paths:',
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        'liberty_files: [' + ', '.join(f"'{path}'" for path in arguments.liberty) + ']',
+        'mode: replace',
+        'golden_x: free',
+        'coarse_cells: true',
+        'clock: [' + ', '.join(f"'{clock}'" for clock in arguments.clock) + ']',
+        'control_rule: off',
+        f'constants: {{{constants}}}',
+        f'threads: {arguments.threads}',
+        f'budget_wall_s: {arguments.budget}',
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    if arguments.hints:
+        lines.append("hints: ['in/stages']")
+    (folder / 'job.yaml').write_text('\n'.join(lines) + '\n')
+
+
+if __name__ == '__main__':
+    main()
