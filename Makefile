@@ -1,0 +1,42 @@
+# care_area_decompressor: RTL to layout
+
+TOP := care_area_decompressor
+BUILD := build
+LIMITS := signoff/$(TOP).toml
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-early signoff clean
+
+all: place
+
+include tools/tools.mk
+include tools/poppy.mk
+include flow/flow.mk
+
+# Test inputs
+cases:
+	python3 tests/make_cases.py
+
+model-test:
+	python3 model/cad_model.py --self-test
+
+# Bench, design and lock through the sign-off command
+bench:
+	signoff run $(LIMITS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# What CI runs on every landing
+ci: model-test ci-signoff ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
+
+ci-signoff:
+	signoff run $(LIMITS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-early: ci-flow
+	signoff run $(LIMITS) --early $(CI_DEF) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(LIMITS) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*

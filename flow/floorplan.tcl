@@ -1,0 +1,329 @@
+# Floorplan: outline, macros, pins and power grid
+
+source flow/settings.tcl
+source flow/views.tcl
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+source $wire_rc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+proc master_area {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# Area, with each flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set buffer_count 0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    incr cell_count
+    if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+        incr buffer_count
+    }
+    if {[dict exists $scan_twins $name]} {
+        incr flop_count
+        set master [$db findMaster [dict get $scan_twins $name]]
+    }
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+
+# Outline
+set run_list [$db findMaster $run_list_master]
+set code_buffer [$db findMaster $code_buffer_master]
+set run_list_width [expr {double([$run_list getWidth]) / $dbu}]
+set code_buffer_width [expr {double([$code_buffer getWidth]) / $dbu}]
+set macro_row [expr {$west_column + $code_buffer_width + $central_channel \
+    + 2 * $run_list_width + $run_list_gap + $east_channel}]
+set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [snap [expr {max($macro_row, sqrt($needed_area / $aspect_ratio))}] $site_width]
+set extra_width [expr {$core_width - $macro_row}]
+set west_column [expr {$west_column + $extra_width}]
+set core_height [snap [expr {$needed_area / $core_width}] $row_height]
+set die_width [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+set core_x [expr {$die_margin_x + $core_width}]
+set core_y [expr {$die_margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $die_margin_x $die_margin_y $core_x $core_y]
+set outline [format "%d cells, %d without buffers, %d flops\n" $cell_count [expr {$cell_count - $buffer_count}] $flop_count]
+append outline [format "cells %.0f um2 (flops as scan flops), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.4f\n" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+append outline [format "west column %.2f um, east channel %.2f um" $west_column $east_channel]
+puts $outline
+
+# Tracks
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+
+# Bands
+set band_height [expr {$core_height / $band_count}]
+for {set lane 0} {$lane < $band_count} {incr lane} {
+    set band_bottom($lane) [expr {$die_margin_y + [snap [expr {$lane * $band_height}] $row_height]}]
+}
+set band_bottom($band_count) $core_y
+
+# Macros
+# Each lane's code buffer and run lists sit at its band's south edge, mirrored
+# about x so that their pins face north into the band's logic.
+proc lane_of {name} {
+    if {![regexp {lane\D{0,2}(\d+)} $name -> lane] && ![regexp {\[(\d+)\]} $name -> lane]} {
+        error "no lane number in macro $name"
+    }
+    return $lane
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $code_buffer_master} {
+        lappend code_buffers([lane_of [$inst getName]]) [$inst getName]
+    } elseif {$master eq $run_list_master} {
+        lappend run_lists([lane_of [$inst getName]]) [$inst getName]
+    }
+}
+for {set lane 0} {$lane < $band_count} {incr lane} {
+    if {[llength $code_buffers($lane)] != 1 || [llength $run_lists($lane)] != 2} {
+        error "lane $lane has [llength $code_buffers($lane)] code buffers and [llength $run_lists($lane)] run lists"
+    }
+    set y $band_bottom($lane)
+    set x [expr {$die_margin_x + [snap $west_column $site_width]}]
+    place_macro -macro_name [lindex $code_buffers($lane) 0] -location [list $x $y] -orientation MX -exact
+    set x [expr {$x + [snap [expr {$code_buffer_width + $central_channel}] $site_width]}]
+    foreach name [lsort $run_lists($lane)] {
+        place_macro -macro_name $name -location [list $x $y] -orientation MX -exact
+        set x [expr {$x + [snap [expr {$run_list_width + $run_list_gap}] $site_width]}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Halos
+# The rows are cut, but global placement still spreads cells over the gaps, so
+# each macro and its halo also get a placement blockage.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}]] \
+        -inst [$inst getName]
+}
+
+# Channels
+# The central and east channels beside each macro row carry the band's
+# vertical wires round the macros, which block Metal1 to Metal4. Placement
+# fills them with logic unless their density is capped.
+for {set lane 0} {$lane < $band_count} {incr lane} {
+    set code_buffer_box [[$block findInst [lindex $code_buffers($lane) 0]] getBBox]
+    set west_run_list [[$block findInst [lindex [lsort $run_lists($lane)] 0]] getBBox]
+    set east_run_list [[$block findInst [lindex [lsort $run_lists($lane)] 1]] getBBox]
+    set bottom [expr {double([$code_buffer_box yMin]) / $dbu}]
+    set top [expr {double([$code_buffer_box yMax]) / $dbu + $macro_halo}]
+    create_blockage -max_density $channel_density -region [list \
+        [expr {double([$code_buffer_box xMax]) / $dbu + $macro_halo}] $bottom \
+        [expr {double([$west_run_list xMin]) / $dbu - $macro_halo}] $top]
+    create_blockage -max_density $channel_density -region [list \
+        [expr {double([$east_run_list xMax]) / $dbu + $macro_halo}] $bottom $core_x $top]
+}
+
+# Logic regions
+# The register file, the remap table and the four run editors sit together at
+# mid-height of the west column, so that the table is read within one band
+# boundary. Each lane keeps to its own band east of the west column, because a
+# wire between the strips above and below a macro row has to go round it.
+# Only registers keep their module's name in the netlist, so registers are
+# sorted by name and every gate then takes the region that most of its
+# neighbours have, over nets of few pins. The rest of the logic (stream
+# steering, AHB slave, offset input and the common part of the output stage)
+# stays outside the regions, in the west column and a strip along the east edge.
+proc region_of_name {name} {
+    global remap_logic_prefixes lane_prefixes band_count
+    set plain [string map {\\ {}} $name]
+    foreach prefix $remap_logic_prefixes {
+        if {[string equal -length [string length $prefix] $prefix $plain]} {
+            return remap
+        }
+    }
+    for {set lane 0} {$lane < $band_count} {incr lane} {
+        foreach prefix [string map [list LANE $lane] $lane_prefixes] {
+            if {[string equal -length [string length $prefix] $prefix $plain]} {
+                return lane_$lane
+            }
+        }
+    }
+    return free
+}
+
+set region_of {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] || [string match *slgcp* [$master getName]]} {
+        dict set region_of [$inst getName] [region_of_name [$inst getName]]
+    }
+}
+set neighbourhoods {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL}} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            lappend members [$inst getName]
+        }
+    }
+    if {[llength $members] > 1 && [llength $members] <= $label_fanout_limit} {
+        lappend neighbourhoods $members
+    }
+}
+for {set round 0} {$round < 40} {incr round} {
+    set votes {}
+    foreach members $neighbourhoods {
+        set labels {}
+        foreach name $members {
+            if {[dict exists $region_of $name]} {
+                dict incr labels [dict get $region_of $name]
+            }
+        }
+        if {![dict size $labels]} continue
+        foreach name $members {
+            if {![dict exists $region_of $name]} {
+                dict for {label count} $labels {
+                    dict incr votes $name,$label $count
+                }
+            }
+        }
+    }
+    set best {}
+    dict for {key count} $votes {
+        lassign [split $key ,] name label
+        if {![dict exists $best $name] || [lindex [dict get $best $name] 1] < $count} {
+            dict set best $name [list $label $count]
+        }
+    }
+    if {![dict size $best]} break
+    dict for {name choice} $best {
+        dict set region_of $name [lindex $choice 0]
+    }
+}
+
+set remap_bottom [expr {$die_margin_y + ($core_height - $remap_region_height) / 2}]
+set region_boxes [dict create remap_logic [list $die_margin_x $remap_bottom \
+    [expr {$die_margin_x + $west_column - $macro_halo}] [expr {$remap_bottom + $remap_region_height}]]]
+for {set lane 0} {$lane < $band_count} {incr lane} {
+    dict set region_boxes lane_$lane [list [expr {$die_margin_x + $west_column}] $band_bottom($lane) \
+        [expr {$core_x - $east_free_width}] $band_bottom([expr {$lane + 1}])]
+}
+dict for {name box} $region_boxes {
+    set region [odb::dbRegion_create $block $name]
+    lassign $box left bottom right top
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set groups([expr {$name eq "remap_logic" ? "remap" : $name}]) [odb::dbGroup_create $region $name]
+}
+dict for {name label} $region_of {
+    if {$label ne "free"} {
+        $groups($label) addInst [$block findInst $name]
+    }
+}
+foreach label [lsort [array names groups]] {
+    puts "region $label: [llength [$groups($label) getInsts]] cells"
+}
+
+# Pins
+proc bus_bits {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+set middle [expr {$die_height / 2}]
+set west_column_middle [expr {$die_margin_x + $west_column / 2}]
+set central_channel_middle [expr {$die_margin_x + $west_column + $code_buffer_width + $central_channel / 2}]
+
+set north_pins [concat [bus_bits s_axis_tdata 0 63] [bus_bits s_axis_tdest 0 1] s_axis_tvalid s_axis_tready \
+    ahb_hsel [bus_bits ahb_haddr 0 11] [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] \
+    [bus_bits ahb_hwdata 0 31] ahb_hready [bus_bits ahb_hrdata 0 31] ahb_hreadyout ahb_hresp rst_fabric_n]
+set_io_pin_constraint -pin_names $north_pins -region top:$die_margin_x-[expr {$die_margin_x + $north_pin_span}]
+place_pin -pin_name clk_fabric -layer $pin_layer_vertical -location [list $west_column_middle $die_height] -force_to_die_boundary
+
+set west_pins [concat [bus_bits offset_data 0 15] offset_valid offset_ready]
+set_io_pin_constraint -pin_names $west_pins \
+    -region left:[expr {$middle - $west_pin_span / 2}]-[expr {$middle + $west_pin_span / 2}]
+
+# Lane k's pixels leave within band k. pix_ready enters at mid-height because
+# it reaches the output registers of all four bands in the same cycle.
+for {set lane 0} {$lane < $band_count} {incr lane} {
+    set next [expr {$lane + 1}]
+    set_io_pin_constraint -pin_names [bus_bits pix_data [expr {64 * $lane}] [expr {64 * $lane + 63}]] \
+        -region right:[expr {$band_bottom($lane) + 10}]-[expr {$band_bottom($next) - 10}]
+}
+place_pin -pin_name pix_ready -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
+set_io_pin_constraint -pin_names {pix_valid pix_last} -region right:[expr {$middle - 20}]-[expr {$middle + 20}]
+
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $central_channel_middle 0] -force_to_die_boundary
+set south_pins [concat rst_core_n scan_en test_mode [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
+set_io_pin_constraint -pin_names $south_pins -region bottom:$die_margin_x-[expr {$central_channel_middle - 10}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 30
+
+# Power grid
+# Metal1 rails and TopMetal1 straps feed the rows, and the straps are the
+# block's supply pins. Metal5 straps over each macro cross its Metal4 supply pins
+# and join the TopMetal1 straps above.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset [expr {$strap_pitch / 4}] -snap_to_grid
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name macro_grid -macro -cells [list $run_list_master $code_buffer_master] -voltage_domains CORE
+add_pdn_stripe -grid macro_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Checkpoint
+file mkdir $build/floorplan
+report_design_area > $build/floorplan/area.txt
+set report [open $build/floorplan/outline.txt w]
+puts $report $outline
+close $report
+write_db $build/floorplan/$design.odb
+write_def $build/floorplan/$design.def

@@ -1,0 +1,33 @@
+# Global placement
+
+source flow/settings.tcl
+source flow/views.tcl
+read_db $build/scan/$design.odb
+read_sdc $func_sdc
+source $wire_rc
+set_routing_layers -signal $routing_layers
+set_dont_use $repair_dont_use
+
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+
+# The regions guide global placement only. Later buffers and clock cells join no
+# region, and legalization would keep them out of every region's box.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Reports
+file mkdir $build/global_place
+estimate_parasitics -placement
+report_design_area > $build/global_place/area.txt
+report_worst_slack -max -digits 3 > $build/global_place/timing.txt
+report_tns -digits 3 >> $build/global_place/timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $build/global_place/timing.txt
+
+# Checkpoint
+write_db $build/global_place/$design.odb
+write_def $build/global_place/$design.def
