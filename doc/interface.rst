@@ -332,10 +332,13 @@ Full rate
 ---------
 
 The block gives one beat a core cycle (32 pixels, 4.58 Gpixel/s at 143 MHz)
-while ``pix_ready`` is high and, in every lane:
+while ``pix_ready`` is high and, in every lane, the conditions below hold. A run
+edge is the start of a run other than the row's first, and it belongs to the
+group that holds its first pixel after the shift, so an edge on the boundary
+between two groups counts in the later one.
 
 * no group of 8 output pixels has more than ``EDGES_PER_CYCLE`` run edges
-  (``EDGES_PER_CYCLE`` is 6; a group with more takes extra cycles),
+  (``EDGES_PER_CYCLE`` is 4; a group with more takes extra cycles),
 * no k consecutive groups have more than k + 32 run edges,
 * each row has at most 250 codes besides its END, and
 * codes arrive at least as fast as they are used, and each row's offset sample

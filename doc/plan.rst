@@ -39,7 +39,7 @@ Names
    * - Modes
      - ``func``, and ``shift`` with both clocks at 40 ns from the tester
    * - Sizing parameter
-     - ``EDGES_PER_CYCLE``, 6, accepted range 4 to 8
+     - ``EDGES_PER_CYCLE``, 4 (planned 6, accepted range 4 to 8, set from the first cell count)
 
 Units
 =====

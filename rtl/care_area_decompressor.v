@@ -1,7 +1,7 @@
 // Care-area run-length decompressor: four lanes of code buffer and row decoder, the pixel pipeline
 // behind them, the AHB-Lite register path and the reset network of the two clock domains.
 module care_area_decompressor #(
-    parameter EDGES_PER_CYCLE = 6
+    parameter EDGES_PER_CYCLE = 4
 ) (
     input          clk_core,
     input          clk_fabric,
