@@ -6,4 +6,4 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -1,0 +1,71 @@
+====
+Runs
+====
+
+Every layout run that decided something, newest last. WNS and TNS are the
+worst and total setup slack at the slow corner (1.08 V, 125 C) with 5%
+derates and the setup uncertainty, with ideal clocks, as the router's
+global-route estimate or the placed design gives them. Hold is not judged
+before the clock tree, and no run has reached detailed routing, so there is
+no DRC count yet. Overflow is the global router's at the end of its run.
+Area is synthesis's, macros (780,974 um2) included, with flops before the
+scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-01
+     - E = 6, first full RTL
+     - detailed placement, global-route estimate
+     - 53,006
+     - +0.585 (route estimate)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 1,627,027
+     - `place-01 <place-01.rst>`_
+   * - place-03
+     - E = 6
+     - global-route estimate
+     - 52,972
+     - -0.758 (route estimate)
+     - -115.2
+     - not judged
+     - 0
+     - not routed
+     - 1,625,697
+     - `place-03 <place-03.rst>`_
+   * - place-07
+     - E = 6, lane regions, channel caps
+     - global-route estimate
+     - 51,243
+     - +0.395 (route estimate)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 1,596,653
+     - `place-03 <place-03.rst>`_
+   * - place-12
+     - E = 4
+     - global-route estimate
+     - 43,710
+     - +0.467 (route estimate), +0.293 (placed)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 1,569,562
+     - `place-12 <place-12.rst>`_
