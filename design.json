@@ -78,8 +78,7 @@
  "flow": {
   "config": "flow/flow.mk",
   "sdc": [
-   "constraints/func.sdc",
-   "constraints/shift.sdc"
+   "constraints/func.sdc"
   ]
  },
  "goal": {

@@ -1,10 +1,13 @@
 include = "signoff/care_area_decompressor.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/final/care_area_decompressor"
+
 [files]
 synth = "build/synth/care_area_decompressor.v"
-def = "build/final/care_area_decompressor.def"
-gds = "build/final/care_area_decompressor.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +28,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_code_buffer.write_gray", "g_lane[*].u_code_buffer.captured_gray"]
+reason = "code-buffer pointers, Gray-coded, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_flag", "u_register_file.acknowledge"]
+reason = "register handshake, one toggle each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "core out of reset and flush done, a level that lets the stream side take beats"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hold_address", "u_ahb_slave.hold_write", "u_ahb_slave.hold_data"]
+reason = "held from before the request toggle until the acknowledge returns; the core copies them when its synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+reason = "held from before the acknowledge toggle until the next access; the fabric side takes it when its synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "each raw reset asserts at once and is released through a reset synchronizer in each domain"
+
+# Inputs the function never reads
+[[allow]]
+what = "unread_input"
+names = ["offset_data[0]", "offset_data[1]", "offset_data[2]", "offset_data[3]", "offset_data[4]", "offset_data[5]", "offset_data[6]", "offset_data[7]", "offset_data[8]", "offset_data[9]", "offset_data[10]"]
+reason = "the offset is rounded to the nearest whole pixel, which needs only the half-pixel bit (11) and above"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are treated alike, so only HTRANS[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "no register has a writable bit in 30:28"
