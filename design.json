@@ -53,7 +53,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=random",

@@ -28,7 +28,9 @@ or a limit.
      - Editor ahead of the FIFO at one run a cycle. FIFO of 32 runs read
        ``EDGES_PER_CYCLE`` wide. The full-rate condition includes the k + 32
        rule.
-     - bench run ``rate``
+     - bench run ``rate``: a burst of k + 32 edges in k groups at full
+       rate, one edge past it, and a group of five edges that takes an extra
+       cycle
    * - R2
      - Each lane shifted only its own stripe. A region across swath columns
        1,900 to 2,200 shifted by +3 came out with region 0 at columns 2,048 to
@@ -36,7 +38,7 @@ or a limit.
      - high
      - 8-pixel guard bands on each side (2,064 lane columns), shift range -8
        to +8, the expander gives the central 2,048.
-     - bench run ``seams``
+     - bench run ``seams``, shifts -8, -1, +1 and +8 across all three seams
    * - R3
      - Guard runs passed through the edge resolver. Twelve leading runs put
        the latency at 7 to 8 cycles, and twelve trailing runs gave 31.75
@@ -44,7 +46,8 @@ or a limit.
      - medium
      - Row's first run marked in the FIFO, trailing runs dropped by a pointer
        jump, leading runs skipped with the first group. Five offset stages.
-     - bench runs ``latency`` and ``workload``
+     - bench runs ``latency`` (six cycles at shifts -8 to +8 with dense
+       guard bands) and ``workload`` (32 pixels a cycle)
    * - R4
      - After an odd number of accesses a fabric reset alone cleared the
        request toggle but not the core's copy, so the core carried out an
@@ -54,7 +57,9 @@ or a limit.
      - Both ends of the handshake cleared while either domain is in reset. An
        access during or across a core reset ends with ERROR and is never
        carried out.
-     - bench run ``resets``
+     - bench run ``resets``: an odd number of accesses before a fabric
+       reset, a core write cut by a core reset, an access in each release
+       window that changes nothing, and the first access after each reset
    * - R5
      - The fabric side saw the core reset only through a synchronizer.
        ``s_axis_tready`` stayed high for 2 to 3 cycles, held beats reached the
@@ -63,7 +68,8 @@ or a limit.
      - high
      - Either reset clears the fabric input side at once and releases it
        synchronized. The input realigns after every reset.
-     - bench run ``resets``
+     - bench run ``resets``: a core reset with a half-written beat and a
+       pulse shorter than one clock period
    * - R6
      - A stripe-major stream (lane 0's rows 0 to 3 first) or a row of 300
        codes filled one lane's buffer while the others starved, and the block
@@ -71,7 +77,8 @@ or a limit.
      - high
      - Every lane's row r must precede any lane's row r+1. Words past the
        255th of a row are discarded up to its END and counted.
-     - bench runs ``order`` and ``malformed``
+     - bench runs ``order`` (a stripe-major stream stalls until a reset) and
+       ``malformed`` (a row of 299 codes)
    * - R7
      - A fabric reset alone dropped ``pix_valid`` under an offered beat, cut
        the row without ``pix_last``, and kept an accepted offset sample for
@@ -79,7 +86,7 @@ or a limit.
      - medium
      - The flush finishes the row with region-0 beats and ``pix_last``, holds
        each offered beat and drops the sample.
-     - bench run ``resets``
+     - bench run ``resets``: a fabric reset while an offered beat waits
    * - R8
      - The 544-bit remap table, read by all four editors, crossed every band
        boundary in the 150 um west column. With the rest of the traffic that
@@ -88,7 +95,8 @@ or a limit.
      - Register file, table and editors together at mid-height of the west
        column. Runs go there and back, about 25 nets each way, under 350 nets
        a boundary.
-     - global-route record of the first placed run
+     - global-route record of place-01: no overflow, 61, 206 and 205 nets
+       across the boundaries
    * - R9
      - With every band crossing registered, a one-cycle low on ``pix_ready``
        reached the far bands a cycle late. They loaded the next beat while the
@@ -96,7 +104,8 @@ or a limit.
      - medium
      - ``pix_ready`` and the load enable are the one unregistered crossing,
        with 4.29 ns of budget for about 1.6 ns of path (estimate).
-     - bench run ``stalls``, placed timing
+     - bench run ``stalls`` (random ``pix_ready`` every cycle and long
+       stalls), and the ``pix_ready`` slack of place-01 (+1.53 ns)
    * - R10
      - The SRAMs allow 0.595 ns of transition at the slow corner and 0.38 ns
        at the fast one, and address hold grows from 0.97 to 1.38 ns with
@@ -119,7 +128,8 @@ or a limit.
      - medium
      - H codes never wait, and the reference walk runs in the background. A
        row takes about the larger of its codes and reference runs, plus 3.
-     - bench run ``rate``
+     - bench run ``rate``: 240 reference runs, then 200 H codes, in 256
+       cycles
    * - S1
      - A V code took the reference run under a0. With a reference of region 0
        at 0, region 5 at 100 and region 0 at 200, the codes V(-2) V(-2) V(0)
@@ -128,7 +138,8 @@ or a limit.
      - high
      - A V code continues the reference run that the previous V reached. Only
        an H code or the row start searches by a0.
-     - bench run ``vcodes``
+     - bench run ``vcodes``: this example, H codes that jump over several
+       reference runs between V codes, and rows of V codes alone
    * - S2
      - The editor clipped runs to a 2,048-column window before the shift,
        which turned the guard bands into region 0 and brought back the holes
@@ -144,7 +155,8 @@ or a limit.
      - high
      - Marked END codes carry the swath number. The input discards every
        lane until four marked ENDs with one number have arrived.
-     - bench run ``order``
+     - bench run ``order``: lane 3's marked END first, and a fabric reset
+       after two lanes took the closing END
    * - S4
      - The core's flush came straight from a reset synchronizer, whose output
        asserts asynchronously to ``clk_core``. One flush could reach part of a
@@ -160,16 +172,21 @@ or a limit.
      - high
      - END codes carry the row number. Lost rows are emitted as filled rows,
        and a repeated END is discarded.
-     - bench run ``malformed``
+     - bench run ``malformed``, with a lost END and a repeated END
    * - S6
      - After a fabric reset the metrology block still held samples of the old
        swath, and the block shifted the new swath's first rows by them.
      - medium
      - ``CONTROL.OFFSET_DRAIN`` takes and drops samples until software clears
        it.
-     - bench run ``order``
+     - bench runs ``order`` and ``resets``, which offer old samples after
+       each reset
 
-None of these runs has been made yet. The bench runs wait for the RTL and the
-testbench, and the layout runs (the global-route record of the first placed
-run and sign-off's electrical and ir checks) wait for the first placement and
-routing. The run table gives each result as it is made.
+All eleven bench runs pass in the sign-off command's bench check. The
+``stalls`` run (R9) once failed there and passed in the four-state simulator.
+The cause was in the testbench, which lowered ``pix_ready`` in the same time
+step as a rising edge of ``clk_core``, so the two simulators sampled it on
+different sides of that edge. The testbench now changes it after the falling
+edge, and the run passes in both. R8 and R9's placed figures are in the run
+record of the first placed run (place-01). R10 and R11 wait for sign-off's
+electrical and ir checks on a routed layout.

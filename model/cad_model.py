@@ -313,11 +313,13 @@ def pixel_runs(pixels):
 
 
 def group_edges(runs, shift):
-    """Run starts inside each 8-pixel output group, for the full-rate condition."""
+    """Run edges of each 8-pixel output group, for the full-rate condition."""
+    # An edge counts in the group of its first pixel after the shift, so one on a group
+    # boundary (pixel 0 included) counts in the later group.
     counts = [0] * BEATS_PER_ROW
     for start, _ in runs[1:]:
         pixel = start - GUARD + shift
-        if 0 < pixel < STRIPE:
+        if 0 <= pixel < STRIPE:
             counts[pixel // GROUP] += 1
     return counts
 
@@ -416,6 +418,13 @@ def self_test():
         block.take_beat(lane, (end_code(0, 7, True) << 32) | h_code(2064, 9))
     expect("aligned swath", block.input.aligned_swath, 7)
     expect("align discards", block.input.align_discards, 8)
+
+    # Run edges by group, a boundary edge in the later group
+    runs = ((0, 0), (GUARD, 1), (GUARD + 7, 2), (GUARD + 8, 3), (GUARD - 1, 4))
+    runs = tuple(sorted(runs))
+    expect("edges at shift 0", group_edges(runs, 0)[:2], [2, 1])
+    expect("edges at shift 1", group_edges(runs, 1)[:2], [2, 2])
+    expect("edges at shift -1", group_edges(runs, -1)[:2], [2, 0])
 
     for line in failures:
         print("SELF-TEST FAIL " + line)

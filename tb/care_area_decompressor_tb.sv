@@ -151,6 +151,7 @@ module care_area_decompressor_tb;
   logic [31:0] ahb_data;
   logic ahb_error;
   integer ahb_waits;
+  integer ahb_address_cycle;
   logic ready_random;
   logic armed;
 
@@ -461,73 +462,121 @@ module care_area_decompressor_tb;
       fail("s_axis_tready high while a reset is asserted");
 
   // AHB-Lite master
+  // One process carries out every transfer, and the tasks below only post a request to it.
+  // This keeps the simulator from copying the transfer into each of the many call sites.
+  localparam integer CHECK_NONE = 0;
+  localparam integer CHECK_OKAY = 1;
+  localparam integer CHECK_VALUE = 2;
+  localparam integer CHECK_ERROR = 3;
+
+  logic ahb_request;
+  logic ahb_request_now;
+  logic ahb_request_write;
+  logic [11:0] ahb_request_address;
+  logic [31:0] ahb_request_data;
+  logic [2:0] ahb_request_size;
+  logic [1:0] ahb_request_trans;
+  integer ahb_request_check;
+  logic [31:0] ahb_request_mask;
+  integer ahb_wait_limit;
+
+  initial begin
+    logic first_error;
+    ahb_request = 1'b0;
+    ahb_wait_limit = 200;
+    forever begin
+      wait (ahb_request);
+      if (!ahb_request_now)
+        @(negedge clk_fabric);
+      ahb_hsel = 1'b1;
+      ahb_htrans = ahb_request_trans;
+      ahb_haddr = ahb_request_address;
+      ahb_hwrite = ahb_request_write;
+      ahb_hsize = ahb_request_size;
+      ahb_address_cycle = fabric_cycle;
+      do @(posedge clk_fabric); while (!ahb_hreadyout);
+      @(negedge clk_fabric);
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwdata = ahb_request_data;
+      ahb_waits = 0;
+      first_error = 1'b0;
+      forever begin
+        @(posedge clk_fabric);
+        if (ahb_hreadyout)
+          break;
+        if (ahb_hresp)
+          first_error = 1'b1;
+        else if (first_error)
+          fail($sformatf("AHB 0x%03h: HRESP fell in the middle of an ERROR response", ahb_request_address));
+        ahb_waits = ahb_waits + 1;
+        if (ahb_waits > ahb_wait_limit) begin
+          fail($sformatf("AHB 0x%03h: no response after %0d wait states", ahb_request_address, ahb_wait_limit));
+          break;
+        end
+      end
+      ahb_data = ahb_hrdata;
+      ahb_error = ahb_hresp;
+      if (ahb_error && !first_error)
+        fail($sformatf("AHB 0x%03h: ERROR response of one cycle", ahb_request_address));
+      if (!ahb_error && first_error)
+        fail($sformatf("AHB 0x%03h: ERROR first cycle without the second", ahb_request_address));
+      if (ahb_request_check == CHECK_ERROR && !ahb_error)
+        fail($sformatf("AHB %s 0x%03h size %0d: OKAY, expected ERROR", ahb_request_write ? "write" : "read",
+                       ahb_request_address, ahb_request_size));
+      if ((ahb_request_check == CHECK_OKAY || ahb_request_check == CHECK_VALUE) && ahb_error)
+        fail($sformatf("AHB %s 0x%03h: ERROR response", ahb_request_write ? "write" : "read", ahb_request_address));
+      if (ahb_request_check == CHECK_VALUE && !ahb_error && (ahb_data & ahb_request_mask) !== (ahb_request_data & ahb_request_mask))
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", ahb_request_address,
+                       ahb_data, ahb_request_data, ahb_request_mask));
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_post(input logic now, input logic write, input logic [11:0] address, input logic [31:0] data,
+                          input logic [2:0] size, input logic [1:0] trans, input integer check, input logic [31:0] mask);
+    ahb_request_now = now;
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_data = data;
+    ahb_request_size = size;
+    ahb_request_trans = trans;
+    ahb_request_check = check;
+    ahb_request_mask = mask;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
 
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input logic [1:0] trans);
-    @(negedge clk_fabric);
-    ahb_transfer_now(write, address, data, size, trans);
+    ahb_post(1'b0, write, address, data, size, trans, CHECK_NONE, 32'h0);
   endtask
 
-  // Starts the address phase at once, for callers already at a falling edge of clk_fabric
+  // Starts the address phase at once, for callers that choose its cycle
   task automatic ahb_transfer_now(input logic write, input logic [11:0] address, input logic [31:0] data,
                                   input logic [2:0] size, input logic [1:0] trans);
-    logic first_error;
-    ahb_hsel = 1'b1;
-    ahb_htrans = trans;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    do @(posedge clk_fabric); while (!ahb_hreadyout);
-    @(negedge clk_fabric);
-    ahb_hsel = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
-    ahb_hwdata = data;
-    ahb_waits = 0;
-    first_error = 1'b0;
-    forever begin
-      @(posedge clk_fabric);
-      if (ahb_hreadyout)
-        break;
-      if (ahb_hresp)
-        first_error = 1'b1;
-      else if (first_error)
-        fail($sformatf("AHB 0x%03h: HRESP fell in the middle of an ERROR response", address));
-      ahb_waits = ahb_waits + 1;
-      if (ahb_waits > 200) begin
-        fail($sformatf("AHB 0x%03h: no response after 200 wait states", address));
-        break;
-      end
-    end
-    ahb_data = ahb_hrdata;
-    ahb_error = ahb_hresp;
-    if (ahb_error && !first_error)
-      fail($sformatf("AHB 0x%03h: ERROR response of one cycle", address));
-    if (!ahb_error && first_error)
-      fail($sformatf("AHB 0x%03h: ERROR first cycle without the second", address));
+    ahb_post(1'b1, write, address, data, size, trans, CHECK_NONE, 32'h0);
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
-    ahb_transfer(1'b1, address, data, 3'd2, HTRANS_NONSEQ);
-    if (ahb_error)
-      fail($sformatf("AHB write 0x%03h: ERROR response", address));
+    ahb_post(1'b0, 1'b1, address, data, 3'd2, HTRANS_NONSEQ, CHECK_OKAY, 32'h0);
   endtask
 
   task automatic ahb_read(input logic [11:0] address);
-    ahb_transfer(1'b0, address, 32'h0, 3'd2, HTRANS_NONSEQ);
-    if (ahb_error)
-      fail($sformatf("AHB read 0x%03h: ERROR response", address));
+    ahb_post(1'b0, 1'b0, address, 32'h0, 3'd2, HTRANS_NONSEQ, CHECK_OKAY, 32'h0);
   endtask
 
+  // Read data is compared inside the master, with the expected value in the request's data
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
-    ahb_read(address);
-    if ((ahb_data & mask) !== (value & mask))
-      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, ahb_data, value, mask));
+    ahb_post(1'b0, 1'b0, address, value, 3'd2, HTRANS_NONSEQ, CHECK_VALUE, mask);
   endtask
 
   task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size);
-    ahb_transfer(write, address, 32'hFFFF_FFFF, size, HTRANS_NONSEQ);
-    if (!ahb_error)
-      fail($sformatf("AHB %s 0x%03h size %0d: OKAY, expected ERROR", write ? "write" : "read", address, size));
+    ahb_post(1'b0, write, address, 32'hFFFF_FFFF, size, HTRANS_NONSEQ, CHECK_ERROR, 32'h0);
+  endtask
+
+  task automatic expect_error_now(input logic write, input logic [11:0] address, input logic [2:0] size);
+    ahb_post(1'b1, write, address, 32'hFFFF_FFFF, size, HTRANS_NONSEQ, CHECK_ERROR, 32'h0);
   endtask
 
   // Common steps
@@ -704,18 +753,30 @@ module care_area_decompressor_tb;
   endtask
 
   task automatic test_malformed;
+    logic [3:0] cleared;
+    integer step;
+    integer lane;
+    integer other;
     run_whole_case(20000);
     expect_register(FABRIC_STATUS, 32'h0, 32'h3);
     ahb_write(STATUS, 32'h3);
     expect_register(STATUS, {27'h0, 1'b1, meta_mem[6][3:2], 2'b00}, 32'hFFFF_FFFF);
-    ahb_write(ERROR_COUNT, 32'h0);
-    expect_register(ERROR_COUNT, 32'h0, 32'hFFFF_FFFF);
-    expect_register(ERROR_COUNT + 4, meta_mem[3], 32'hFFFF_FFFF);
+
+    // Each write clears its own counter alone. Lane 1 goes first and lane 0 second, so that
+    // every counter is still nonzero when some other lane's counter is cleared.
+    cleared = 4'b0;
+    for (step = 0; step < 4; step = step + 1) begin
+      lane = (step < 2) ? 1 - step : 5 - step;
+      ahb_write(ERROR_COUNT + 4 * lane, 32'h0);
+      cleared[lane] = 1'b1;
+      for (other = 0; other < 4; other = other + 1)
+        expect_register(ERROR_COUNT + 4 * other, cleared[other] ? 32'h0 : meta_mem[2 + other], 32'hFFFF_FFFF);
+    end
     ahb_write(OVERLONG_DISCARDS, 32'h1234);
     expect_register(OVERLONG_DISCARDS, 32'h0, 32'hFFFF_FFFF);
     ahb_write(ROW_COUNT, 32'h0);
     expect_register(ROW_COUNT, 32'h0, 32'hFFFF_FFFF);
-    for (int lane = 0; lane < 4; lane = lane + 1)
+    for (lane = 0; lane < 4; lane = lane + 1)
       $display("FIGURE error_count_%0d %0d", lane, meta_mem[2 + lane]);
     $display("FIGURE overlong_discards %0d", meta_mem[7]);
   endtask
@@ -731,15 +792,18 @@ module care_area_decompressor_tb;
         measured = measured + 1;
       end
     end
-    if (measured != 3)
-      fail("rate case does not flag three rows");
-    // rows 1 and 6 meet the full-rate conditions, row 3 is one edge past them
+    if (measured != 4)
+      fail("rate case does not flag four rows");
+    // Rows 1 and 6 meet the full-rate conditions. Row 3 is one edge past the k + 32 rule,
+    // which leaves its rate open, and row 8 has one group with an edge too many.
     if (row_cycles[1] != 256)
       fail($sformatf("row at the full-rate limit took %0d cycles, specified 256", row_cycles[1]));
     if (row_cycles[6] != 256)
       fail($sformatf("long-H row took %0d cycles, specified 256", row_cycles[6]));
     if (row_cycles[3] < 256)
-      fail($sformatf("row past the limit took %0d cycles", row_cycles[3]));
+      fail($sformatf("row past the k + 32 limit took %0d cycles", row_cycles[3]));
+    if (row_cycles[8] <= 256)
+      fail($sformatf("row with a group of too many edges took %0d cycles, specified more than 256", row_cycles[8]));
   endtask
 
   task automatic test_seams;
@@ -753,7 +817,8 @@ module care_area_decompressor_tb;
     worst = -1;
     for (row = 0; row < total_rows; row = row + 1) begin
       if (gate_mem[row][25]) begin
-        $display("FIGURE latency_row%0d_shift_%0d %0d", row, ($signed({{16{offset_mem[row][15]}}, offset_mem[row]}) + 2048) >>> 12, row_latency[row]);
+        $display("latency of row %0d at shift %0d: %0d cycles", row, ($signed({{16{offset_mem[row][15]}}, offset_mem[row]}) + 2048) >>> 12, row_latency[row]);
+        $display("FIGURE latency_row%0d %0d", row, row_latency[row]);
         if (row_latency[row] < 0 || row_latency[row] > 6)
           fail($sformatf("row %0d: %0d cycles from offset to first beat, bound 6", row, row_latency[row]));
         if (row_latency[row] > worst)
@@ -772,6 +837,7 @@ module care_area_decompressor_tb;
     start_traffic();
     ready_random = 1'b1;
     wait_first_beat(3, 20000);
+    @(negedge clk_core);
     ready_random = 1'b0;
     pix_ready = 1'b0;
     repeat (500) @(negedge clk_core);
@@ -885,6 +951,7 @@ module care_area_decompressor_tb;
 
   // A reset of one domain, asserted between clock edges
   integer resume_at;
+  integer released_cycle;
 
   // The sources stop at once, as after a reset of the system that feeds them
   task automatic stop_sources;
@@ -912,13 +979,16 @@ module care_area_decompressor_tb;
     flush_zero_from = (!pix_ready && expect_beat > 0) ? expect_beat + 2 : -1;
   endtask
 
-  // The first access after a reset is either carried out or refused, never lost
+  // A domain leaves reset at the second rising edge of its clock after its pin rises.
+  // The probe is the first access after that edge, and it must be carried out, except that
+  // a core register answers ERROR while the fabric still sees the core in reset.
   logic [11:0] probe_address;
   logic [31:0] probe_data;
   logic probe_error;
 
-  task automatic probe_write_now(input logic [11:0] address, input logic [31:0] data);
-    ahb_transfer_now(1'b1, address, data, 3'd2, HTRANS_NONSEQ);
+  task automatic probe_write(input logic now, input logic [11:0] address, input logic [31:0] data,
+                             input logic error_allowed);
+    ahb_post(now, 1'b1, address, data, 3'd2, HTRANS_NONSEQ, error_allowed ? CHECK_NONE : CHECK_OKAY, 32'h0);
     probe_address = address;
     probe_data = data;
     probe_error = ahb_error;
@@ -928,6 +998,14 @@ module care_area_decompressor_tb;
 
   task automatic probe_check(input logic [31:0] old_value);
     expect_register(probe_address, probe_error ? old_value : probe_data, 32'hFFFF_FFFF);
+  endtask
+
+  // An access in the fabric's release window is ignored: OKAY at once, nothing carried out
+  task automatic fabric_window_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_transfer_now(1'b1, address, data, 3'd2, HTRANS_NONSEQ);
+    if (ahb_error || ahb_waits != 0)
+      fail($sformatf("AHB write 0x%03h in the fabric release window: error %0d after %0d wait states, expected OKAY at once",
+                     address, ahb_error, ahb_waits));
   endtask
 
   task automatic wait_tready(input integer limit);
@@ -1031,9 +1109,10 @@ module care_area_decompressor_tb;
     wait_first_beat(2, 20000);
     while (expect_beat < 100)
       @(posedge clk_core);
+    // Hold the output long enough for the decoders and editors to back up behind it
     @(negedge clk_core);
     pix_ready = 1'b0;
-    repeat (4) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
     if (!pix_valid)
       fail("no beat offered in the middle of the row");
     #(core_period * 0.3);
@@ -1043,18 +1122,33 @@ module care_area_decompressor_tb;
       fail("AHB access during the fabric reset not answered with OKAY at once");
     repeat (2) @(negedge clk_fabric);
     rst_fabric_n = 1'b1;
-    probe_write_now(REMAP + 4 * 29, 32'h0000_5678);
-    repeat (30) begin
-      @(posedge clk_core);
-      if (!pix_valid)
-        fail("offered beat withdrawn during the flush");
-    end
-    if (s_axis_tready)
-      fail("s_axis_tready rose before the flushed row had finished");
-    @(negedge clk_core);
-    pix_ready = 1'b1;
+    released_cycle = fabric_cycle;
+
+    // The probe may wait for the flush, which waits for pix_ready, so both run side by side.
+    fork
+      begin
+        fabric_window_write(REMAP + 4 * 25, 32'h0000_0B0B);
+        ahb_wait_limit = 4000;
+        probe_write(1'b0, REMAP + 4 * 29, 32'h0000_5678, 1'b0);
+        ahb_wait_limit = 200;
+        if (ahb_address_cycle != released_cycle + 2)
+          fail("bench timing: the probe after the fabric reset is not in the first cycle");
+      end
+      begin
+        repeat (30) begin
+          @(posedge clk_core);
+          if (!pix_valid)
+            fail("offered beat withdrawn during the flush");
+        end
+        if (s_axis_tready)
+          fail("s_axis_tready rose before the flushed row had finished");
+        @(negedge clk_core);
+        pix_ready = 1'b1;
+      end
+    join
     drain_and_resume(1'b1);
     probe_check(32'h0);
+    expect_register(REMAP + 4 * 25, 32'h0, 32'hFFFF_FFFF);
     expect_register(REMAP + 4 * 30, 32'h0, 32'hFFFF_FFFF);
     expect_register(REMAP + 4 * 31, 32'h0000_1234, 32'hFFFF_FFFF);
     @(negedge clk_core);
@@ -1086,9 +1180,9 @@ module care_area_decompressor_tb;
     expect_error(1'b0, REMAP, 3'd2);
     expect_error(1'b1, REMAP + 4 * 27, 3'd2);
     repeat (10) @(negedge clk_core);
-    @(negedge clk_fabric);
     rst_core_n = 1'b1;
-    probe_write_now(REMAP + 4 * 27, 32'h0000_0042);
+    repeat (2) @(posedge clk_core);
+    probe_write(1'b1, REMAP + 4 * 27, 32'h0000_0042, 1'b1);
     repeat (20) @(posedge clk_fabric);
     expect_register(FABRIC_STATUS, 32'h0, 32'h2);
     expect_register(REMAP + 4 * 28, 32'h0, 32'hFFFF_FFFF);
@@ -1103,15 +1197,21 @@ module care_area_decompressor_tb;
     wait_first_beat(expect_row + 1, 20000);
     wait_handshake_then(0.4);
     core_reset_begin();
-    #(fabric_period * 0.55);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
-    @(posedge clk_fabric);
-    if (s_axis_tready)
-      fail("s_axis_tready high at the first fabric edge after a short core reset");
-    @(negedge clk_fabric);
-    probe_write_now(REMAP + 4 * 26, 32'h0000_0077);
+
+    // A core write whose address phase comes at the next fabric edge, before the core's
+    // second edge, falls in the release window and must end with ERROR.
+    fork
+      expect_error_now(1'b1, REMAP + 4 * 26, 3'd2);
+      begin
+        @(posedge clk_fabric);
+        if (s_axis_tready)
+          fail("s_axis_tready high at the first fabric edge after a short core reset");
+      end
+    join
     repeat (20) @(posedge clk_fabric);
-    probe_check(32'h0);
+    expect_register(REMAP + 4 * 26, 32'h0, 32'hFFFF_FFFF);
     drain_and_resume(1'b1);
 
     wait_rows(total_rows, 40000);
@@ -1140,6 +1240,8 @@ module care_area_decompressor_tb;
       @(posedge clk_fabric);
     if (stream_next >= major_beats)
       fail("the stripe-major stream did not stall");
+    if (stream_next >= meta_mem[12])
+      fail($sformatf("the stripe-major stream stalled after %0d beats, past lane 3's %0d", stream_next, meta_mem[12]));
     $display("FIGURE stripe_major_beats_taken %0d", stream_next);
     $display("FIGURE stripe_major_beats %0d", major_beats);
     if (!s_axis_tvalid || s_axis_tready)
@@ -1168,9 +1270,12 @@ module care_area_decompressor_tb;
     fabric_reset_begin();
     repeat (3) @(negedge clk_fabric);
     rst_fabric_n = 1'b1;
-    ahb_transfer_now(1'b0, ALIGN_DISCARDS, 32'h0, 3'd2, HTRANS_NONSEQ);
-    if (!ahb_error && ahb_data != 32'h0)
-      fail($sformatf("ALIGN_DISCARDS reads %0d in the first cycle after the fabric reset", ahb_data));
+
+    // address phase at the second edge after the release, the last one of the window
+    @(negedge clk_fabric);
+    fabric_window_write(REMAP + 4 * 20, 32'h0000_0099);
+    expect_register(ALIGN_DISCARDS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REMAP + 4 * 20, 32'h0, 32'hFFFF_FFFF);
     stream_limit = STREAM_DEPTH;
     drain_and_resume(1'b1);
     wait_rows(total_rows, 40000);
