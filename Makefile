@@ -30,7 +30,7 @@ bench:
 ci: model-test ci-signoff ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
 
 ci-signoff:
-	signoff run $(LIMITS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(LIMITS) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
 ci-early: ci-flow
 	signoff run $(LIMITS) --early $(CI_DEF) --out $(BUILD)/signoff/early
