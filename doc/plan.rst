@@ -483,32 +483,38 @@ East channel                              50
 Sum                                       1,816.11
 ========================================  =========
 
-Rounded up to whole sites of 0.48 um, the core is 1,816.32 um wide. The
-central channel keeps 40 um between its halos for the clock trunk and its
-buffers.
+The central channel keeps 40 um between its halos for the clock trunk and its
+buffers. The sum is the narrowest core that the macro rows allow.
 
 Outline
 -------
 
 Utilization is standard cells (scan flops and clock gates included) plus
-macros over the core area, and starts at 53%. The width is set by the band, so
-the core area fixes the height:
+macros over the core area, and starts at 53%. The core is a 4:3 rectangle of
+that area:
 
     core area = (standard-cell area + 780,975 um2) / 0.53
 
-    height = core area / 1,816.32 um, rounded up to whole rows of 3.78 um
+    width = sqrt(core area x 4/3), height = width x 3/4
 
-With the present estimate of about 524,000 um2 of standard cells, this gives a
-core of about 1,816 x 1,357 um (1.34, about 4:3), in line with the first
-plan's 1,810 x 1,360 um. The die adds a margin of about 20 um on each side,
-in whole sites and rows (20.16 um and 18.90 um), for about 1,857 x 1,395 um.
-The estimate rests on the planned cell count, not on a synthesis run. The
-final outline is fixed at RTL freeze from the synthesized standard-cell area
-by the formula above, with each flop counted as its scan twin.
+Both are rounded to whole sites (0.48 um) and rows (3.78 um). Where the width
+comes out above the band sum, the extra goes to the west column, which holds
+the register file, the remap table, the run editors and all vertical traffic.
 
-Each band is a quarter of the core height, about 340 um. Over the code buffer
-the logic strip is about 340 - 137 - 10 = 193 um tall, and over the run lists
-about 211 um.
+The first plan assumed about 524,000 um2 of standard cells (31,000 cells) and a
+core of about 1,810 x 1,360 um. Synthesis at ``EDGES_PER_CYCLE`` = 4 (run
+place-12) gave 43,710 cells and 927,084 um2 with every flop counted as its scan
+twin, so:
+
+    core area = (927,084 + 780,975) / 0.53 = 3,222,753 um2
+
+which gives a core of 2,073.12 x 1,557.36 um and a die of 2,113.44 x
+1,595.16 um (20.16 um and 18.90 um of margin, whole sites and rows). The west
+column is then 407 um wide. This outline is the one frozen at RTL freeze.
+
+Each band is a quarter of the core height, about 389 um. Over the code buffer
+the logic strip is about 389 - 137 - 10 = 242 um tall, and over the run lists
+about 260 um.
 
 Placement of the units
 ----------------------
@@ -608,10 +614,10 @@ Budgets
    * - Item
      - Budget
    * - Placed cells
-     - About 31,000 (estimate). ``EDGES_PER_CYCLE`` is set from the first
-       synthesized count.
+     - About 31,000 (estimate). Synthesis gives 43,710 at
+       ``EDGES_PER_CYCLE`` = 4, the value nearest the estimate (place-12).
    * - Utilization at the start
-     - 53%, about 524,000 um2 of standard cells (estimate)
+     - 53%, with 927,084 um2 of standard cells at synthesis (place-12)
    * - Placed timing at the slow corner, with scan, gates, OCV and uncertainty
      - Within about 5% of 7.0 ns before routing work starts
    * - SRAM read to capture flop
