@@ -103,3 +103,98 @@ floorplan-check-tests: $(BUILD)/scan_stitch/checks.pass
 	! CHECK_STAGE=scan_stitch CHECK_SDC=$(BUILD)/tests/unmatched_constraint.sdc $(PNR) flow/check_design.tcl \
 		> $(BUILD)/tests/unmatched_constraint.log 2>&1
 	grep 'matches nothing' $(BUILD)/tests/unmatched_constraint.log
+
+# Layout flow from the clock tree to the GDS
+
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
+YOSYS ?= yosys
+export ROUTE_THREADS
+
+KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl flow/corner_views.tcl flow/via_rc.tcl flow/macro_inputs.tcl flow/held_nets.tcl \
+	tools/clock_tree_hook.tcl
+
+INPUTS_clock_tree = $(BUILD)/detail_place/$(DESIGN).odb constraints/func.sdc constraints/shift.sdc \
+	flow/clock_tree.tcl flow/clock_sinks.tcl $(ROUTE_SCRIPTS)
+INPUTS_global_route = $(BUILD)/clock_tree/$(DESIGN).odb constraints/func.sdc constraints/shift.sdc \
+	flow/global_route.tcl $(ROUTE_SCRIPTS)
+INPUTS_detail_route = $(BUILD)/global_route/$(DESIGN).odb constraints/func.sdc flow/detail_route.tcl $(ROUTE_SCRIPTS)
+INPUTS_final = $(BUILD)/detail_route/$(DESIGN).odb constraints/func.sdc flow/final.tcl flow/clock_sinks.tcl $(ROUTE_SCRIPTS)
+
+.PHONY: cts route final gds layout layout-checks layout-check-tests power-sources
+
+cts: $(BUILD)/clock_tree/clock_report.txt
+route: $(BUILD)/detail_route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).def
+gds: $(BUILD)/final/$(DESIGN).gds
+layout: gds layout-checks power-sources
+
+$(foreach stage,clock_tree global_route detail_route final,$(eval $(call content_stamp,$(stage),$(INPUTS_$(stage)))))
+$(eval $(call layout_stage,clock_tree,clock_tree))
+$(eval $(call layout_stage,global_route,global_route))
+$(eval $(call layout_stage,detail_route,detail_route))
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
+	$(PNR) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || { tail -30 $(BUILD)/final/final.log; exit 1; }
+$(BUILD)/final/$(DESIGN).v $(BUILD)/final/clock_sinks.tsv: $(BUILD)/final/$(DESIGN).def
+
+# Clock tree report over every sink
+$(BUILD)/clock_tree/clock_report.txt: $(BUILD)/clock_tree/$(DESIGN).odb scripts/clock_report.py
+	python3 scripts/clock_report.py $(BUILD)/clock_tree/clock_sinks.tsv > $@.next \
+		|| { cat $@.next; exit 1; }
+	mv $@.next $@
+	cat $@
+
+# GDS with the cells' and SRAMs' layouts
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/final/$(DESIGN).def -rd gds=$@ \
+		-rd tech=$(KIT_LIBS)/sg13g2.lyt -rd top=$(DESIGN) \
+		-rd lefs="$(KIT_LIBS)/lef/sg13g2_tech.lef $(KIT_LIBS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+		-rd cells="$(KIT_LIBS)/gds/sg13g2_stdcell.gds $(patsubst %.lef,%.gds,$(subst /lef/,/gds/,$(SRAM_LEFS)))" \
+		> $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	tail -1 $(BUILD)/final/gds.log
+
+# Checks of targets that sign-off does not measure
+SCAN_DIR = $(BUILD)/scan_shift
+$(SCAN_DIR)/cells.v:
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func -overwrite $(KIT_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@" \
+		> $(SCAN_DIR)/cells.log 2>&1 || { tail -5 $(SCAN_DIR)/cells.log; exit 1; }
+
+layout-checks: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
+	python3 scripts/clock_report.py $(BUILD)/final/clock_sinks.tsv \
+		> $(BUILD)/final/clock_report.txt || { cat $(BUILD)/final/clock_report.txt; exit 1; }
+	cat $(BUILD)/final/clock_report.txt
+	python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target 0.53
+	python3 scripts/utilization.py $(BUILD)/final/$(DESIGN).def > $(BUILD)/final/utilization.txt \
+		|| { cat $(BUILD)/final/utilization.txt; exit 1; }
+	cat $(BUILD)/final/utilization.txt
+	python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).def > $(BUILD)/final/hold_buffers.txt \
+		|| { cat $(BUILD)/final/hold_buffers.txt; exit 1; }
+	cat $(BUILD)/final/hold_buffers.txt
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log --work $(SCAN_DIR)/final --jobs $(FLOW_THREADS) \
+		> $(BUILD)/final/scan_shift.txt || { cat $(BUILD)/final/scan_shift.txt; exit 1; }
+	cat $(BUILD)/final/scan_shift.txt
+
+power-sources: $(BUILD)/final/power_sources.toml
+$(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+# Layout checks seen to fail on bad inputs
+layout-check-tests: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
+	mkdir -p $(BUILD)/tests
+	python3 tests/cases/clock_skew/make_case.py $(BUILD)/final/clock_sinks.tsv $(BUILD)/tests/clock_skew.tsv
+	! python3 scripts/clock_report.py $(BUILD)/tests/clock_skew.tsv > $(BUILD)/tests/clock_skew.log
+	grep 'FAIL, skew' $(BUILD)/tests/clock_skew.log
+	! python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target 0.60 > $(BUILD)/tests/utilization.log
+	grep 'FAIL' $(BUILD)/tests/utilization.log
+	python3 tests/cases/hold_area/make_case.py $(BUILD)/final/$(DESIGN).def $(BUILD)/tests/hold_area.def
+	! python3 scripts/hold_buffers.py $(BUILD)/tests/hold_area.def > $(BUILD)/tests/hold_area.log
+	grep 'FAIL' $(BUILD)/tests/hold_area.log
+	python3 tests/cases/scan_cut/make_case.py $(BUILD)/final/$(DESIGN).v $(BUILD)/tests/scan_cut.v
+	! python3 scripts/scan_shift.py $(BUILD)/tests/scan_cut.v --cells $(SCAN_DIR)/cells.v \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log --work $(SCAN_DIR)/cut --jobs $(FLOW_THREADS) > $(BUILD)/tests/scan_cut.log
+	grep 'FAIL, chain' $(BUILD)/tests/scan_cut.log

@@ -1,0 +1,43 @@
+# Detailed route and fill
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corner_views.tcl
+read_db $build/global_route/$design.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $wire_rc
+source flow/via_rc.tcl
+set_routing_layers -signal $routing_layers
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_threads}]
+
+set reports $build/detail_route
+file mkdir $reports
+
+# Fill before routing
+# Plain fill cells only: decap cells break the kit's rule M1.b. Placed before
+# the route, they are clean.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set channel [open $reports/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
+puts "router markers $markers, antenna violations $antenna_faults"
+
+# Checkpoint
+# A route with markers is kept under another name, so that make never takes it
+# for a finished stage.
+if {$markers || $antenna_faults} {
+    write_db $reports/${design}_markers.odb
+    error "the route is not clean: $markers markers, $antenna_faults antenna violations"
+}
+write_db $reports/$design.odb
+write_def $reports/$design.def
