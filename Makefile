@@ -35,8 +35,12 @@ ci-signoff:
 ci-early: ci-flow
 	signoff run $(LIMITS) --early $(CI_DEF) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(LIMITS) --out $(BUILD)/signoff/full
+# Whole sign-off from a clean checkout: layout to GDS, own checks, the command
+signoff: layout layout-check-tests floorplan-check-tests xcheck equiv
+	while IFS= read -r line; do grep -qxF -- "$$line" $(LIMITS) \
+		|| { echo "the feed points in $(LIMITS) differ from $(BUILD)/final/power_sources.toml"; exit 1; }; done \
+		< $(BUILD)/final/power_sources.toml
+	signoff run $(LIMITS) -j 6 --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*
