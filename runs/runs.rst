@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. WNS and TNS are the
 worst and total setup slack at the slow corner (1.08 V, 125 C) with 5%
 derates and the setup uncertainty, with ideal clocks, as the router's
 global-route estimate or the placed design gives them. Hold is not judged
-before the clock tree, and no run has reached detailed routing, so there is
-no DRC count yet. Overflow is the global router's at the end of its run.
+before the clock tree. DRC is the router's marker count, and sign-off's KLayout
+deck where it ran. Overflow is the global router's at the end of its run.
 Area is synthesis's, macros (780,974 um2) included, with flops before the
 scan swap.
 
@@ -69,3 +69,14 @@ scan swap.
      - not routed
      - 1,569,562
      - `place-12 <place-12.rst>`_
+   * - route-09
+     - E = 4
+     - GDS, whole sign-off
+     - 43,710
+     - +0.186 (sign-off, extracted)
+     - 0
+     - +0.060
+     - 20 edges over adjusted capacity, none over raw
+     - 0 router markers; sign-off drc passed
+     - 1,569,562
+     - `route-01 <route-01.rst>`_
