@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 all: place
 
 include tools/tools.mk
-include tools/poppy.mk
+include tools/xcheck.mk
 include flow/flow.mk
 
 # Test inputs
