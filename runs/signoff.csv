@@ -1,4 +1,34 @@
 name,figure,value
+care_area_decompressor,bench_ahb_core_wait_states,6
+care_area_decompressor,bench_beat_cycles,8192
+care_area_decompressor,bench_beats,8192
+care_area_decompressor,bench_cycles,8417
+care_area_decompressor,bench_drained_samples,5
+care_area_decompressor,bench_error_count_0,7
+care_area_decompressor,bench_error_count_1,4
+care_area_decompressor,bench_error_count_2,6
+care_area_decompressor,bench_error_count_3,1
+care_area_decompressor,bench_first_access_after_reset_error,1
+care_area_decompressor,bench_first_access_after_reset_wait_states,1
+care_area_decompressor,bench_flushed_beats,0
+care_area_decompressor,bench_latency_max,6
+care_area_decompressor,bench_latency_row0,6
+care_area_decompressor,bench_latency_row1,6
+care_area_decompressor,bench_latency_row2,6
+care_area_decompressor,bench_latency_row3,6
+care_area_decompressor,bench_latency_row4,6
+care_area_decompressor,bench_latency_row5,6
+care_area_decompressor,bench_latency_row6,6
+care_area_decompressor,bench_overlong_discards,44
+care_area_decompressor,bench_pixels_per_cycle,32
+care_area_decompressor,bench_resume_beat,1877
+care_area_decompressor,bench_resume_row,18
+care_area_decompressor,bench_row1_cycles,256
+care_area_decompressor,bench_row3_cycles,256
+care_area_decompressor,bench_row6_cycles,256
+care_area_decompressor,bench_row8_cycles,257
+care_area_decompressor,bench_stripe_major_beats,988
+care_area_decompressor,bench_stripe_major_beats_taken,160
 care_area_decompressor,cell_area_um2,1.0931e+06
 care_area_decompressor,core_area_um2,3.22859e+06
 care_area_decompressor,die_area_um2,3.37127e+06
