@@ -6,10 +6,12 @@ The whole sign-off command ran twice on the layout of route-09 (DEF sha256
 d54dbdf9...), which a clean checkout rebuilds bit for bit. Both runs passed 29
 checks and failed only ``record``. The first found no ``runs/signoff.csv``;
 the figures of slack, clocks, power, ir, placement and routing were then
-written with ``--record`` from a partial run. The second found the bench's,
-coverage's and the mutants' figures missing from it, and those were recorded
-next from runs on the same RTL. ``record`` stands in ``signoff/pending`` until
-a whole run compares them.
+written with ``--record`` from a partial run. The second listed 34 figures
+missing from it, first of all the bench's. The bench's 30 were recorded next
+from a bench run on the same RTL; a recording run of coverage and mutants, and
+one of size, structure and crossings, added no other figure, so up to four of
+the 34 are still to be found. ``record`` stands in ``signoff/pending`` until a
+whole run compares them.
 
 Lines of the second run::
 
