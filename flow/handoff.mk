@@ -8,9 +8,9 @@ HANDOFF_MODES = func shift
 HANDOFF_EXCERPTS ?= runs
 
 # Inputs of each revision
-# A layout stem names the flow's final views: .odb, .def, .gds, .v, _power.v
-# and the extraction (.spef nominal, _slow.spef and _fast.spef scaled). The
-# sign-off run gives the power table and the parasitics of the clock report.
+# A layout stem names the flow's final views: .odb, .def, .gds, .v and
+# _power.v. The sign-off run gives the extraction that it timed, the power
+# table, and the slacks that the hand-off reports must give again.
 HANDOFF_LAYOUT_a ?= $(BUILD)/final/$(DESIGN)
 HANDOFF_LAYOUT_b ?= $(BUILD)/revision_b/final/$(DESIGN)
 HANDOFF_EXTRA_SDC_a ?=
@@ -22,38 +22,44 @@ HANDOFF_SIGNOFF_b ?= $(BUILD)/signoff/revision_b
 HANDOFF_POWER_a ?= $(HANDOFF_SIGNOFF_a)/power/instances.tsv
 HANDOFF_POWER_b ?= $(HANDOFF_SIGNOFF_b)/power/instances.tsv
 HANDOFF_RUN_a ?= route-10
-HANDOFF_RUN_b ?= eco-01
+HANDOFF_RUN_b ?= eco-02
+
+# The layouts of release 1.0, which no later release changes
+HANDOFF_RELEASE_DEF_a = 11f2deb3ce0bfab8f8d917b9387baac7b967a0f2d5fe3ba45c494bd99912d67a
+HANDOFF_RELEASE_DEF_b = d4ada9eeffeb8ea2e1cc012e35cb0e686ccb1a5a5bcdc1a0e26e5d251c9fed50
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
 HANDOFF_WIDE_PITCH = 200
 
-.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) handoff-excerpts handoff-excerpt-tests handoff-force
+.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) handoff-excerpts handoff-excerpt-tests handoff-check-tests handoff-force
 handoff-force:
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
 # Files that the final stage writes beside its DEF
-$(addprefix $(BUILD)/final/$(DESIGN),.odb _power.v .spef _slow.spef _fast.spef): $(BUILD)/final/$(DESIGN).def
+$(addprefix $(BUILD)/final/$(DESIGN),.odb _power.v): $(BUILD)/final/$(DESIGN).def
 
 # Views, copies and SDC: $(1) revision
 define handoff_revision
-HANDOFF_VIEWS_$(1) = $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v .lef \
-	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_REPORTS_$(1) = $(addprefix $(HANDOFF)/$(1)/reports/,ir.txt clock_report.txt top_grid.txt \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=timing_$(mode)_%.txt)))
+HANDOFF_VIEWS_$(1) += $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v .lef \
+	$(HANDOFF_CORNERS:%=_%.spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
+HANDOFF_REPORTS_$(1) += $(addprefix $(HANDOFF)/$(1)/reports/,def_sha256.txt ir.txt clock_report.txt top_grid.txt \
+	sdc_check.txt signoff_match.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=timing_$(mode)_%.txt)))
 
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_REPORTS_$(1)) $(HANDOFF)/$(1)/inputs.txt
 	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_VIEWS_$(1))) > SHA256SUMS
 	@echo "handoff-$(1): views and reports in $(HANDOFF)/$(1)"
 
 # Where the views come from
-# The copies are made again whenever an input path changes, because a copy
-# from another layout can be newer than the files it stands for.
+# The copies are made again whenever an input path, the layout or the sign-off
+# run changes, because a copy from another layout can be newer than the files
+# it stands for.
 $(HANDOFF)/$(1)/work/sources.txt: handoff-force
 	mkdir -p $$(@D)
 	printf '%s\n' "layout $(HANDOFF_LAYOUT_$(1))" "power $(HANDOFF_POWER_$(1))" "sign-off $(HANDOFF_SIGNOFF_$(1))" \
 		"configuration $(HANDOFF_CONFIG_$(1))" "constraints $(HANDOFF_EXTRA_SDC_$(1))" > $$@.next
+	sha256sum $(HANDOFF_LAYOUT_$(1)).def $(HANDOFF_SIGNOFF_$(1))/report.json >> $$@.next
 	if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 
 $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v): $(HANDOFF)/$(1)/$(DESIGN)%: $(HANDOFF_LAYOUT_$(1))% \
@@ -61,21 +67,35 @@ $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v): $(HANDOFF)/$(
 	mkdir -p $$(@D)/reports
 	cp $$< $$@
 
-# The flow's nominal extraction serves the typical corner
-$(HANDOFF)/$(1)/$(DESIGN)_slow_1p08V_125C.spef: $(HANDOFF_LAYOUT_$(1))_slow.spef $(HANDOFF)/$(1)/work/sources.txt
-$(HANDOFF)/$(1)/$(DESIGN)_typ_1p20V_25C.spef: $(HANDOFF_LAYOUT_$(1)).spef $(HANDOFF)/$(1)/work/sources.txt
-$(HANDOFF)/$(1)/$(DESIGN)_fast_1p32V_m40C.spef: $(HANDOFF_LAYOUT_$(1))_fast.spef $(HANDOFF)/$(1)/work/sources.txt
-$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(DESIGN)_%.spef):
+# The extraction that sign-off timed, one file a corner
+$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(DESIGN)_%.spef): $(HANDOFF)/$(1)/$(DESIGN)_%.spef: \
+		$(HANDOFF_SIGNOFF_$(1))/parasitics/%.spef $(HANDOFF)/$(1)/work/sources.txt
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_EXTRA_SDC_$(1)) $(HANDOFF)/$(1)/work/sources.txt
-	{ echo "# Revision $(call uppercase,$(1)), $$* mode: $$(filter %.sdc,$$^), read in this order"; \
-		cat $$(filter %.sdc,$$^); } > $$@
+# The layout of release 1.0
+$(HANDOFF)/$(1)/reports/def_sha256.txt: $(HANDOFF)/$(1)/$(DESIGN).def
+	mkdir -p $$(@D)
+	python3 scripts/handoff_def_check.py $$< --sha256 $(HANDOFF_RELEASE_DEF_$(1)) > $$@.next || { cat $$@.next; exit 1; }
+	mv $$@.next $$@
+	cat $$@
 
-# Liberty views are timed without port drivers, because a driver on the
-# clock port would count into every arc of the view.
-$(HANDOFF)/$(1)/work/func_model.sdc: $(HANDOFF)/$(1)/$(DESIGN)_func.sdc
-	grep -v set_driving_cell $$< > $$@
+# Constraints that stand alone are checked against the project's
+$(HANDOFF)/$(1)/reports/sdc_check.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(HANDOFF)/$(1)/work/project_$(mode)_$(corner).tsv $(HANDOFF)/$(1)/work/handoff_$(mode)_$(corner).tsv)) \
+		scripts/port_slack_compare.py
+	python3 scripts/port_slack_compare.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(mode)/$(corner)=$(HANDOFF)/$(1)/work/project_$(mode)_$(corner).tsv,$(HANDOFF)/$(1)/work/handoff_$(mode)_$(corner).tsv)) \
+		> $$@.next || { cat $$@.next; exit 1; }
+	mv $$@.next $$@
+	cat $$@
+
+# The hand-off timing reports give sign-off's slacks
+$(HANDOFF)/$(1)/reports/signoff_match.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/reports/timing_$(mode)_%.txt)) \
+		$(HANDOFF_SIGNOFF_$(1))/report.json scripts/handoff_signoff_match.py
+	python3 scripts/handoff_signoff_match.py $(HANDOFF)/$(1)/reports --signoff $(HANDOFF_SIGNOFF_$(1))/report.json \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $$@.next || { cat $$@.next; exit 1; }
+	mv $$@.next $$@
+	cat $$@
 
 $(HANDOFF)/$(1)/$(DESIGN).lef: $(HANDOFF)/$(1)/$(DESIGN).odb flow/handoff_abstract.tcl
 	HANDOFF_LAYOUT=$$< HANDOFF_LEF=$$@ FLOW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_abstract.tcl \
@@ -100,7 +120,7 @@ $(HANDOFF)/$(1)/inputs.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/work/p
 		echo "feed points: $(HANDOFF_CONFIG_$(1))"; \
 		echo "constraints added to each mode: $$(or $(HANDOFF_EXTRA_SDC_$(1)),none)"; \
 		for corner in $(HANDOFF_CORNERS); do \
-			echo "spef $$$$corner: $$$$(grep -m1 '^\*C_UNIT' $(HANDOFF)/$(1)/$(DESIGN)_$$$$corner.spef)"; done; \
+			echo "spef $$$$corner: $(HANDOFF_SIGNOFF_$(1))/parasitics/$$$$corner.spef, sign-off's extraction"; done; \
 		echo; sha256sum $$(filter-out $(HANDOFF)/% handoff-force,$$^) $(HANDOFF)/$(1)/work/power.tsv; } > $$@
 
 # The sign-off run's power table, kept beside the IR report that used it
@@ -110,27 +130,35 @@ endef
 
 uppercase = $(subst a,A,$(subst b,B,$(1)))
 
-# Timing of one mode at one corner: $(1) revision, $(2) mode, $(3) corner
-define handoff_timing
-$(HANDOFF)/$(1)/reports/timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(DESIGN).odb $(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
-		$(HANDOFF)/$(1)/$(DESIGN)_$(2).sdc flow/handoff_timing.tcl flow/handoff_corner.tcl
-	mkdir -p $$(@D)
-	HANDOFF_LAYOUT=$(HANDOFF)/$(1)/$(DESIGN).odb HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
-		HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(1)/$(DESIGN)_$(2).sdc HANDOFF_REPORT=$$@ \
-		FLOW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl \
-		> $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log; rm -f $$@; exit 1; }
-endef
+# One mode at one corner: $(1) revision, $(2) mode, $(3) corner
+# The project's constraints are read first, in a session that also gives the
+# clock edges of their port budgets. The hand-off constraints are written
+# from them with those edges resolved, and timed again in a session of their
+# own for the port-group check and the timing report.
+define handoff_mode_corner
+HANDOFF_SESSION_$(1)_$(3) = HANDOFF_DEF=$(HANDOFF)/$(1)/$(DESIGN).def HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
+	HANDOFF_CORNER=$(3) FLOW_THREADS=$(HANDOFF_THREADS)
 
-# Liberty view of one corner, in a session of its own: $(1) revision, $(2) corner
-define handoff_liberty
-$(HANDOFF)/$(1)/$(DESIGN)_$(2).lib: $(HANDOFF)/$(1)/$(DESIGN).odb $(HANDOFF)/$(1)/$(DESIGN)_$(2).spef \
-		$(HANDOFF)/$(1)/work/func_model.sdc flow/handoff_model.tcl flow/handoff_corner.tcl
-	HANDOFF_LAYOUT=$(HANDOFF)/$(1)/$(DESIGN).odb HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(2).spef \
-		HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF)/$(1)/work/func_model.sdc HANDOFF_LIBERTY=$$@ \
-		FLOW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_model.tcl \
-		> $(HANDOFF)/$(1)/work/model_$(2).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/$(1)/work/model_$(2).log; rm -f $$@; exit 1; }
+$(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
+		constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) flow/handoff_port_slack.tcl flow/handoff_corner.tcl
+	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC="constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))" HANDOFF_PORT_SLACK=$$@ \
+		$(PNR) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+
+$(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv constraints/$(2).sdc \
+		$(HANDOFF_EXTRA_SDC_$(1)) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) --edges $$< \
+		--title "Revision $(call uppercase,$(1)), $(2) mode at $(3)" > $$@.next || { cat $$@.next; exit 1; }
+	mv $$@.next $$@
+
+$(HANDOFF)/$(1)/work/handoff_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc flow/handoff_port_slack.tcl
+	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC=$$< HANDOFF_PORT_SLACK=$$@ \
+		$(PNR) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+
+$(HANDOFF)/$(1)/reports/timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc flow/handoff_timing.tcl flow/handoff_corner.tcl
+	mkdir -p $$(@D)
+	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC=$$< HANDOFF_REPORT=$$@ \
+		$(PNR) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log; rm -f $$@; exit 1; }
 endef
 
 # Static IR drop of both rails: $(1) revision
@@ -179,13 +207,11 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_ir,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_clock,$(revision))))
-$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
-	$(eval $(call handoff_liberty,$(revision),$(corner)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	$(eval $(call handoff_timing,$(revision),$(mode),$(corner))))))
+	$(eval $(call handoff_mode_corner,$(revision),$(mode),$(corner))))))
 
 # Missing sign-off outputs fail with their name
-$(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) \
+$(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) $(HANDOFF_SIGNOFF_$(revision))/report.json \
 		$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(revision))/parasitics/%.spef))):
 	@echo "handoff: FAIL, $@ is missing: run the sign-off command on that layout first"
 	@exit 1
@@ -205,3 +231,28 @@ handoff-excerpt-tests: handoff-a
 	sed -i '/^worst slack min/d' $(HANDOFF_TESTS)/reports/timing_shift_fast_1p32V_m40C.txt
 	! python3 scripts/handoff_excerpts.py $(HANDOFF_TESTS) --out $(HANDOFF_TESTS)/excerpt.rst > $(HANDOFF_TESTS)/excerpt.log
 	grep 'FAIL, .*timing_shift_fast_1p32V_m40C.txt has no "worst slack min" line' $(HANDOFF_TESTS)/excerpt.log
+
+# The hand-off checks seen to fail: a DEF with one byte changed, a port budget
+# moved by 0.1 ns, and a timing report 2 ps off sign-off
+handoff-check-tests: handoff-a
+	rm -rf $(HANDOFF_TESTS)/checks
+	mkdir -p $(HANDOFF_TESTS)/checks/reports
+	sed '1s/$$/ /' $(HANDOFF)/a/$(DESIGN).def > $(HANDOFF_TESTS)/checks/changed.def
+	! python3 scripts/handoff_def_check.py $(HANDOFF_TESTS)/checks/changed.def --sha256 $(HANDOFF_RELEASE_DEF_a) \
+		> $(HANDOFF_TESTS)/checks/def.log
+	grep 'FAIL, the DEF differs from the released layout' $(HANDOFF_TESTS)/checks/def.log
+	python3 tests/cases/budget_moved/make_case.py $(HANDOFF)/a/$(DESIGN)_func_slow_1p08V_125C.sdc \
+		$(HANDOFF_TESTS)/checks/budget_moved.sdc
+	$(HANDOFF_SESSION_a_slow_1p08V_125C) HANDOFF_SDC=$(HANDOFF_TESTS)/checks/budget_moved.sdc \
+		HANDOFF_PORT_SLACK=$(HANDOFF_TESTS)/checks/budget_moved.tsv $(PNR) flow/handoff_port_slack.tcl \
+		> $(HANDOFF_TESTS)/checks/budget_moved.log 2>&1
+	! python3 scripts/port_slack_compare.py \
+		func/slow_1p08V_125C=$(HANDOFF)/a/work/project_func_slow_1p08V_125C.tsv,$(HANDOFF_TESTS)/checks/budget_moved.tsv \
+		> $(HANDOFF_TESTS)/checks/budget_compare.log
+	grep 'FAIL func/slow_1p08V_125C: pix_ready (input) setup' $(HANDOFF_TESTS)/checks/budget_compare.log
+	cp $(HANDOFF)/a/reports/timing_*.txt $(HANDOFF_TESTS)/checks/reports/
+	python3 tests/cases/slack_shifted/make_case.py $(HANDOFF_TESTS)/checks/reports/timing_func_fast_1p32V_m40C.txt
+	! python3 scripts/handoff_signoff_match.py $(HANDOFF_TESTS)/checks/reports --signoff $(HANDOFF_SIGNOFF_a)/report.json \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $(HANDOFF_TESTS)/checks/match.log
+	grep 'func   fast_1p32V_m40C   min .*FAIL' $(HANDOFF_TESTS)/checks/match.log
+	@echo "handoff-check-tests: the DEF, constraint and sign-off checks each failed on their bad input"

@@ -1,4 +1,4 @@
-# One corner of the routed block: its Liberty, the database, parasitics and SDC
+# One corner of the routed block: its Liberty, the layout, parasitics and SDC
 
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -13,10 +13,17 @@ set corner_libs [dict create \
         $kit/sg13g2_sram/lib/${run_list_master}_typ_1p20V_25C.lib \
         $kit/sg13g2_sram/lib/${code_buffer_master}_typ_1p20V_25C.lib] \
     fast_1p32V_m40C $fast_libs]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_db $::env(HANDOFF_LAYOUT)
+
+# The layout is read from its DEF, because the extraction that sign-off
+# writes names nodes that the flow's database does not join.
+read_def $::env(HANDOFF_DEF)
 set_thread_count $::env(FLOW_THREADS)
 
 # Parasitics and constraints
@@ -31,3 +38,5 @@ foreach sdc $::env(HANDOFF_SDC) {
 }
 read_spef $spef
 set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
