@@ -42,10 +42,11 @@ $(addprefix $(BUILD)/final/$(DESIGN),.odb _power.v): $(BUILD)/final/$(DESIGN).de
 
 # Views, copies and SDC: $(1) revision
 define handoff_revision
-HANDOFF_VIEWS_$(1) += $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v .lef \
+HANDOFF_VIEWS_$(1) = $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v .lef .scandef \
 	$(HANDOFF_CORNERS:%=_%.spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
-HANDOFF_REPORTS_$(1) += $(addprefix $(HANDOFF)/$(1)/reports/,def_sha256.txt ir.txt clock_report.txt top_grid.txt \
-	sdc_check.txt signoff_match.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=timing_$(mode)_%.txt)))
+HANDOFF_REPORTS_$(1) = $(addprefix $(HANDOFF)/$(1)/reports/,def_sha256.txt ir.txt clock_report.txt top_grid.txt \
+	sdc_check.txt signoff_match.txt scan_chains.txt scan_check.txt scan_structure.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=timing_$(mode)_%.txt)))
 
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_REPORTS_$(1)) $(HANDOFF)/$(1)/inputs.txt
 	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_VIEWS_$(1))) > SHA256SUMS
