@@ -16,6 +16,7 @@ include tools/xcheck.mk
 include flow/flow.mk
 include flow/signoff_reports.mk
 include flow/handoff.mk
+include flow/handoff_views.mk
 include flow/handoff_scan.mk
 include eco/eco.mk
 

@@ -134,31 +134,37 @@ uppercase = $(subst a,A,$(subst b,B,$(1)))
 # One mode at one corner: $(1) revision, $(2) mode, $(3) corner
 # The project's constraints are read first, in a session that also gives the
 # clock edges of their port budgets. The hand-off constraints are written
-# from them with those edges resolved, and timed again in a session of their
-# own for the port-group check and the timing report.
+# from them with those edges resolved, checked to name the reference pins that
+# the sign-off run resolved, and timed again in a session of their own for the
+# port-group check and the timing report. These sessions run in OpenROAD, as
+# sign-off's do: the router's session resolves other reference pins, which
+# moves output slacks by up to 0.13 ns through the common clock path.
+HANDOFF_TIMER = $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit
 define handoff_mode_corner
 HANDOFF_SESSION_$(1)_$(3) = HANDOFF_DEF=$(HANDOFF)/$(1)/$(DESIGN).def HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
 	HANDOFF_CORNER=$(3) FLOW_THREADS=$(HANDOFF_THREADS)
+HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3) = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(3)/effective.sdc
 
 $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
 		constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) flow/handoff_port_slack.tcl flow/handoff_corner.tcl
 	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC="constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))" HANDOFF_PORT_SLACK=$$@ \
-		$(PNR) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+		$(HANDOFF_TIMER) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
 
 $(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv constraints/$(2).sdc \
-		$(HANDOFF_EXTRA_SDC_$(1)) scripts/handoff_sdc.py
+		$(HANDOFF_EXTRA_SDC_$(1)) $$(HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3)) scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) --edges $$< \
+		--signoff-sdc $$(HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3)) \
 		--title "Revision $(call uppercase,$(1)), $(2) mode at $(3)" > $$@.next || { cat $$@.next; exit 1; }
 	mv $$@.next $$@
 
 $(HANDOFF)/$(1)/work/handoff_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc flow/handoff_port_slack.tcl
 	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC=$$< HANDOFF_PORT_SLACK=$$@ \
-		$(PNR) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+		$(HANDOFF_TIMER) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
 
 $(HANDOFF)/$(1)/reports/timing_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc flow/handoff_timing.tcl flow/handoff_corner.tcl
 	mkdir -p $$(@D)
 	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC=$$< HANDOFF_REPORT=$$@ \
-		$(PNR) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log 2>&1 \
+		$(HANDOFF_TIMER) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/work/timing_$(2)_$(3).log; rm -f $$@; exit 1; }
 endef
 
@@ -213,7 +219,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreac
 
 # Missing sign-off outputs fail with their name
 $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) $(HANDOFF_SIGNOFF_$(revision))/report.json \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(revision))/parasitics/%.spef))):
+		$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(revision))/parasitics/%.spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(revision))/timing/$(mode)/%/effective.sdc)))):
 	@echo "handoff: FAIL, $@ is missing: run the sign-off command on that layout first"
 	@exit 1
 
@@ -234,7 +241,8 @@ handoff-excerpt-tests: handoff-a
 	grep 'FAIL, .*timing_shift_fast_1p32V_m40C.txt has no "worst slack min" line' $(HANDOFF_TESTS)/excerpt.log
 
 # The hand-off checks seen to fail: a DEF with one byte changed, a port budget
-# moved by 0.1 ns, and a timing report 2 ps off sign-off
+# moved by 0.1 ns, budgets counted from another register, and a timing report
+# 2 ps off sign-off
 handoff-check-tests: handoff-a
 	rm -rf $(HANDOFF_TESTS)/checks
 	mkdir -p $(HANDOFF_TESTS)/checks/reports
@@ -245,12 +253,17 @@ handoff-check-tests: handoff-a
 	python3 tests/cases/budget_moved/make_case.py $(HANDOFF)/a/$(DESIGN)_func_slow_1p08V_125C.sdc \
 		$(HANDOFF_TESTS)/checks/budget_moved.sdc
 	$(HANDOFF_SESSION_a_slow_1p08V_125C) HANDOFF_SDC=$(HANDOFF_TESTS)/checks/budget_moved.sdc \
-		HANDOFF_PORT_SLACK=$(HANDOFF_TESTS)/checks/budget_moved.tsv $(PNR) flow/handoff_port_slack.tcl \
+		HANDOFF_PORT_SLACK=$(HANDOFF_TESTS)/checks/budget_moved.tsv $(HANDOFF_TIMER) flow/handoff_port_slack.tcl \
 		> $(HANDOFF_TESTS)/checks/budget_moved.log 2>&1
 	! python3 scripts/port_slack_compare.py \
 		func/slow_1p08V_125C=$(HANDOFF)/a/work/project_func_slow_1p08V_125C.tsv,$(HANDOFF_TESTS)/checks/budget_moved.tsv \
 		> $(HANDOFF_TESTS)/checks/budget_compare.log
 	grep 'FAIL func/slow_1p08V_125C: pix_ready (input) setup' $(HANDOFF_TESTS)/checks/budget_compare.log
+	python3 tests/cases/reference_moved/make_case.py $(HANDOFF)/a/work/project_func_slow_1p08V_125C.tsv \
+		$(HANDOFF_TESTS)/checks/reference_moved.tsv 'u_core_reset.stage_second$$_DFF_PN0_/CLK'
+	! python3 scripts/handoff_sdc.py constraints/func.sdc --edges $(HANDOFF_TESTS)/checks/reference_moved.tsv \
+		--signoff-sdc $(HANDOFF_SIGNOFF_SDC_a_func_slow_1p08V_125C) --title test > $(HANDOFF_TESTS)/checks/reference_moved.log
+	grep 'FAIL, core_edge: the sign-off run counted clk_core budgets from' $(HANDOFF_TESTS)/checks/reference_moved.log
 	cp $(HANDOFF)/a/reports/timing_*.txt $(HANDOFF_TESTS)/checks/reports/
 	python3 tests/cases/slack_shifted/make_case.py $(HANDOFF_TESTS)/checks/reports/timing_func_fast_1p32V_m40C.txt
 	! python3 scripts/handoff_signoff_match.py $(HANDOFF_TESTS)/checks/reports --signoff $(HANDOFF_SIGNOFF_a)/report.json \

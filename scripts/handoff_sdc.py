@@ -44,6 +44,22 @@ def read_edges(path):
     return edges
 
 
+def check_signoff(path, edges):
+    """The sign-off run's own reading of the project's constraints must name the same reference pins."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f'no constraints of the sign-off run to compare with: {error}')
+    for variable, (clock, form) in edges.items():
+        clock_form = r'-clock (?:\[get_clocks \{?' + re.escape(clock) + r'\}?\]|\{?' + re.escape(clock) + r'\}?) '
+        found = set(re.findall(clock_form + r'.*?-reference_pin \[get_pins \{([^}]+)\}\]', text))
+        pin = re.search(r'\{(.+)\}\]$', form).group(1)
+        if not found:
+            fail(f'{path} sets no budget against a reference pin of {clock}')
+        if found != {pin}:
+            fail(f'{variable}: the sign-off run counted {clock} budgets from {", ".join(sorted(found))}, this session from {pin}')
+
+
 def resolve(path, edges):
     text = open(path).read()
     text = TREE_DEFAULT.sub('', text)
@@ -71,9 +87,12 @@ def main():
     parser.add_argument('sdc', nargs='+', help="the mode's constraint files, in reading order")
     parser.add_argument('--edges', required=True, help='port slack table of the session that read them')
     parser.add_argument('--title', required=True)
+    parser.add_argument('--signoff-sdc', help="the sign-off run's effective constraints of the same mode and corner")
     args = parser.parse_args()
 
     edges = read_edges(args.edges)
+    if args.signoff_sdc:
+        check_signoff(args.signoff_sdc, edges)
     body = '\n'.join(resolve(path, edges) for path in args.sdc)
     for word in LEFTOVERS:
         if word in body:
