@@ -13,7 +13,10 @@ places either one in the same spot.
 ``build/handoff/a`` and ``build/handoff/b``. This note says what is in them,
 how each file is made and what the top must provide around the block. The
 ports, clocks and resets themselves are described in *Care-area decompressor:
-integration notes*.
+integration notes*. Since release 1.0.1 every view stands on its own: the
+constraints source nothing, the parasitics are the ones that sign-off timed,
+and the Liberty views and the scan description are checked against the
+block.
 
 Views
 =====
@@ -53,36 +56,84 @@ names the layout, the constraints and the sign-off run that they came from.
        -bloat_occupied_layers``)
    * - ``care_area_decompressor_<corner>.spef``
      - Parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-     - ``make final`` (``flow/final.tcl``), copied and named by corner
-   * - ``care_area_decompressor_<corner>.lib``
-     - Liberty view of the block at that corner, in the functional mode
-     - ``flow/handoff_model.tcl`` (``write_timing_model``)
-   * - ``care_area_decompressor_func.sdc``, ``_shift.sdc``
-     - Constraints of each mode. The first line names the files that were
-       joined.
-     - ``constraints/``, joined in ``flow/handoff.mk``
+       ``fast_1p32V_m40C``, the extraction that the sign-off run timed
+     - the sign-off command (``parasitics/<corner>.spef`` of its run), copied
+   * - ``care_area_decompressor_<mode>_<corner>.lib``
+     - Liberty view of the block in the ``func`` or ``shift`` mode at that
+       corner
+     - ``flow/handoff_view.tcl`` (``write_timing_model``)
+   * - ``care_area_decompressor_<mode>_<corner>.sdc``
+     - Constraints of each mode at each corner, with every port budget
+       written out and nothing sourced
+     - ``scripts/handoff_sdc.py``, from ``constraints/``
+   * - ``care_area_decompressor.scandef``
+     - The scan chains in DEF ``SCANCHAINS`` syntax
+     - ``scripts/scan_description.py``
 
-The SPEF files are the flow's own extraction with the kit's rules. The
-typical one is the nominal extraction. The slow and fast ones are the same
-file with the capacitance scaled by 1.12 and 0.88 in its ``*C_UNIT`` line, as
-sign-off reads the kit's corners. Resistance is not scaled.
+Constraints
+-----------
 
-Each Liberty view is written in a session with only its own corner's Liberty
-and SPEF loaded, because with several corners loaded the fast view takes the
-slow corner's clock-to-output times and hides hold misses at the top. The SDC
-of that session is the functional one without its ``set_driving_cell`` line,
-because a driver on the clock port would be counted into every arc of the
-view. The SRAMs have no view at -40 C, so the fast corner uses their -55 C
-view, as sign-off does.
+The project's constraints count each port budget from the clock arrival at
+one register of the block, the one nearest the mean arrival of all its
+registers at that corner. They find that register through the sign-off
+command's SDC procedures, which a top on another machine does not have. The
+hand-off constraints name it instead (``set_input_delay -clock clk_core
+-reference_pin [get_pins {...}]``), a form that any timer reads. Because the
+register nearest the mean differs from corner to corner, each mode has one
+file per corner. Revision B's files also hold ``constraints/revision_b.sdc``,
+which raises the hold uncertainty to 0.06 ns and sets the 0.9 ns transition
+limit.
 
-Revision B's SDC of each mode is revision A's followed by
-``constraints/revision_b.sdc``, which raises the hold uncertainty to 0.06 ns
-and sets the 0.9 ns transition limit. Its Liberty views carry that limit on
-every pin. Both modes' SDCs source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) so that the port budgets count from the mean clock
-arrival at the block's registers. A top that reads these SDCs on another
-machine needs that file, or the port delays of the table below.
+A session on the routed layout with sign-off's extraction reads the project's
+constraints for each mode and corner and records the registers that they
+resolved. ``scripts/handoff_sdc.py`` writes the hand-off file from the same
+constraints with those registers in place of the procedure calls, and checks
+that they are the ones that the sign-off run's own session resolved. A second
+session then reads the hand-off file, and the worst setup and hold slack of
+each of the 27 port groups (a bus or a single port) must equal the project's
+within 1 ps. Both revisions pass at every mode and corner with no difference
+at all (``reports/sdc_check.txt``). These sessions run in OpenROAD, as
+sign-off's own do. The router's timer resolved other registers at every
+corner and gave output checks less credit for the clock path that they share
+with the register, which left its output slacks up to 0.13 ns below
+sign-off's.
+
+Parasitics and timing reports
+-----------------------------
+
+The SPEF files are sign-off's own extraction with the kit's rules and via
+resistances, one file for each corner. Release 1.0 handed off the flow's
+extraction, whose slow and fast files only scaled the capacitance, and read
+setup 0.09 ns lower than sign-off at the slow corner. That extraction is no
+longer handed off. The timing reports of the hand-off, one session for each
+mode and corner on the hand-off DEF, SPEF and SDC, now give sign-off's worst
+slacks within 1 ps in both revisions (``reports/signoff_match.txt``):
+
+======================  =======  ========  ========  ========  ==========
+Worst slack (ns)        Mode     slow      typical   fast      Revision
+======================  =======  ========  ========  ========  ==========
+Setup and recovery      func     0.2486    2.0717    2.8688    A and B
+Hold and removal        func     0.2143    0.1182    0.0310    A
+Hold and removal        func     0.1943    0.0982    0.0241    B
+Setup and recovery      shift    5.6393    6.1997    6.4930    A and B
+Hold and removal        shift    0.2144    0.1182    0.0310    A
+Hold and removal        shift    0.1944    0.0982    0.0241    B
+======================  =======  ========  ========  ========  ==========
+
+Revision B's hold is lower because of its 60 ps of uncertainty. Total
+negative slack is 0 everywhere, and no pin is over a transition, capacitance
+or fanout limit.
+
+Layout
+------
+
+The hand-off also checks that each revision's DEF is byte for byte the one of
+release 1.0 (``reports/def_sha256.txt``): sha256 ``11f2deb3ce0bfab8...`` for
+revision A (route-10) and ``d4ada9eeffeb8ea2...`` for revision B (eco-02).
+``make handoff-check-tests`` shows this check, the constraint check and the
+comparison with sign-off failing on a DEF with one byte changed, a
+``pix_ready`` budget moved by 0.1 ns, budgets counted from another register,
+and a timing report 2 ps off sign-off.
 
 Reports
 =======
@@ -96,9 +147,28 @@ Reports
      - Made by
    * - ``reports/timing_<mode>_<corner>.txt``
      - Worst and total setup and hold slack, transition, capacitance and
-       fanout violators, and the five worst paths of each group, on the
-       hand-off SPEF. One session for each mode and corner.
+       fanout violators, and the five worst paths of each group, with the
+       hand-off SDC and SPEF. One session for each mode and corner.
      - ``flow/handoff_timing.tcl``
+   * - ``reports/signoff_match.txt``
+     - The worst slacks of those reports against the sign-off run's
+     - ``scripts/handoff_signoff_match.py``
+   * - ``reports/sdc_check.txt``
+     - Worst slack of every port group with the hand-off SDC against the
+       project's
+     - ``flow/handoff_port_slack.tcl``, ``scripts/port_slack_compare.py``
+   * - ``reports/def_sha256.txt``
+     - The DEF against release 1.0's
+     - ``scripts/handoff_def_check.py``
+   * - ``reports/view_check.txt``
+     - Every port check of the Liberty views in a stub top against flat
+       timing
+     - ``flow/handoff_view_*.tcl``, ``scripts/handoff_view_check.py``
+   * - ``reports/scan_chains.txt``, ``scan_check.txt``, ``scan_structure.txt``
+     - The chain table, the check of the SCANDEF against the routed netlist,
+       and the test structure that the top's ATPG sees
+     - ``scripts/scan_description.py``, ``scan_check.py``,
+       ``scan_structure.py``
    * - ``reports/clock_report.txt``, ``reports/clock/``
      - Insertion delay and skew of ``clk_core`` and the insertion delay of
        ``clk_fabric`` at every corner, the SRAM clock lead in each band, and
@@ -133,24 +203,23 @@ Building
 
 ``make handoff`` builds both revisions, and ``make handoff-a`` or
 ``make handoff-b`` one of them. Revision A's views come from ``build/final``
-and revision B's from ``build/revision_b/final``. The reports also need the
-revision's whole sign-off run for the power table and the parasitics of the
-clock report, ``build/signoff/revision_a`` for revision A (``make signoff``) and
-``build/signoff/revision_b`` for revision B (``make signoff-b``). Each input
-is a make variable (``HANDOFF_LAYOUT_a``, ``HANDOFF_SIGNOFF_a``,
-``HANDOFF_CONFIG_a``, ``HANDOFF_EXTRA_SDC_b`` and so on), so a layout made
-elsewhere can be handed off too::
+and revision B's from ``build/revision_b/final``. The views and reports also
+need the revision's whole sign-off run, for its extraction, its power table,
+its reading of the constraints and its slacks: ``build/signoff/revision_a``
+for revision A and ``build/signoff/revision_b`` for revision B (``make
+signoff``). Each input is a make variable (``HANDOFF_LAYOUT_a``,
+``HANDOFF_SIGNOFF_a``, ``HANDOFF_CONFIG_a``, ``HANDOFF_EXTRA_SDC_b`` and so
+on), so a layout made elsewhere can be handed off too::
 
     make handoff-a HANDOFF_LAYOUT_a=/path/to/final/care_area_decompressor \
         HANDOFF_SIGNOFF_a=build/signoff/revision_a HANDOFF_RUN_a=route-10
 
-The sessions run one after another with three threads by default. For
-release 1.0 both revisions took 13 minutes together with two threads, beside
-two sign-off runs. The IR session took three minutes a
-revision, most of it in reading the DEF. The six sessions of the clock report
-took 17 s, and each timing or Liberty session 2 to 5 s. A view is copied again
-whenever the layout or sign-off run named for it changes, so a hand-off of
-another layout never leaves stale copies behind.
+With ``make -j4 handoff`` and three threads a session, both revisions took
+6 minutes for release 1.0.1. The 36 OpenROAD timing sessions took about 45 s
+each, most of it in reading the DEF and SPEF, the IR session three minutes a
+revision, and each router session for the views a few seconds. A view is
+copied again whenever the path, the layout's DEF or the sign-off run named for
+it changes, so a hand-off of another layout never leaves stale copies behind.
 
 What the top must provide
 =========================
@@ -323,49 +392,323 @@ its own clock. ``pix_ready`` is the one input that is not registered at the
 edge, so its 4.29 ns inside the block are a path to the output registers of
 all four lanes.
 
-Timing of the views
-===================
 
-On the hand-off SPEF the two revisions have these worst slacks in ns:
+Timing views
+============
 
-===========================  =======  ========  ========  ========  ==========
-Check                        Mode     slow      typical   fast      Revision
-===========================  =======  ========  ========  ========  ==========
-Setup, recovery and gating   func     0.157     2.053     2.858     A and B
-Hold and removal             func     0.231     0.128     0.034     A
-Hold and removal             func     0.211     0.108     0.028     B
-Setup, recovery and gating   shift    5.654     6.196     6.491     A and B
-Hold and removal             shift    0.231     0.128     0.034     A
-Hold and removal             shift    0.211     0.108     0.028     B
-===========================  =======  ========  ========  ========  ==========
+Each revision comes with one Liberty view of the block for each mode and
+corner, six in all. The router's timing model writer makes each one from the
+hand-off DEF, SPEF and SDC of that mode and corner, in a session that loads
+only that corner's Liberty, because with several corners loaded the fast view
+takes the slow corner's clock-to-output times and hides hold misses at the
+top. The SDC is read without its ``set_driving_cell`` lines. Every view names
+its cell ``care_area_decompressor``, as the LEF and the netlist do, and its
+library ``care_area_decompressor_<mode>_<corner>``. The top reads the ``func``
+views in its functional sessions and the ``shift`` views in its shift
+sessions, never both in one session.
 
-Revision B's hold is lower because of its 60 ps of uncertainty. Total negative
-slack is 0 everywhere, and no pin is over a transition, capacitance or fanout
-limit. The worst setup path at the slow corner is the recovery check of a run
-FIFO register against the core reset tree. On the sign-off run's parasitics
-both revisions have +0.249 ns of setup slack, on an output-stage clock gate,
-so the hand-off SPEF reads the slow corner about 0.09 ns lower than sign-off
-does. At the fast corner sign-off reads hold 3 to 4 ps lower, +0.031 ns for
-revision A and +0.024 ns for revision B.
+What a view carries
+-------------------
+
+We wrote the slow functional view of revision A again with one part of its
+SDC changed at a time and compared the views arc by arc (``make
+handoff-view-contents``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Part of the block's timing
+     - In the view
+     - At the top
+   * - Clock insertion
+     - Clock-to-output arcs run from the block's clock pin through its tree.
+       Setup and hold arcs count from the clock pin with the tree taken off.
+     - The top sets no latency for the block.
+   * - 5% OCV derates
+     - In all 264 setup and hold arcs, the minimum period and the pulse
+       width, but not in the 604 clock-to-output arcs
+     - The top keeps its cell and net delay derates, which then derate the
+       clock-to-output arcs as flat timing does, and sets no check derate.
+   * - Port budgets, drivers, clock uncertainty
+     - None in the arcs. Budgets moved by over 1 ns and drivers on every
+       input gave the same view byte for byte. The uncertainty changes only
+       the minimum period.
+     - The top's own
+   * - Case analysis
+     - The mode's, so ``scan_en`` and ``test_mode`` have no arcs
+     - The top holds ``scan_en`` and ``test_mode`` as the mode does.
+   * - Path exceptions
+     - Those from ports hold, so the raw resets have no removal arc in the
+       functional view. Exceptions to inner pins (the crossings) are left
+       out, which moves no port check outside the tolerance below.
+     - See the raw resets below.
+
+Without the top's delay derates the outputs of the slow functional view came
+out 111 to 195 ps optimistic, and ``make handoff-view-tests`` keeps that top
+as a failing case.
+
+How the views are checked
+-------------------------
+
+A stub top (``care_area_decompressor_stub``, written from the LEF's pins by
+``scripts/handoff_view_top.py``) ties every block pin to a top port of the
+same name. The top session reads the technology LEF, the block's LEF, the
+kit's cell Liberty of the corner, the view and the stub, and times every
+port. Its SDC is the flat constraints with each port budget turned into a
+number against the clock port: an input's late budget adds the late clock
+arrival at the budget's reference register, and its early budget the early
+one, and an output's budgets take them off the other way round. The flat
+session times the same ports on the hand-off DEF with sign-off's extraction
+and the hand-off SDC. Both sessions run in the router.
+
+``scripts/handoff_view_check.py`` compares the two slacks of every port bit
+and check, 902 per mode and corner. A view's slack must be within 10 ps of
+flat timing. A view gives each arc as a table over slew and load, so some
+interpolation error remains, and 10 ps is a quarter of revision A's 40 ps
+hold uncertainty. A share of the arc, such as 2%, would allow from 6 ps on
+the shortest arcs to over 90 ps on the 4.7 ns ones, while an error costs the
+top the same margin whatever the arc's length. The check fails on a
+difference outside the tolerance without a listed cause, on a port or check
+that is timed on one side only, and on a missing table.
+``make handoff-view-tests`` shows it failing on an arc moved by 50 ps, a pin
+with its arcs dropped, the slow view timed at the fast corner, a top without
+derates and a missing table.
+
+Results
+-------
+
+Every one of the 5,412 port checks of each revision passed
+(``reports/view_check.txt``, runs route-10 and eco-02). The table gives the
+view's slack minus the flat slack, with the raw resets left out and each
+output's common-path credit (below) taken off.
+
+========  =====  ================  ======================  ======================
+Revision  Mode   Corner            Difference (ps)         Output credit (ps)
+========  =====  ================  ======================  ======================
+A         both   slow_1p08V_125C   -7.3 to +4.2            57.0 to 141.8
+A         both   typ_1p20V_25C     -5.4 to +3.3            35.9 to 102.8
+A         both   fast_1p32V_m40C   -3.9 to +2.6            24.4 to 50.4
+B         both   slow_1p08V_125C   -7.5 to +4.2            57.0 to 141.8
+B         both   typ_1p20V_25C     -5.7 to +3.4            35.9 to 102.8
+B         both   fast_1p32V_m40C   -4.1 to +2.6            24.4 to 50.4
+========  =====  ================  ======================  ======================
+
+``pix_ready`` is the one input that is not registered at the edge. It reaches
+36 endpoints, all in ``u_pixel_pipeline.u_output_stage``: the credit and beat
+counters, the enables of the eight output and skid clock gates, ``pix_valid``,
+``pix_last`` and the stage's control flops. Its setup slack, 0.675 ns at the
+slow corner to ``flushing``, is the block's worst port slack, and the view
+gives it within 3.4 ps.
+
+Checks outside the tolerance
+----------------------------
+
+Outputs, ``scan_out`` included, read 24 to 146 ps worse in the view in every
+mode and corner. The flat budget counts from the clock pin of a register
+inside the block, and the output's own register shares the clock tree with it
+down to where the branches split, so flat timing takes that shared part off
+as clock reconvergence pessimism. At the top the budget counts from the clock
+port and nothing is shared. With each output's credit added back, every
+output is within 7.5 ps. The view is on the safe side here.
+
+The raw resets ``rst_core_n`` and ``rst_fabric_n`` read 0.69 to 1.73 ns
+better in the functional views. Flat timing bounds them by
+``set_max_delay 7.0 -ignore_clock_latency`` to the reset synchronizers. The
+view cannot hold such a bound, so it gives a recovery arc against the clock
+pin with the capture register's clock latency already taken off, and the
+top's bound then ignores the clock (the latency was 1.76 ns at the slow
+corner and 0.71 ns at the fast one). No script of the view can mend this, so
+the top must not take these slacks from the view. The block's own part of the
+bound uses at most 1.50 ns at slow, so a top that bounds the path from its
+reset source to the block's pin by 5.49 ns (the smaller flat slack, at
+``rst_fabric_n``) keeps the 7.0 ns in total.
+
+Neither side times ``scan_en`` and ``test_mode``, which each mode holds, the
+removal at the raw resets in the functional mode, which a false path takes
+off, and the inputs that no register reads (``offset_data[10:0]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[30:28]``).
+
+The shift views
+---------------
+
+The top needs the shift views for its shift timing. In shift mode
+``test_mode`` passes the raw resets past the synchronizers to the registers
+of both domains. The shift view therefore has recovery arcs for them (4.67 ns
+for ``rst_core_n`` against ``clk_core`` at slow, where the functional view has
+-0.34 ns for the synchronizer alone) and removal arcs, which the functional
+view lacks. These eight arcs are the only ones that differ between the two
+views of a corner. The kit's scan flops check their scan input whatever
+``scan_en`` is, so the scan ports have the same arcs in both views.
+
+Scan
+====
+
+The block has 9,524 scan flops (``sg13g2_sdfrbpq_1`` and ``_2``) in eight
+chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. Chains
+0 to 6 are on ``clk_core`` and chain 7 on ``clk_fabric``. Every flop takes data
+on the rising edge, and no chain inverts or crosses a clock domain, so there
+are no lockup latches. The chains were stitched by location after the first
+global placement. Neither the repair buffers of the routed layout nor
+revision B's ECO changed their order, so both revisions have the same chains,
+flop for flop.
+
+``care_area_decompressor.scandef`` gives each chain from ``START PIN
+scan_in[i]`` through its flops, each as ``( IN SCD ) ( OUT Q )``, to ``STOP PIN
+scan_out[i]``. Every flop is ``ORDERED``, and the ``PARTITION`` names the clock
+and edge. ``reports/scan_chains.txt`` has one row per chain:
+
+=====  ==============  ===============  ==============  ======
+Chain  Scan in         Scan out         Clock           Length
+=====  ==============  ===============  ==============  ======
+0-5    ``scan_in[i]``  ``scan_out[i]``  ``clk_core``    1,218
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``    1,212
+7      ``scan_in[7]``  ``scan_out[7]``  ``clk_fabric``  1,004
+=====  ==============  ===============  ==============  ======
+
+Shift and capture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Input
+     - Shift
+     - Capture
+     - Functional operation
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - 1
+     - 1, or pulsed low to test the reset paths
+     - from the system
+   * - ``clk_core``, ``clk_fabric``
+     - both at 25 MHz (40 ns) from the tester
+     - one of the two in each capture cycle
+     - 143 MHz and 100 MHz
+
+In shift each flop takes its scan input ``SCD`` on the rising edge of its
+chain's clock. Every scan port has 10.0 ns (25% of the period) outside the
+block on its own clock. A load takes 1,218 cycles, 48.72 us at 25 MHz, and
+chain 7 needs 214 leading fill bits when it shifts beside the others. Both
+clocks can be pulsed together during shift.
+
+``test_mode`` drives only the select pins of four multiplexers, one in each
+reset synchronizer. With ``test_mode`` at 1 they pass the reset ports
+straight to the flops, so the asynchronous clears come from the tester: 1,864
+flops clear from ``rst_core_n``, 45 from ``rst_fabric_n``, 279 from either,
+and 7,336 have their clear tied high. Both reset ports must be held high
+during shift. A reset in test mode clears those 2,188 flops, since no flop has
+a preset, and leaves the others as they were.
+
+``test_mode`` does not reach the clock gates. Each of the 307 gates is an
+``sg13g2_slgcp_1`` whose test pin ``SCE`` comes from ``scan_en``, so every gate
+is open during shift. During capture a gate passes its clock only where its
+functional enable ``GATE`` is 1, and the ATPG model must treat these cells as
+clock gates.
+
+What the top's ATPG must know
+-----------------------------
+
+No ATPG tool is installed on the machine that builds this hand-off, so no
+ATPG run was made, and we give no pattern count, fault coverage or capture
+test time. The figures below are structural counts from
+``reports/scan_structure.txt``, which agrees line for line between route-10
+and eco-02.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In the routed netlist
+   * - Non-scan cells
+     - None among the flops: all 9,524 are on the chains, the 77 two-flop data
+       synchronizers and the 4 reset synchronizers included. The only latches
+       are those inside the clock gates.
+   * - Clock gates
+     - 307 ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. 305 on ``clk_core``
+       gate 5,848 of its 8,520 flops, and 2 on ``clk_fabric`` gate 95 of its
+       1,004 flops.
+   * - Crossings
+     - 147 flops capture data from the other domain: the synchronizers'
+       first stages, the register file's 40 copies of the AHB request and
+       the AHB slave's 32 read-data flops. A capture cycle must pulse only one
+       clock, or mask these flops.
+   * - SRAM macros
+     - 8 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` on ``clk_core`` and 4
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (writes on ``clk_fabric``, reads on
+       ``clk_core``), not gated.
+
+The SRAMs have no test view: the kit gives Liberty, LEF, GDS, CDL, a
+behavioural model and a datasheet, but no ATPG memory model. There is no
+bypass or shadow logic around them, and their BIST inputs are tied inactive
+inside the block. To the ATPG run they are black boxes. The 256 read-data bits
+that logic reads feed the data inputs of 256 ``clk_core`` flops, which capture
+X in every pattern and must be masked. No clock-gate enable or output port
+depends on read data. 1,098 of the 45,823 combinational cells drive nothing
+but SRAM inputs, so their faults cannot be detected while the macros are
+black boxes. The macros' enables are not held during shift, so their contents
+are unknown after it.
+
+How the description is checked
+------------------------------
+
+The order in the SCANDEF comes from the netlist that the stitching step
+wrote, and its chain lengths and clocks must agree with that step's log.
+``scripts/scan_check.py`` then walks each chain of the revision's routed
+netlist, which has repair and hold buffers that the stitched netlist lacks,
+from the scan input through buffers and inverters to each flop's ``SCD`` and
+from its ``Q`` onward, and stops at the first difference with the file,
+naming the chain and position. Every scan flop must be in exactly one chain,
+and every name a component of the routed DEF. OpenROAD's DEF reader also
+reads the chains inside a copy of the routed DEF. Both revisions pass
+(``reports/scan_check.txt``). ``make handoff-scan-tests`` shows the checks
+failing on two flops swapped, a chain cut short, a renamed flop, a scan input
+tied low in the netlist, a stitching log with one flop too many, and a
+netlist with ``test_mode`` tied low.
+
+Known limitations
+=================
+
+* Neither revision has spare cells. A fix after tapeout therefore cannot be
+  made in the metal layers alone on these bases, and needs new masks for the
+  base layers too.
+* The functional views cannot hold the raw resets' 7.0 ns bound, so the top
+  must bound those paths itself, as given under "Timing views".
+* The outputs of the views are up to 146 ps more pessimistic than flat timing,
+  because the top shares no clock path with the block's reference register.
 
 What was not checked
 ====================
 
-* The Liberty views are not compared with flat timing of the block. The
-  timer warned that a timing model leaves out path exceptions with
-  ``-through`` or ``-to``, so a view can be tighter than the block. There is no
-  view of the shift mode.
+* No ATPG run and no SRAM test were made, as said under "Scan". The capture
+  mode has no constraint mode of its own. Its data paths are those of the
+  functional mode, timed at 7 and 10 ns with ``test_mode`` at 0, and its reset
+  paths those of the shift mode. Revision B's netlist was checked
+  structurally but not shift-simulated.
+* The views and the SCANDEF were read by the router and OpenROAD only, not by
+  the top's own tools. The view check's flat session runs in the router,
+  whose output slacks with the reference pins read up to 0.13 ns below
+  sign-off's, as said under "Constraints". The view is compared with the same
+  timer, so this moves both sides alike.
+* The view tolerance was measured with the SDC's own drivers and 10 fF loads
+  only. The reset cause accepts any difference from 0.5 to 2.5 ns, so an
+  error within that range on those four arcs would not be seen.
 * The LEF abstract is tried only with the top's supply grid, not in a
   top-level signal route. Its antenna figures are written by the abstract
   command and are not checked against the GDS.
 * The GDS and netlists are copies of the flow's outputs. DRC, LVS and
-  equivalence are the sign-off command's, and the hand-off adds no check of
-  its own.
-* The slow and fast SPEF scale capacitance only. The hand-off timing reports
-  use them, and the sign-off figures use sign-off's own extraction.
+  equivalence are the sign-off command's.
 * The IR figures are static, at the typical corner and the workload's power,
   without current density and without the resistance of the TopVia2 arrays
   and TopMetal2 straps. The figures at twice the pitch are an estimate.
-* The clock trees of the two revisions are not compared by the hand-off
-  itself. The sign-off configuration of revision B keeps the tree frozen, and
-  ``make clock-compare`` compares the clock reports.
+* The clock trees of the two revisions are compared by ``make clock-compare``,
+  not by the hand-off itself.

@@ -70,6 +70,18 @@ def ir_lines(folder):
     return lines[:2] + rows
 
 
+def check_lines(folder, name, verdict, keep):
+    """The lines of a check report that match keep, and its verdict line."""
+    path = f'{folder}/reports/{name}'
+    lines = read(path).splitlines()
+    if not any(line.startswith(verdict) for line in lines):
+        raise ValueError(f'{path} has no "{verdict}" line')
+    picked = [line for line in lines if re.match(keep, line)]
+    if not picked:
+        raise ValueError(f'{path} has no lines to cut')
+    return picked
+
+
 def table(rows, header):
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     rule = '  '.join('=' * width for width in widths)
@@ -89,6 +101,14 @@ def main():
         timing = timing_rows(args.folder)
         clock = clock_lines(args.folder)
         ir = ir_lines(args.folder)
+        release = check_lines(args.folder, 'def_sha256.txt', 'handoff_def_check: PASS', r'\s+(sha256|released)|handoff_def_check')
+        signoff = check_lines(args.folder, 'signoff_match.txt', 'handoff_signoff_match: PASS', r'(mode|func|shift|Hand-off|handoff_)')
+        constraints = check_lines(args.folder, 'sdc_check.txt', 'port_slack_compare: PASS', r'(\w+/\w+: |Worst|port_slack_compare)')
+        views = check_lines(args.folder, 'view_check.txt', 'Views of revision', r'(Views of|\d+ port checks|\d\. |View slack)')
+        if not any(re.search(r' 0 failures$', line) for line in views):
+            raise ValueError(f'{args.folder}/reports/view_check.txt does not end its count with 0 failures')
+        chains = check_lines(args.folder, 'scan_chains.txt', 'total', r'(chain |\d+ |total)')
+        scan = check_lines(args.folder, 'scan_check.txt', 'scan_check: passed', r'(netlist|chain_|scan_check)')
     except (OSError, ValueError) as error:
         print(f'handoff_excerpts: FAIL, {error}')
         return 1
@@ -110,17 +130,36 @@ def main():
         f':Sign-off run: {given["sign-off run"]}',
         f':Power table: {given["power table"]}',
         '',
-        'The timing reports use the flow\'s own extraction, as the hand-off SPEF and Liberty views do. '
-        'The clock arrivals use the parasitics of the sign-off run, and the IR drop its power table.',
+        'The hand-off SPEF is the extraction that the sign-off run timed, and the timing reports, '
+        'the clock arrivals and the Liberty views use it. The IR drop uses the power table of the sign-off run.',
+        '',
+        'Layout',
+        '======',
+        '',
+        '::',
+        '',
+    ]
+    lines += [f'    {line}' for line in release]
+    lines += [
         '',
         'Timing',
         '======',
         '',
         'Worst and total slack in ns, and the pins over a transition, capacitance or fanout limit, '
-        'one session for each mode and corner:',
+        'one session for each mode and corner, with the hand-off constraints:',
         '',
     ]
     lines += table(timing, ['Mode', 'Corner', 'Setup', 'Setup total', 'Hold', 'Hold total', 'Limits missed'])
+    lines += ['', 'The same worst slacks against the sign-off run:', '', '::', '']
+    lines += [f'    {line}' for line in signoff]
+    lines += ['', 'Hand-off constraints', '====================', '',
+              'Worst slack of every port group with the hand-off constraints against the project\'s:', '', '::', '']
+    lines += [f'    {line}' for line in constraints]
+    lines += ['', 'Timing views', '============', '',
+              'Every port check of the Liberty views in a stub top against flat timing of the block:', '', '::', '']
+    lines += [f'    {line}' for line in views]
+    lines += ['', 'Scan', '====', '', 'The chains of the SCANDEF and their check against the routed netlist:', '', '::', '']
+    lines += [f'    {line}' for line in chains + [''] + scan]
     lines += ['', 'Clock arrivals', '==============', '', '::', '']
     lines += [f'    {line}' for line in clock]
     lines += ['', 'Static IR drop', '==============', '',
