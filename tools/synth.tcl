@@ -1,5 +1,5 @@
 # Synthesis of care_area_decompressor with gatesyn
-# Words: top=NAME rtl=FILE_LIST sdc=FILE netlist=FILE stages=DIR reports=DIR threads=N
+# Words: top=NAME rtl=FILE_LIST sdc=FILE netlist=FILE stages=DIR reports=DIR threads=N [defines=A,B]
 
 foreach word $argv {
     lassign [split $word =] key value
@@ -47,6 +47,11 @@ set_thread_count $option(threads)
 set file_list [open $option(rtl)]
 set sources [split [string trim [read $file_list]] \n]
 close $file_list
+if {[info exists option(defines)]} {
+    foreach name [split $option(defines) ,] {
+        read_rtl -define $name
+    }
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $option(sdc)
 

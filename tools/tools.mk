@@ -29,6 +29,25 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(BUILD)/synth/synth.log
 
+# Revision C's synthesis, from the same RTL with the stall counters on
+REVISION_C_DEFINES = STALL_COUNTERS
+REVISION_C_SYNTH = $(BUILD)/revision_c/synth
+$(REVISION_C_SYNTH)/inputs.sha: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk synth-force
+	mkdir -p $(@D)
+	sha256sum $(filter-out synth-force,$^) > $@.next
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+$(REVISION_C_SYNTH)/$(DESIGN).v: $(REVISION_C_SYNTH)/inputs.sha
+	rm -rf $(REVISION_C_SYNTH)/stages $(REVISION_C_SYNTH)/rtl
+	mkdir -p $(REVISION_C_SYNTH)/rtl
+	cp $(RTL_FILES) $(REVISION_C_SYNTH)/rtl/
+	printf '%s\n' $(addprefix $(REVISION_C_SYNTH)/rtl/,$(notdir $(RTL_FILES))) > $(REVISION_C_SYNTH)/files.f
+	$(SYNTH) tools/synth.tcl top=$(DESIGN) rtl=$(REVISION_C_SYNTH)/files.f sdc=constraints/func.sdc \
+		netlist=$@ stages=$(REVISION_C_SYNTH)/stages reports=$(REVISION_C_SYNTH)/reports threads=$(FLOW_THREADS) \
+		defines=$(REVISION_C_DEFINES) > $(REVISION_C_SYNTH)/synth.log 2>&1 || { tail -20 $(REVISION_C_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(REVISION_C_SYNTH)/synth.log
+.PHONY: synth-force
+synth-force:
+
 .PHONY: equiv
 equiv: $(BUILD)/equiv/pass
 
