@@ -358,6 +358,10 @@ reached through a clock-domain crossing, so an access to them takes several
 wait states. Fabric registers answer with no wait state. Reserved bits read as
 0 and ignore writes.
 
+The revisions share the map except for ``STALL_COUNT_k``, which only revision
+C has. In revisions A and B, 0x040 to 0x04C are unmapped and answer with ERROR
+like any other unmapped address.
+
 .. list-table::
    :header-rows: 1
 
@@ -397,6 +401,13 @@ wait states. Fabric registers answer with no wait state. Reserved bits read as
      - RO, write clears
      - 0
      - bits 15:0, rows output (``pix_last`` beats taken), wrapping
+   * - 0x040 + 4k
+     - ``STALL_COUNT_k``
+     - core
+     - RO, write clears
+     - 0
+     - bits 15:0, stall cycles of lane k, saturating (revision C only, see
+       `Stall counters`_)
    * - 0x100 + 4i
      - ``REMAP_i``, i = 0 to 31
      - core
@@ -421,6 +432,42 @@ wait states. Fabric registers answer with no wait state. Reserved bits read as
      - RO, write clears
      - 0
      - bits 15:0, saturating
+
+Stall counters
+--------------
+
+``STALL_COUNT_k`` counts the core cycles that lane k's expander loses to dense
+groups. A dense group is a group of 8 output pixels with more than
+``EDGES_PER_CYCLE`` run edges, with edges assigned to groups as in
+`Full rate`_. The expander resolves ``EDGES_PER_CYCLE`` edges a cycle and a
+group holds at most 8 edges, so a dense group takes two cycles. The first of
+them, in which the expander works on the group but cannot finish it, is the
+one counted.
+
+Only that cause counts. A cycle in which the lane waits because ``pix_ready``
+is low and its output queue is full, because the row's runs are not decoded
+yet, or because of the flush that follows ``rst_fabric_n`` is never counted.
+Each dense group is therefore counted at most once. It is counted exactly once
+when its runs have been decoded before the expander reaches it, which holds in
+every row that meets the last three conditions of `Full rate`_ (the first one,
+at most ``EDGES_PER_CYCLE`` edges a group, is the one a dense group breaks).
+Where a lane's runs come late, for example in a long burst of dense groups,
+the expander may start a dense group with only part of its runs at hand. The
+group then loses its extra cycle to the missing runs, and that cycle is not
+counted.
+
+For example, take a lane whose row has a run edge at lane column 12 + 8g for
+every group g, which at shift 0 is pixel 4 of the group, and four more edges
+at lane columns 88 to 91. At shift 0 group 10 (output pixels 80 to 87) holds
+the edges at columns 88 to 92, five in all, so the row adds 1 to the lane's
+counter. At shift -1 the edge at column 88 becomes pixel 79 and counts in
+group 9, group 10 keeps four, and the row adds nothing. Edges in the guard
+bands that the row's shift keeps out of view are never counted.
+
+The counter stops at 0xFFFF. A write with any data clears it. A read or a
+write is carried out in one core cycle. A read returns the cycles counted
+before that cycle, and a write leaves the counter at 0, so a stall counted in
+the cycle of the write is lost, as the next section states for every counter.
 
 Where requests meet
 -------------------

@@ -13,6 +13,8 @@ offset. The four lanes leave the block together as one 256-bit beat.
 The block is flat, in IHP SG13G2, with about 31,000 standard cells (estimate)
 and 12 SRAM macros. Revision A is the base design. Revision B is an ECO on
 revision A's routed database that tightens the hold and transition limits.
+Revision C adds a stall counter for each lane, to go into revision B's routed
+database by a functional ECO.
 
 Everything that can be seen at the ports and in the registers, including the
 code format, the malformed cases and the effect of each reset, is specified in
@@ -32,6 +34,10 @@ Names
      - ``care_area_decompressor``
    * - Sign-off level of revision B
      - ``care_area_decompressor_b``
+   * - Sign-off level of revision C
+     - ``care_area_decompressor_c``
+   * - Switch for revision C's stall counters
+     - Verilog define ``STALL_COUNTERS``
    * - Clocks
      - ``clk_core`` (7.0 ns) and ``clk_fabric`` (10.0 ns), asynchronous
    * - Resets, asserted asynchronously, active low
@@ -255,6 +261,40 @@ direction held in fabric flops until the acknowledge toggle returns with the
 read data. An access takes about eight fabric cycles. Both ends of the
 handshake are cleared while either domain is in reset, and an access during
 or across a core reset ends with an ERROR response.
+
+Stall counters
+--------------
+
+Revision C adds ``STALL_COUNT_k``. Everything it needs stands in the RTL
+behind the define ``STALL_COUNTERS``, which revision C's design description
+sets for synthesis, the testbench and sign-off. Revisions A and B leave it
+off, so their RTL reads as before. Synthesis of revision A's RTL with the
+define off gives the same netlist, byte for byte.
+
+Each expander sets a flag flop, ``stall_event``, for every cycle in which it
+may work on a group (it holds a row and its output queue has room) and its
+view holds more run starts of the group than ``EDGES_PER_CYCLE``. These are
+exactly the cycles in which the group cannot finish. The compare uses the
+start count that the expander already forms for its pops. A flush ends the
+expander's row at its first edge, so the flag stays low for the rest of the
+flush. The view holds the head and ``EDGES_PER_CYCLE`` + 1 more runs, so a
+dense group is seen as dense only while at least ``EDGES_PER_CYCLE`` + 1 of
+its runs are in the run FIFO. A group that the expander starts with fewer
+takes its runs as they arrive, and the cycle it loses belongs to the empty
+FIFO. That is why the interface promises an exact count only for rows whose
+runs are decoded ahead.
+
+The flag is registered in the lane's band and crosses to the west column with
+a full cycle, as every band crossing does. The register file keeps the four
+16-bit counters, ``stall_count``, beside the error counters, clears them on a
+write as it clears ``ERROR_COUNT_k`` and reads them through the same
+multiplexer. It sees a stall one cycle after the expander, so the interface's
+rule for a write and a stall in the same cycle holds at the register file. The
+AHB slave's decode passes 0x040 to 0x04C to the core.
+
+The counters cost 68 flops, one flag in each lane and 4 x 16 counter bits.
+All are plain flops with an enable and the core reset, so the ECO adds no
+clock gate and no new clock, only these sinks and their logic.
 
 Wrappers
 --------
@@ -670,3 +710,13 @@ hold with 0.1 ns of margin. The ECO then pads the one hold end that sign-off
 reads under 20 ps with revision B's uncertainty, and repairs transitions only
 where a limit is missed, because new routes beside a clock trunk move its
 insertion delay (the eco-01 and eco-02 record).
+
+Revision C
+==========
+
+Revision C is revision B with the stall counters. Its ports, pins, outline
+and clock tree stay as in revision B, and the 68 flops of the counters are
+the only registers it adds. It is signed off as ``care_area_decompressor_c``
+with revision B's limits. Its testbench is the same as that of the other
+revisions, and checks the counters where the define is set and an ERROR
+response at 0x040 to 0x04C where it is not.

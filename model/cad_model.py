@@ -12,6 +12,7 @@ MAX_RUNS = 255
 MAX_ROW_WORDS = 255
 BEATS_PER_ROW = 256
 GROUP = 8
+EDGES_PER_CYCLE = 4
 REMAP_ENTRIES = 32
 COUNTER_MAX = 0xFFFF
 
@@ -324,6 +325,41 @@ def group_edges(runs, shift):
     return counts
 
 
+def stall_cycles(runs, shift):
+    """Cycles that one lane's expander spends on groups with more edges than it resolves per cycle.
+
+    A group of e edges takes ceil(e / EDGES_PER_CYCLE) cycles, and every cycle after its first
+    counts. This is the count when the lane's runs are decoded ahead of the expander.
+    """
+    return sum(max(0, -(-count // EDGES_PER_CYCLE) - 1) for count in group_edges(runs, shift))
+
+
+class StallCounter:
+    """STALL_COUNT_k: 16 bits, saturating, cleared by a write that wins over an event in its cycle."""
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, event=False, write=False):
+        if write:
+            self.value = 0
+        elif event:
+            self.value = saturate(self.value + 1)
+
+    def add(self, cycles):
+        self.value = saturate(self.value + cycles)
+
+
+def stall_counts(rows, offsets):
+    """STALL_COUNT_0 to 3 after the given rows, each a list of four lanes' runs, with their offsets."""
+    counters = [StallCounter() for _ in range(LANES)]
+    for lane_rows, offset in zip(rows, offsets):
+        shift = offset_shift(offset)
+        for counter, runs in zip(counters, lane_rows):
+            counter.add(stall_cycles(runs, shift))
+    return [counter.value for counter in counters]
+
+
 # The block
 
 class Decompressor:
@@ -425,6 +461,42 @@ def self_test():
     expect("edges at shift 0", group_edges(runs, 0)[:2], [2, 1])
     expect("edges at shift 1", group_edges(runs, 1)[:2], [2, 2])
     expect("edges at shift -1", group_edges(runs, -1)[:2], [2, 0])
+
+    # Stall cycles: six edges in group 10 of an otherwise sparse row cost one cycle
+    sparse = [(GUARD + 8 * group + 3, 1 + group % 2) for group in range(1, 200) if group != 10]
+    dense = [(GUARD + 80 + pixel, 3 + pixel % 2) for pixel in range(6)]
+    runs = tuple([(0, 0)] + sorted(sparse + dense))
+    expect("stall cycles, six edges in a group", stall_cycles(runs, 0), 1)
+    for edges, want in ((4, 0), (5, 1), (8, 1)):
+        runs = ((0, 0),) + tuple((GUARD + 16 + pixel, 1 + pixel % 2) for pixel in range(edges))
+        expect("stall cycles, %d edges in a group" % edges, stall_cycles(runs, 0), want)
+
+    # An edge on a group boundary moves with the shift, and edges in the guard bands never count
+    runs = ((0, 0),) + tuple((GUARD + 76 + pixel, 1 + pixel % 2) for pixel in range(5))
+    expect("stall cycles, fifth edge in the next group", stall_cycles(runs, 0), 0)
+    expect("stall cycles, fifth edge shifted into the group", stall_cycles(runs, -1), 1)
+    runs = ((0, 0),) + tuple((column, 1 + column % 2) for column in range(1, GUARD)) + tuple(
+        (column, 1 + column % 2) for column in range(GUARD + STRIPE, ROW_COLUMNS))
+    expect("stall cycles, guard bands at shift 0", stall_cycles(runs, 0), 0)
+    expect("stall cycles, right guard band at shift -8", stall_cycles(runs, -8), 1)
+
+    # Counts add up over lanes and rows, and saturate
+    rows = [[runs, BLANK_ROW, BLANK_ROW, runs]] * 3
+    expect("stall counts of three rows", stall_counts(rows, [0xF800, 0x8000, 0x8000]), [2, 0, 0, 2])
+    counter = StallCounter()
+    counter.add(COUNTER_MAX - 1)
+    counter.cycle(event=True)
+    counter.cycle(event=True)
+    expect("stall counter saturates", counter.value, COUNTER_MAX)
+
+    # A write clears the counter, and an event in the same cycle is lost
+    counter.cycle(write=True)
+    expect("stall counter after a write", counter.value, 0)
+    counter.cycle(event=True)
+    counter.cycle(event=True, write=True)
+    expect("stall counter, write and event together", counter.value, 0)
+    counter.cycle(event=True)
+    expect("stall counter, event after the write", counter.value, 1)
 
     for line in failures:
         print("SELF-TEST FAIL " + line)

@@ -52,7 +52,11 @@ module ahb_slave (
                   | (word_address[9:2] == 8'h01)
                   | (word_address[9:2] == 8'h02)
                   | (word_address == 10'h00C)
-                  | (word_address[9:5] == 5'b00010);
+                  | (word_address[9:5] == 5'b00010)
+`ifdef STALL_COUNTERS
+                  | (word_address[9:2] == 8'h04)
+`endif
+                  ;
 
     wire take_fabric = access & word_access & fabric_hit;
     wire take_core = access & word_access & core_hit & !core_in_reset;

@@ -206,6 +206,9 @@ module care_area_decompressor #(
     wire [95:0]  windows;
     wire         row_done;
     wire         pipeline_idle;
+`ifdef STALL_COUNTERS
+    wire [3:0]   stall_event;
+`endif
 
     ahb_slave u_ahb_slave (
         .clk                     (clk_fabric),
@@ -248,6 +251,9 @@ module care_area_decompressor #(
         .acknowledge_toggle (acknowledge_toggle),
         .response_data      (response_data),
         .error_event        (error_event),
+`ifdef STALL_COUNTERS
+        .stall_event        (stall_event),
+`endif
         .row_done           (row_done),
         .idle               (pipeline_idle & (&decoder_idle)),
         .offset_drain       (offset_drain),
@@ -279,6 +285,9 @@ module care_area_decompressor #(
         .pix_valid    (pix_valid),
         .pix_last     (pix_last),
         .pix_ready    (pix_ready),
+`ifdef STALL_COUNTERS
+        .stall_event  (stall_event),
+`endif
         .idle         (pipeline_idle),
         .row_done     (row_done),
         .flushing     (pipeline_flushing)

@@ -31,6 +31,9 @@ module expander #(
     output [7:0]                         group_byte_write,
     output [63:0]                        group_data,
     output                               group_push,
+`ifdef STALL_COUNTERS
+    output reg                           stall_event,
+`endif
     output reg                           idle
 );
 
@@ -193,5 +196,18 @@ module expander #(
             idle <= !(start_now || (active && !last_group)) && !(shift_valid || (pending && !start_now));
         end
     end
+
+`ifdef STALL_COUNTERS
+    // Stall cycles. With more run starts in view than it resolves, the group
+    // cannot finish in this cycle. The flag is registered in the lane's own
+    // band before it crosses to the register file.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall_event <= 1'b0;
+        end else begin
+            stall_event <= go && (starts > EDGES[3:0]);
+        end
+    end
+`endif
 
 endmodule

@@ -22,6 +22,9 @@ module pixel_pipeline #(
     output         pix_valid,
     output         pix_last,
     input          pix_ready,
+`ifdef STALL_COUNTERS
+    output [3:0]   stall_event,
+`endif
     output         idle,
     output         row_done,
     output         flushing
@@ -167,6 +170,9 @@ module pixel_pipeline #(
                 .group_byte_write (group_byte_write[8 * lane +: 8]),
                 .group_data       (group_data[64 * lane +: 64]),
                 .group_push       (group_push[lane]),
+`ifdef STALL_COUNTERS
+                .stall_event      (stall_event[lane]),
+`endif
                 .idle             (expander_idle[lane])
             );
         end

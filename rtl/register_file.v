@@ -14,6 +14,9 @@ module register_file (
     output         acknowledge_toggle,
     output [31:0]  response_data,
     input  [3:0]   error_event,
+`ifdef STALL_COUNTERS
+    input  [3:0]   stall_event,
+`endif
     input          row_done,
     input          idle,
     output         offset_drain,
@@ -81,6 +84,9 @@ module register_file (
     wire       count_hit = access_address[9:2] == 8'h02;
     wire       row_count_hit = access_address == 10'h00C;
     wire       remap_hit = access_address[9:5] == 5'b00010;
+`ifdef STALL_COUNTERS
+    wire       stall_hit = access_address[9:2] == 8'h04;
+`endif
     wire [1:0] lane = access_address[1:0];
     wire [4:0] entry = access_address[4:0];
 
@@ -127,6 +133,29 @@ module register_file (
             end
         end
     end
+
+`ifdef STALL_COUNTERS
+    // Stall counters, cleared by a write as the error counters are
+    reg [15:0] stall_count [0:3];
+
+    always @(posedge clk or negedge rst_n) begin : stall_counters
+        integer index;
+
+        if (!rst_n) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                stall_count[index] <= 16'd0;
+            end
+        end else begin
+            for (index = 0; index < 4; index = index + 1) begin
+                if (write & stall_hit & (lane == index[1:0])) begin
+                    stall_count[index] <= 16'd0;
+                end else if (stall_event[index] & (stall_count[index] != 16'hFFFF)) begin
+                    stall_count[index] <= stall_count[index] + 16'd1;
+                end
+            end
+        end
+    end
+`endif
 
     // Windows and remap entries load on gated clocks, one gate for each register. The gates also
     // open while reset is held, so that these flops see a clock edge in reset even in a simulator
@@ -205,6 +234,11 @@ module register_file (
         if (row_count_hit) begin
             read_value[15:0] = row_count;
         end
+`ifdef STALL_COUNTERS
+        if (stall_hit) begin
+            read_value[15:0] = stall_count[lane];
+        end
+`endif
         if (remap_hit) begin
             read_value[31] = remap_value[entry][16];
             read_value[15:0] = remap_value[entry][15:0];

@@ -9,6 +9,7 @@ module care_area_decompressor_tb;
   localparam integer EVENT_DEPTH = 64;
   localparam integer HOLD_DEPTH = 64;
   localparam integer WATCHDOG_CYCLES = 200000;
+  localparam integer SATURATION_WATCHDOG_CYCLES = 800000;
   localparam integer GATE_MARGIN = 16;
   localparam integer MISMATCH_LIMIT = 8;
 
@@ -17,6 +18,7 @@ module care_area_decompressor_tb;
   localparam [11:0] WINDOW = 12'h010;
   localparam [11:0] ERROR_COUNT = 12'h020;
   localparam [11:0] ROW_COUNT = 12'h030;
+  localparam [11:0] STALL_COUNT = 12'h040;
   localparam [11:0] REMAP = 12'h100;
   localparam [11:0] FABRIC_STATUS = 12'h800;
   localparam [11:0] ALIGN_DISCARDS = 12'h804;
@@ -98,7 +100,7 @@ module care_area_decompressor_tb;
   logic [15:0] offset_mem [0:ROW_DEPTH-1];
   logic [31:0] gate_mem [0:ROW_DEPTH-1];
   logic [31:0] expect_mem [0:EXPECT_DEPTH-1];
-  logic [31:0] meta_mem [0:15];
+  logic [31:0] meta_mem [0:31];
   logic [31:0] config_mem [0:35];
   logic [31:0] event_mem [0:2*EVENT_DEPTH-1];
   logic [31:0] resume_mem [0:STREAM_DEPTH];
@@ -109,7 +111,14 @@ module care_area_decompressor_tb;
   // Bench state
   string test_name;
   integer stream_beats;
+  integer stream_total;
+  integer loop_first_beat;
+  integer loop_beats;
+  integer case_rows;
   integer total_rows;
+  integer watchdog_cycles = WATCHDOG_CYCLES;
+  logic [31:0] stall_expect [0:3];
+  logic stall_exact;
   integer mismatches;
   integer major_beats;
   integer stream_next;
@@ -207,11 +216,23 @@ module care_area_decompressor_tb;
   endtask
 
   always @(posedge clk_core)
-    if (core_cycle > WATCHDOG_CYCLES) begin
+    if (core_cycle > watchdog_cycles) begin
       $display("BENCH FAIL %s: watchdog at core cycle %0d", test_name, core_cycle);
       $error("watchdog");
       $finish;
     end
+
+  // Beats past the case's stream repeat its last row, which a case makes a swath of its own
+  function automatic integer stream_index(input integer position);
+    if (position < stream_beats || loop_beats == 0)
+      return position;
+    return loop_first_beat + (position - stream_beats) % loop_beats;
+  endfunction
+
+  // Rows past the case's last are repeats of it
+  function automatic integer case_row(input integer row);
+    return (row < case_rows) ? row : case_rows - 1;
+  endfunction
 
   // Code stream source, driven on the falling edge
   always @(posedge clk_fabric) begin
@@ -224,14 +245,14 @@ module care_area_decompressor_tb;
   always @(negedge clk_fabric) begin
     logic [67:0] beat;
     integer beats;
-    beats = stream_major ? major_beats : stream_beats;
+    beats = stream_major ? major_beats : stream_total;
     if (!stream_run) begin
       s_axis_tvalid = 1'b0;
     end else if (s_axis_tvalid && stream_shown == stream_next) begin
       // offered and not taken yet
     end else if (stream_next < stream_limit && stream_next < beats
                  && !(stream_gaps && ($urandom % 4) == 0)) begin
-      beat = stream_major ? major_mem[stream_next] : stream_mem[stream_next];
+      beat = stream_major ? major_mem[stream_next] : stream_mem[stream_index(stream_next)];
       s_axis_tvalid = 1'b1;
       s_axis_tdata = beat[63:0];
       s_axis_tdest = beat[65:64];
@@ -244,7 +265,7 @@ module care_area_decompressor_tb;
   // Offset source
   function automatic logic gate_open(input integer row);
     logic [31:0] gate;
-    gate = gate_mem[row];
+    gate = gate_mem[case_row(row)];
     gate_open = 1'b1;
     if (gate[23:0] != 0 && stream_next < gate[23:0])
       gate_open = 1'b0;
@@ -258,7 +279,8 @@ module care_area_decompressor_tb;
         junk_samples = junk_samples - 1;
         junk_taken = junk_taken + 1;
       end else begin
-        sample_edge[offset_next] = core_cycle;
+        if (offset_next < ROW_DEPTH)
+          sample_edge[offset_next] = core_cycle;
         offset_next = offset_next + 1;
         gate_open_since = -1;
       end
@@ -276,9 +298,9 @@ module care_area_decompressor_tb;
         gate_open_since = -1;
       else if (gate_open_since < 0)
         gate_open_since = core_cycle;
-      if (gate_open_since >= 0 && (gate_mem[offset_next][23:0] == 0 || core_cycle - gate_open_since >= GATE_MARGIN)) begin
+      if (gate_open_since >= 0 && (gate_mem[case_row(offset_next)][23:0] == 0 || core_cycle - gate_open_since >= GATE_MARGIN)) begin
         present = 1'b1;
-        offset_data = offset_mem[offset_next];
+        offset_data = offset_mem[case_row(offset_next)];
       end
     end
     offset_valid = present;
@@ -357,8 +379,8 @@ module care_area_decompressor_tb;
       return;
     end
     if (expect_beat == 0) begin
-      if (loaded_row != expect_row)
-        load_row(expect_row);
+      if (loaded_row != case_row(expect_row))
+        load_row(case_row(expect_row));
       row_first_cycle = core_cycle;
       rows_started = expect_row + 1;
       if (!expect_alternative)
@@ -407,7 +429,8 @@ module care_area_decompressor_tb;
     last_beat_cycle = core_cycle;
     beats_taken = beats_taken + 1;
     if (expect_beat == 255) begin
-      row_cycles[expect_row] = core_cycle - row_first_cycle + 1;
+      if (expect_row < ROW_DEPTH)
+        row_cycles[expect_row] = core_cycle - row_first_cycle + 1;
       expect_beat = 0;
       expect_row = expect_row + 1;
       rows_done = rows_done + 1;
@@ -438,7 +461,7 @@ module care_area_decompressor_tb;
         fail("an offered beat changed or was withdrawn before it was taken");
       if (pix_valid && !row_presented && expect_beat == 0 && !beats_blocked && expect_row < total_rows) begin
         row_presented = 1'b1;
-        if (gate_mem[expect_row][25])
+        if (expect_row < ROW_DEPTH && gate_mem[expect_row][25])
           row_latency[expect_row] = core_cycle - 1 - sample_edge[expect_row];
       end
       if (pix_valid && pix_ready)
@@ -586,7 +609,7 @@ module care_area_decompressor_tb;
     string base;
     integer index;
     base = {"tests/cases/", test_name};
-    for (index = 0; index < 16; index = index + 1)
+    for (index = 0; index < 32; index = index + 1)
       meta_mem[index] = 32'h0;
     for (index = 0; index < ROW_DEPTH; index = index + 1) begin
       gate_mem[index] = 32'h0;
@@ -603,7 +626,14 @@ module care_area_decompressor_tb;
     $readmemh({base, ".config.hex"}, config_mem);
     $readmemh({base, ".event.hex"}, event_mem);
     stream_beats = meta_mem[0];
+    stream_total = stream_beats;
+    loop_first_beat = 0;
+    loop_beats = 0;
     total_rows = meta_mem[1];
+    case_rows = total_rows;
+    for (index = 0; index < 4; index = index + 1)
+      stall_expect[index] = meta_mem[16 + index];
+    stall_exact = meta_mem[20][0];
     if (stream_beats == 0 || total_rows == 0 || stream_beats > STREAM_DEPTH || total_rows > ROW_DEPTH) begin
       $display("BENCH FAIL %s: case files missing or too large", test_name);
       $error("case files");
@@ -713,10 +743,24 @@ module care_area_decompressor_tb;
       fail($sformatf("row %0d did not start within %0d core cycles", row, limit));
   endtask
 
+  task automatic expect_at_most(input logic [11:0] address, input logic [31:0] bound);
+    ahb_read(address);
+    if (ahb_data > bound)
+      fail($sformatf("register 0x%03h reads %0d, more than %0d", address, ahb_data, bound));
+  endtask
+
   task automatic check_counters;
     integer lane;
     for (lane = 0; lane < 4; lane = lane + 1)
       expect_register(ERROR_COUNT + 4 * lane, meta_mem[2 + lane], 32'hFFFF_FFFF);
+`ifdef STALL_COUNTERS
+    // Where a dense group meets a lane whose runs come late, fewer cycles count
+    for (lane = 0; lane < 4; lane = lane + 1)
+      if (stall_exact)
+        expect_register(STALL_COUNT + 4 * lane, stall_expect[lane], 32'hFFFF_FFFF);
+      else
+        expect_at_most(STALL_COUNT + 4 * lane, stall_expect[lane]);
+`endif
     expect_register(STATUS, {27'h0, 1'b1, meta_mem[6][3:0]}, 32'hFFFF_FFFF);
     expect_register(OVERLONG_DISCARDS, meta_mem[7], 32'hFFFF_FFFF);
     expect_register(ALIGN_DISCARDS, meta_mem[8], 32'hFFFF_FFFF);
@@ -806,7 +850,44 @@ module care_area_decompressor_tb;
       fail($sformatf("row past the k + 32 limit took %0d cycles", row_cycles[3]));
     if (row_cycles[8] <= 256)
       fail($sformatf("row with a group of too many edges took %0d cycles, specified more than 256", row_cycles[8]));
+`ifdef STALL_COUNTERS
+    for (int lane = 0; lane < 4; lane = lane + 1)
+      $display("FIGURE stall_count_%0d %0d", lane, stall_expect[lane]);
+    saturate_stall_counts();
+`endif
   endtask
+
+`ifdef STALL_COUNTERS
+  // More copies of the case's last row, a swath of its own
+  task automatic repeat_last_row(input integer copies);
+    stream_total = stream_total + copies * loop_beats;
+    stream_limit = stream_total;
+    total_rows = total_rows + copies;
+    wait_rows(total_rows, 400 * copies);
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // Lanes 0 and 1 count past the limit, and lane 0 counts again from 0 after a write
+  task automatic saturate_stall_counts;
+    integer lane;
+    loop_first_beat = meta_mem[21];
+    loop_beats = meta_mem[22];
+    if (loop_first_beat + loop_beats != stream_beats || meta_mem[23] != case_rows - 1)
+      fail("rate case: the saturation row is not the last of the stream");
+    watchdog_cycles = SATURATION_WATCHDOG_CYCLES;
+    repeat_last_row(meta_mem[24]);
+    for (lane = 0; lane < 4; lane = lane + 1)
+      expect_register(STALL_COUNT + 4 * lane, (lane < 2) ? 32'hFFFF : stall_expect[lane], 32'hFFFF_FFFF);
+    $display("FIGURE stall_saturation_rows %0d", meta_mem[24]);
+    ahb_write(STALL_COUNT, 32'hFFFF_FFFF);
+    expect_register(STALL_COUNT, 32'h0, 32'hFFFF_FFFF);
+    expect_register(STALL_COUNT + 4, 32'hFFFF, 32'hFFFF_FFFF);
+    repeat_last_row(meta_mem[25]);
+    expect_register(STALL_COUNT, meta_mem[26], 32'hFFFF_FFFF);
+    for (lane = 1; lane < 4; lane = lane + 1)
+      expect_register(STALL_COUNT + 4 * lane, (lane < 2) ? 32'hFFFF : stall_expect[lane], 32'hFFFF_FFFF);
+  endtask
+`endif
 
   task automatic test_seams;
     run_whole_case(20000);
@@ -850,12 +931,158 @@ module care_area_decompressor_tb;
     pix_ready = 1'b0;
     repeat (1200) @(negedge clk_core);
     ready_random = 1'b1;
+`ifdef STALL_COUNTERS
+    sweep_stall_counts();
+    ready_random = 1'b1;
+`endif
     wait_rows(total_rows, 40000);
     ready_random = 1'b0;
     pix_ready = 1'b1;
     repeat (20) @(posedge clk_core);
     check_counters();
   endtask
+
+`ifdef STALL_COUNTERS
+  // With the output held, each beat let through frees one group in every lane's queue, and each
+  // expander works on one more group. A group of the sweep row with more edges than one cycle
+  // resolves then gives one stall cycle in every lane.
+  localparam integer SWEEP_SETTLE = 24;
+  localparam integer SWEEP_STEP = 8;
+  localparam integer SWEEP_LEAD = 3;
+  localparam integer SWEEP_OFFSETS = 20;
+
+  integer stall_tally [0:3];
+
+  task automatic tally_group(input integer cleared_lane, input integer cleared_value);
+    for (int lane = 0; lane < 4; lane = lane + 1)
+      stall_tally[lane] = (lane == cleared_lane) ? cleared_value : stall_tally[lane] + 1;
+  endtask
+
+  task automatic pass_beat;
+    @(negedge clk_core);
+    pix_ready = 1'b1;
+    @(negedge clk_core);
+    pix_ready = 1'b0;
+    repeat (SWEEP_SETTLE) @(negedge clk_core);
+  endtask
+
+  // A register access and one beat, the beat a given number of core cycles after a fixed point.
+  // Seven fabric periods are exactly ten core periods, so every access that starts a fixed number
+  // of fabric cycles after a fabric cycle that is a multiple of seven reaches the core in the same
+  // cycle relative to that point.
+  task automatic sweep_trial(input logic write, input integer lane, input integer offset);
+    do @(negedge clk_fabric); while (fabric_cycle % 7 != 0);
+    fork
+      begin
+        repeat (SWEEP_LEAD) @(negedge clk_fabric);
+        ahb_post(1'b1, write, STALL_COUNT + 4 * lane, 32'h0, 3'd2, HTRANS_NONSEQ, CHECK_OKAY, 32'h0);
+      end
+      begin
+        repeat (offset + 1) @(negedge clk_core);
+        pix_ready = 1'b1;
+        @(negedge clk_core);
+        pix_ready = 1'b0;
+      end
+    join
+    repeat (SWEEP_SETTLE) @(negedge clk_core);
+  endtask
+
+  task automatic sweep_stall_counts;
+    integer sweep_row;
+    integer lane;
+    integer step;
+    integer passed;
+    integer offset;
+    integer first_missed;
+    integer groups_used;
+    logic [3:0] cleared;
+    sweep_row = meta_mem[21];
+    wait_first_beat(sweep_row, 20000);
+    @(negedge clk_core);
+    ready_random = 1'b0;
+    pix_ready = 1'b0;
+    repeat (300) @(negedge clk_core);
+
+    // The rows before, against the model, then each write clears its own counter alone
+    for (lane = 0; lane < 4; lane = lane + 1)
+      expect_register(STALL_COUNT + 4 * lane, meta_mem[23 + lane], 32'hFFFF_FFFF);
+    cleared = 4'b0;
+    for (step = 0; step < 4; step = step + 1) begin
+      lane = (step < 2) ? 1 - step : 5 - step;
+      ahb_write(STALL_COUNT + 4 * lane, 32'h5A5A_5A5A);
+      cleared[lane] = 1'b1;
+      for (int other = 0; other < 4; other = other + 1)
+        expect_register(STALL_COUNT + 4 * other, cleared[other] ? 32'h0 : meta_mem[23 + other], 32'hFFFF_FFFF);
+    end
+
+    // One beat at a time up to the row's first dense group
+    passed = 0;
+    ahb_data = 0;
+    while (ahb_data == 0 && passed < 2 * SWEEP_STEP + 8) begin
+      pass_beat();
+      passed = passed + 1;
+      ahb_read(STALL_COUNT);
+    end
+    if (ahb_data != 1) begin
+      fail($sformatf("sweep row: STALL_COUNT_0 reads %0d after %0d single beats, expected 1", ahb_data, passed));
+      return;
+    end
+    for (lane = 0; lane < 4; lane = lane + 1)
+      stall_tally[lane] = 1;
+    groups_used = 1;
+
+    // A read sees the cycles counted before it. Moving the beat later finds the first offset
+    // at which the stall cycle falls in the cycle of the read or after it.
+    first_missed = -1;
+    for (offset = 0; offset < SWEEP_OFFSETS && first_missed < 0; offset = offset + 1) begin
+      lane = offset % 4;
+      repeat (SWEEP_STEP - 1) pass_beat();
+      sweep_trial(1'b0, lane, offset);
+      groups_used = groups_used + 1;
+      if (ahb_data == stall_tally[lane]) begin
+        first_missed = offset;
+      end else if (ahb_data != stall_tally[lane] + 1) begin
+        fail($sformatf("sweep: STALL_COUNT_%0d reads %0d, expected %0d or %0d", lane, ahb_data,
+                       stall_tally[lane], stall_tally[lane] + 1));
+      end
+      tally_group(-1, 0);
+    end
+    if (first_missed <= 0) begin
+      fail($sformatf("bench timing: the sweep's first offset at which a read misses the stall cycle is %0d", first_missed));
+      return;
+    end
+    $display("FIGURE stall_sweep_offset %0d", first_missed);
+
+    // One offset later the read misses it too
+    repeat (SWEEP_STEP - 1) pass_beat();
+    sweep_trial(1'b0, 2, first_missed + 1);
+    groups_used = groups_used + 1;
+    if (ahb_data != stall_tally[2])
+      fail($sformatf("sweep: a read one cycle later sees the stall cycle (%0d, expected %0d)", ahb_data, stall_tally[2]));
+    tally_group(-1, 0);
+
+    // A write one cycle before the stall cycle, in the same cycle in two lanes, and one cycle after
+    for (step = 0; step < 4; step = step + 1) begin
+      lane = step;
+      offset = first_missed + ((step == 0) ? -1 : (step == 3) ? 1 : 0);
+      repeat (SWEEP_STEP - 1) pass_beat();
+      sweep_trial(1'b1, lane, offset);
+      groups_used = groups_used + 1;
+      tally_group(lane, (step == 3) ? 1 : 0);
+      expect_register(STALL_COUNT + 4 * lane, stall_tally[lane], 32'hFFFF_FFFF);
+    end
+    for (lane = 0; lane < 4; lane = lane + 1)
+      expect_register(STALL_COUNT + 4 * lane, stall_tally[lane], 32'hFFFF_FFFF);
+
+    // The rest of the case counts from zero
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      ahb_write(STALL_COUNT + 4 * lane, 32'h0);
+      stall_expect[lane] = meta_mem[22] - groups_used;
+    end
+    if (groups_used > meta_mem[22])
+      fail($sformatf("sweep row: %0d dense groups used of %0d", groups_used, meta_mem[22]));
+  endtask
+`endif
 
   task automatic test_ahb;
     integer index;
@@ -869,6 +1096,10 @@ module care_area_decompressor_tb;
       expect_register(ERROR_COUNT + 4 * index, 32'h0, 32'hFFFF_FFFF);
     end
     expect_register(ROW_COUNT, 32'h0, 32'hFFFF_FFFF);
+`ifdef STALL_COUNTERS
+    for (index = 0; index < 4; index = index + 1)
+      expect_register(STALL_COUNT + 4 * index, 32'h0, 32'hFFFF_FFFF);
+`endif
     for (index = 0; index < 32; index = index + 1)
       expect_register(REMAP + 4 * index, 32'h0, 32'hFFFF_FFFF);
     expect_register(FABRIC_STATUS, 32'h1, 32'hFFFF_FFFF);
@@ -912,7 +1143,7 @@ module care_area_decompressor_tb;
     expect_error(1'b0, 12'h008, 3'd2);
     expect_error(1'b1, 12'h00C, 3'd2);
     expect_error(1'b0, 12'h034, 3'd2);
-    expect_error(1'b1, 12'h040, 3'd2);
+    expect_error(1'b1, 12'h050, 3'd2);
     expect_error(1'b0, 12'h0FC, 3'd2);
     expect_error(1'b1, 12'h180, 3'd2);
     expect_error(1'b0, 12'h7FC, 3'd2);
@@ -925,6 +1156,19 @@ module care_area_decompressor_tb;
     expect_error(1'b0, FABRIC_STATUS, 3'd1);
     expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF);
     expect_register(REMAP, 32'h0, 32'hFFFF_FFFF);
+
+    // Stall counters, only in the revision that has them
+    for (index = 0; index < 4; index = index + 1) begin
+`ifdef STALL_COUNTERS
+      ahb_write(STALL_COUNT + 4 * index, 32'hFFFF_FFFF);
+      expect_register(STALL_COUNT + 4 * index, 32'h0, 32'hFFFF_FFFF);
+      expect_error(1'b0, STALL_COUNT + 4 * index, 3'd1);
+      expect_error(1'b1, STALL_COUNT + 4 * index + 1, 3'd2);
+`else
+      expect_error(1'b0, STALL_COUNT + 4 * index, 3'd2);
+      expect_error(1'b1, STALL_COUNT + 4 * index, 3'd2);
+`endif
+    end
 
     // IDLE and BUSY transfers
     ahb_transfer(1'b1, CONTROL, 32'h1, 3'd2, HTRANS_IDLE);
