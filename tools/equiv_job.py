@@ -26,7 +26,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--clock', action='append', required=True)
-    parser.add_argument('--remove-port', action='append', default=[])
+    parser.add_argument('--remove-port', action='append', default=[], help='output made internal, in the golden too')
     parser.add_argument('--constant', action='append', default=[], help='NAME=VALUE')
     parser.add_argument('--hints')
     parser.add_argument('--threads', default='4')
@@ -40,7 +40,10 @@ def main():
     (folder / 'in').mkdir(parents=True, exist_ok=True)
     (folder / 'in' / 'net.v').write_text(text)
     if arguments.golden:
-        (folder / 'in' / 'golden.v').write_text(pathlib.Path(arguments.golden).read_text())
+        golden = pathlib.Path(arguments.golden).read_text()
+        for port in arguments.remove_port:
+            golden = drop_output_port(golden, port)
+        (folder / 'in' / 'golden.v').write_text(golden)
         inputs = ["  - ['in/golden.v']", "  - ['in/net.v']"]
     else:
         inputs = ["  - ['in/ref.v', 'in/ref.v.boxes']", "  - ['in/net.v', 'in/ref.v.boxes']"]
