@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/handoff_views.mk
 include flow/handoff_scan.mk
 include eco/eco.mk
+include eco/c.mk
 
 # Test inputs
 cases:

@@ -1,4 +1,4 @@
-# Revision B timing of one mode on the extracted layout
+# Timing of one mode of an ECO's layout on its extraction
 
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -34,5 +34,6 @@ puts $report "slew, capacitance and fanout misses, held inputs free: $electrical
 close $report
 
 if {$setup < 0 || $hold < 0 || $electrical} {
-    error "revision B misses in $mode mode: setup $setup, hold $hold, $electrical slew, capacitance or fanout misses"
+    set revision [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "revision B"}]
+    error "$revision misses in $mode mode: setup $setup, hold $hold, $electrical slew, capacitance or fanout misses"
 }

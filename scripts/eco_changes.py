@@ -54,6 +54,7 @@ def main():
     parser.add_argument('start', help='DEF the ECO started from')
     parser.add_argument('final', help='DEF after the ECO')
     parser.add_argument('--limit', type=float, default=0.03, help='largest share of the start instances')
+    parser.add_argument('--spares', help='name prefix of spare cells, which are counted apart')
     args = parser.parse_args()
 
     try:
@@ -77,6 +78,11 @@ def main():
                     excluded[kind] += 1
                 del layout[name]
 
+    spares = []
+    if args.spares:
+        spares = sorted(name for name in set(final) - set(start) if name.startswith(args.spares))
+        for name in spares:
+            del final[name]
     added = sorted(set(final) - set(start))
     removed = sorted(set(start) - set(final))
     common = set(start) & set(final)
@@ -96,6 +102,8 @@ def main():
         print(f'removed  {name} {start[name][0]}')
     print(f'start layout: {total} instances, not counting {excluded["fill"]} fill and {excluded["tap"]} tap cells')
     print(f'added {len(added)}, moved {len(moved)}; resized {len(resized)} and removed {len(removed)} are not counted')
+    if args.spares:
+        print(f'spare cells ({args.spares}*), tie cells included, counted apart: {len(spares)}')
     print(f'added and moved: {changed} of {total}, {100 * share:.2f}% (limit {100 * args.limit:.1f}%,'
           f' {int(total * args.limit)} instances)')
     if share > args.limit:

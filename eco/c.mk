@@ -1,0 +1,166 @@
+# Revision C, the stall counters patched into revision B's routed database
+
+REVISION_C ?= $(BUILD)/revision_c
+REVISION_C_CONFIG = signoff/$(DESIGN)_c.toml
+REVISION_C_FINAL = $(REVISION_C)/final
+ECO_C_SDC = constraints/func.sdc constraints/shift.sdc constraints/revision_b.sdc
+ECO_C_SCRIPTS = eco/settings.tcl eco/c_settings.tcl flow/settings.tcl flow/route_settings.tcl flow/corner_views.tcl flow/via_rc.tcl
+ECO_C_RUN = ECO_BASE=$(REVISION_B)/final ECO_BUILD=$(REVISION_C) ECO_C_BUILD=$(REVISION_C) $(PNR)
+ECO_C_LIBERTY = $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--liberty $(lib))
+
+.PHONY: revision-c revision-c-layout revision-c-patch revision-c-checks revision-c-check-tests signoff-c
+revision-c-patch: $(REVISION_C)/patch/$(DESIGN).odb
+revision-c-layout: $(REVISION_C_FINAL)/$(DESIGN).gds $(REVISION_C_FINAL)/timing.pass
+
+# The patch: the new registers' cones and those of the registers that the
+# equivalence check finds changed, in rounds until it finds none.
+$(REVISION_C)/patch/inputs.sha: $(REVISION_B)/final/$(DESIGN).def $(REVISION_B)/final/$(DESIGN).v \
+		$(REVISION_C_SYNTH)/$(DESIGN).v scripts/eco_patch.py scripts/scan_netlist.py eco-force
+	mkdir -p $(@D)
+	sha256sum $(filter-out eco-force,$^) > $@.next
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(REVISION_C)/patch/patch.tcl: $(REVISION_C)/patch/inputs.sha tools/equiv_c.mk tools/equiv_failing.py
+	$(MAKE) --no-print-directory revision-c-rounds
+
+$(REVISION_C)/patch/$(DESIGN).odb: $(REVISION_C)/patch/patch.tcl eco/c_patch.tcl eco/c_spares.tcl $(ECO_C_SCRIPTS)
+	rm -f $@
+	$(ECO_C_RUN) eco/c_patch.tcl > $(REVISION_C)/patch/patch.log 2>&1 || { tail -30 $(REVISION_C)/patch/patch.log; exit 1; }
+	grep -E '^(patch|spare cells|cells added)' $(REVISION_C)/patch/patch.log
+
+# Limits, setup and hold of the patched nets, on revision B's extraction of
+# the others, then once more on the extraction of a first route
+ECO_C_REPAIR_INPUTS = eco/c_repair.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+$(REVISION_C)/repair/$(DESIGN).odb: $(REVISION_C)/patch/$(DESIGN).odb scripts/spef_drop_nets.py $(ECO_C_REPAIR_INPUTS)
+	mkdir -p $(@D)
+	rm -f $@
+	for corner in slow fast; do python3 scripts/spef_drop_nets.py $(REVISION_B)/final/$(DESIGN)_$$corner.spef \
+		--changes $(REVISION_C)/patch/changes.txt --out $(REVISION_C)/repair/base_$$corner.spef || exit 1; done
+	ECO_C_FROM=patch ECO_C_TO=repair ECO_C_SPEF=$(REVISION_C)/repair/base_CORNER.spef $(ECO_C_RUN) eco/c_repair.tcl \
+		> $(REVISION_C)/repair/repair.log 2>&1 || { tail -30 $(REVISION_C)/repair/repair.log; exit 1; }
+	grep -E '^(repair|slew)' $(REVISION_C)/repair/repair.log
+	head -2 $(REVISION_C)/repair/timing_after.txt
+
+$(REVISION_C)/fix/$(DESIGN).odb: $(REVISION_C)/extract/$(DESIGN).def $(ECO_C_REPAIR_INPUTS)
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_C_FROM=route ECO_C_TO=fix ECO_C_SPEF=$(REVISION_C)/extract/$(DESIGN)_CORNER.spef $(ECO_C_RUN) eco/c_repair.tcl \
+		> $(REVISION_C)/fix/fix.log 2>&1 || { tail -30 $(REVISION_C)/fix/fix.log; exit 1; }
+	grep -E '^(repair|slew)' $(REVISION_C)/fix/fix.log
+	head -2 $(REVISION_C)/fix/timing_before.txt
+	head -2 $(REVISION_C)/fix/timing_after.txt
+
+# Routes, and the extraction of each
+$(REVISION_C)/route/$(DESIGN).odb: $(REVISION_C)/repair/$(DESIGN).odb eco/c_route.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_C_FROM=repair ECO_C_TO=route ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_C_RUN) eco/c_route.tcl > $(REVISION_C)/route/route.log 2>&1 \
+		|| { tail -30 $(REVISION_C)/route/route.log; exit 1; }
+	grep -E 'router markers|antenna round' $(REVISION_C)/route/route.log
+
+$(REVISION_C)/extract/$(DESIGN).def: $(REVISION_C)/route/$(DESIGN).odb eco/c_final.tcl flow/clock_sinks.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_C_FROM=route ECO_C_TO=extract $(ECO_C_RUN) eco/c_final.tcl > $(REVISION_C)/extract/final.log 2>&1 \
+		|| { tail -30 $(REVISION_C)/extract/final.log; exit 1; }
+
+$(REVISION_C)/route_again/$(DESIGN).odb: $(REVISION_C)/fix/$(DESIGN).odb eco/c_route.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_C_FROM=fix ECO_C_TO=route_again ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_C_RUN) eco/c_route.tcl \
+		> $(REVISION_C)/route_again/route.log 2>&1 || { tail -30 $(REVISION_C)/route_again/route.log; exit 1; }
+	grep -E 'router markers|antenna round' $(REVISION_C)/route_again/route.log
+
+$(REVISION_C_FINAL)/$(DESIGN).def: $(REVISION_C)/route_again/$(DESIGN).odb eco/c_final.tcl flow/clock_sinks.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	mkdir -p $(@D)
+	rm -f $@
+	ECO_C_FROM=route_again ECO_C_TO=final $(ECO_C_RUN) eco/c_final.tcl > $(REVISION_C_FINAL)/final.log 2>&1 \
+		|| { tail -30 $(REVISION_C_FINAL)/final.log; exit 1; }
+	sha256sum $@
+$(addprefix $(REVISION_C_FINAL)/$(DESIGN),.odb .v _power.v .spef _slow.spef _fast.spef): $(REVISION_C_FINAL)/$(DESIGN).def
+
+$(REVISION_C_FINAL)/$(DESIGN).gds: $(REVISION_C_FINAL)/$(DESIGN).def scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def=$(REVISION_C_FINAL)/$(DESIGN).def -rd gds=$@ \
+		-rd tech=$(KIT_LIBS)/sg13g2.lyt -rd top=$(DESIGN) \
+		-rd lefs="$(KIT_LIBS)/lef/sg13g2_tech.lef $(KIT_LIBS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+		-rd cells="$(KIT_LIBS)/gds/sg13g2_stdcell.gds $(patsubst %.lef,%.gds,$(subst /lef/,/gds/,$(SRAM_LEFS)))" \
+		> $(REVISION_C_FINAL)/gds.log 2>&1 || { tail -20 $(REVISION_C_FINAL)/gds.log; exit 1; }
+	tail -1 $(REVISION_C_FINAL)/gds.log
+
+# Setup, hold and slew in each mode, on the extraction
+$(REVISION_C_FINAL)/timing.pass: $(REVISION_C_FINAL)/$(DESIGN).def eco/timing.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	rm -f $@
+	for mode in func shift; do \
+		ECO_MODE=$$mode ECO_NAME="revision C" $(ECO_C_RUN) eco/timing.tcl > $(REVISION_C_FINAL)/timing_$$mode.log 2>&1 \
+			|| { tail -5 $(REVISION_C_FINAL)/timing_$$mode.log; exit 1; }; \
+		head -1 $(REVISION_C_FINAL)/timing_$$mode.txt; tail -1 $(REVISION_C_FINAL)/timing_$$mode.txt; \
+	done
+	touch $@
+
+$(REVISION_C_FINAL)/power_sources.toml: $(REVISION_C_FINAL)/$(DESIGN).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+revision-c: revision-c-layout revision-c-checks revision-c-equiv
+
+# Own checks: the change's instances added or moved, spare cells apart, hold
+# buffers, macros, feed points and the scan shift
+revision-c-checks: $(REVISION_C_FINAL)/timing.pass $(REVISION_C_FINAL)/power_sources.toml $(SCAN_DIR)/cells.v
+	python3 scripts/eco_changes.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_FINAL)/$(DESIGN).def --spares spare_ \
+		> $(REVISION_C_FINAL)/changes.txt || { tail -5 $(REVISION_C_FINAL)/changes.txt; exit 1; }
+	tail -5 $(REVISION_C_FINAL)/changes.txt
+	python3 scripts/hold_buffers.py $(REVISION_C_FINAL)/$(DESIGN).def > $(REVISION_C_FINAL)/hold_buffers.txt \
+		|| { cat $(REVISION_C_FINAL)/hold_buffers.txt; exit 1; }
+	tail -2 $(REVISION_C_FINAL)/hold_buffers.txt
+	python3 scripts/macro_places.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_FINAL)/$(DESIGN).def \
+		> $(REVISION_C_FINAL)/macro_places.txt || { grep FAIL $(REVISION_C_FINAL)/macro_places.txt; exit 1; }
+	tail -1 $(REVISION_C_FINAL)/macro_places.txt
+	while IFS= read -r line; do grep -qxF -- "$$line" $(REVISION_C_CONFIG) \
+		|| { echo "the feed points in $(REVISION_C_CONFIG) differ from $(REVISION_C_FINAL)/power_sources.toml"; exit 1; }; done \
+		< $(REVISION_C_FINAL)/power_sources.toml
+	python3 scripts/scan_shift.py $(REVISION_C_FINAL)/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --work $(SCAN_DIR)/revision_c --jobs $(FLOW_THREADS) \
+		> $(REVISION_C_FINAL)/scan_shift.txt || { cat $(REVISION_C_FINAL)/scan_shift.txt; exit 1; }
+	cat $(REVISION_C_FINAL)/scan_shift.txt
+
+# Own checks seen to fail on bad inputs
+REVISION_C_TESTS = $(REVISION_C)/tests
+revision-c-check-tests: $(REVISION_C_FINAL)/timing.pass revision-c-equiv-test
+	mkdir -p $(REVISION_C_TESTS)
+	python3 tests/cases/eco_moved_cells/make_case.py $(REVISION_C_FINAL)/$(DESIGN).def $(REVISION_C_TESTS)/eco_moved_cells.def
+	! python3 scripts/eco_changes.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_TESTS)/eco_moved_cells.def --spares spare_ \
+		> $(REVISION_C_TESTS)/eco_moved_cells.log
+	grep 'FAIL' $(REVISION_C_TESTS)/eco_moved_cells.log
+	python3 tests/cases/hold_area/make_case.py $(REVISION_C_FINAL)/$(DESIGN).def $(REVISION_C_TESTS)/hold_area.def
+	! python3 scripts/hold_buffers.py $(REVISION_C_TESTS)/hold_area.def > $(REVISION_C_TESTS)/hold_area.log
+	grep 'FAIL' $(REVISION_C_TESTS)/hold_area.log
+	python3 tests/cases/macro_shifted/make_case.py $(REVISION_C_FINAL)/$(DESIGN).def $(REVISION_C_TESTS)/macro_shifted.def
+	! python3 scripts/macro_places.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_TESTS)/macro_shifted.def \
+		> $(REVISION_C_TESTS)/macro_shifted.log
+	grep 'FAIL' $(REVISION_C_TESTS)/macro_shifted.log
+	python3 tests/cases/scan_cut/make_case.py $(REVISION_C_FINAL)/$(DESIGN).v $(REVISION_C_TESTS)/scan_cut.v
+	! python3 scripts/scan_shift.py $(REVISION_C_TESTS)/scan_cut.v --cells $(SCAN_DIR)/cells.v \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --work $(SCAN_DIR)/revision_c_cut --jobs $(FLOW_THREADS) > $(REVISION_C_TESTS)/scan_cut.log
+	grep 'FAIL' $(REVISION_C_TESTS)/scan_cut.log
+
+# Sign-off of revision C, its clock report on sign-off's extraction, and each
+# of revision B's sinks within 5 ps of its arrival there
+REVISION_C_SIGNOFF = $(BUILD)/signoff/revision_c
+signoff-c: revision-c revision-c-check-tests
+	signoff run $(REVISION_C_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVISION_C_SIGNOFF)
+	$(MAKE) clock-corners REPORT_NAME=revision_c LAYOUT=$(REVISION_C_FINAL)/$(DESIGN) \
+		SIGNOFF_OUT=$(REVISION_C_SIGNOFF) EXTRA_SDC=constraints/revision_b.sdc
+	$(MAKE) sink-compare
+
+.PHONY: sink-compare sink-compare-tests
+sink-compare:
+	python3 scripts/sink_compare.py $(BUILD)/reports/revision_b $(BUILD)/reports/revision_c \
+		> $(BUILD)/reports/revision_c/sink_compare.txt || { cat $(BUILD)/reports/revision_c/sink_compare.txt; exit 1; }
+	cat $(BUILD)/reports/revision_c/sink_compare.txt
+
+sink-compare-tests:
+	rm -rf $(REVISION_C_TESTS)/sinks
+	python3 tests/cases/sink_moved/make_case.py $(BUILD)/reports/revision_c $(REVISION_C_TESTS)/sinks
+	! python3 scripts/sink_compare.py $(BUILD)/reports/revision_b $(REVISION_C_TESTS)/sinks > $(REVISION_C_TESTS)/sinks.log
+	grep 'FAIL, slow_1p08V_125C: .* moved by 6.0 ps' $(REVISION_C_TESTS)/sinks.log
+
+include tools/equiv_c.mk
