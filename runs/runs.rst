@@ -135,3 +135,14 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562
      - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0.1
+     - route-10 and eco-02 from a clean checkout, with the stand-alone hand-off
+     - whole sign-off of both revisions, SIGNOFF PASS; hand-off checks
+     - 43,698
+     - +0.249 (both)
+     - 0
+     - +0.031 (A), +0.024 (B)
+     - 0 edges over adjusted capacity (A)
+     - 0; sign-off drc passed
+     - 1,569,562
+     - `release-1.0.1 <release-1.0.1.rst>`_
