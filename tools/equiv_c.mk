@@ -18,7 +18,7 @@ revision-c-rounds:
 			--base-def $(REVISION_B)/final/$(DESIGN).def --new $(REVISION_C_SYNTH)/$(DESIGN).v $(ECO_C_LIBERTY) \
 			--changed $(REVISION_C_PATCH)/changed.txt --cache $(REVISION_C_PATCH)/rounds/solver.json \
 			--tcl $(REVISION_C_PATCH)/rounds/patch.tcl --netlist $(REVISION_C_PATCH)/rounds/patched.v \
-			--report $(REVISION_C_PATCH)/patch.txt > $(REVISION_C_PATCH)/rounds/patch_$$round.log \
+			--report $(REVISION_C_PATCH)/patch.txt $(ECO_C_PATCH_ARGS) > $(REVISION_C_PATCH)/rounds/patch_$$round.log \
 			|| { cat $(REVISION_C_PATCH)/rounds/patch_$$round.log; exit 1; }; \
 		rm -rf $(REVISION_C_PATCH)/rounds/equiv; \
 		python3 tools/equiv_job.py --golden $(REVISION_C_SYNTH)/$(DESIGN).v --netlist $(REVISION_C_PATCH)/rounds/patched.v \
