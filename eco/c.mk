@@ -13,7 +13,11 @@ revision-c-patch: $(REVISION_C)/patch/$(DESIGN).odb
 revision-c-layout: $(REVISION_C_FINAL)/$(DESIGN).gds $(REVISION_C_FINAL)/timing.pass
 
 # The patch: the new registers' cones and those of the registers that the
-# equivalence check finds changed, in rounds until it finds none.
+# equivalence check finds changed, in rounds until it finds none. Each lane's
+# counter goes beside the lane's expander, whose stall flag it counts, because
+# the register file has no room for its carry chain and buffers.
+ECO_C_PATCH_ARGS = --near 'u_register_file\.stall_count\[(\d)\]=u_pixel_pipeline.g_lane[\1].u_expander.'
+
 $(REVISION_C)/patch/inputs.sha: $(REVISION_B)/final/$(DESIGN).def $(REVISION_B)/final/$(DESIGN).v \
 		$(REVISION_C_SYNTH)/$(DESIGN).v scripts/eco_patch.py scripts/scan_netlist.py eco-force
 	mkdir -p $(@D)

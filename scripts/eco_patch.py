@@ -394,8 +394,16 @@ class Patch:
         return wiring[[pin for pin in cell.outputs if pin in pins][0]]
 
 
-def unit_anchor(name, places):
-    """Mean place of the routed instances that share the longest name prefix."""
+def unit_anchor(name, places, near=()):
+    """Mean place of the routed instances that share the longest name prefix, or of those named by a rule."""
+    for pattern, prefix in near:
+        match = re.match(pattern, plain(name))
+        if match:
+            unit = match.expand(prefix)
+            points = [where for other, where in places.items() if other.startswith(unit)]
+            if not points:
+                raise SystemExit(f'eco_patch: FAIL, no placed instance starts with {unit}, named for {name}')
+            return (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
     parts = plain(name).split('.')
     for depth in range(len(parts) - 1, 0, -1):
         prefix = '.'.join(parts[:depth]) + '.'
@@ -481,6 +489,9 @@ def main():
     parser.add_argument('--changed', help='file naming registers whose cones change, one a line')
     parser.add_argument('--top', default='care_area_decompressor')
     parser.add_argument('--solver', default='z3', help='an SMT-LIB solver that reads its input with -in')
+    parser.add_argument('--near', action='append', default=[], metavar='REGEX=PREFIX',
+                        help='new registers that match REGEX go to the mean place of the instances named PREFIX, '
+                             'which may refer to its groups as \\1')
     parser.add_argument('--cache', help="the solver's answers, kept between rounds of the same two netlists")
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--netlist', required=True)
@@ -515,6 +526,7 @@ def main():
     if args.cache and os.path.exists(args.cache):
         for entry in json.load(open(args.cache)):
             prover.cache[tuple(entry[:3])] = entry[3]
+    near = [tuple(rule.split('=', 1)) for rule in args.near]
     patch = Patch(base, new, base_shapes, new_shapes, places, prover)
 
     # New registers, as scan flops
@@ -523,7 +535,7 @@ def main():
         cell_name, pins = new.instances[name]
         if cell_name not in SCAN_TWINS:
             raise SystemExit(f'eco_patch: FAIL, {name} is a {cell_name}, which has no scan twin')
-        anchor = unit_anchor(name, places)
+        anchor = unit_anchor(name, places, near)
         outputs = {}
         for pin in new.cell(name).outputs:
             if pin in pins:
