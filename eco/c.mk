@@ -122,7 +122,7 @@ revision-c-checks: $(REVISION_C_FINAL)/timing.pass $(REVISION_C_FINAL)/power_sou
 		|| { echo "the feed points in $(REVISION_C_CONFIG) differ from $(REVISION_C_FINAL)/power_sources.toml"; exit 1; }; done \
 		< $(REVISION_C_FINAL)/power_sources.toml
 	python3 scripts/scan_shift.py $(REVISION_C_FINAL)/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --work $(SCAN_DIR)/revision_c --jobs $(FLOW_THREADS) \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --spares spare_ --work $(SCAN_DIR)/revision_c --jobs $(FLOW_THREADS) \
 		> $(REVISION_C_FINAL)/scan_shift.txt || { cat $(REVISION_C_FINAL)/scan_shift.txt; exit 1; }
 	cat $(REVISION_C_FINAL)/scan_shift.txt
 
@@ -143,17 +143,18 @@ revision-c-check-tests: $(REVISION_C_FINAL)/timing.pass revision-c-equiv-test
 	grep 'FAIL' $(REVISION_C_TESTS)/macro_shifted.log
 	python3 tests/cases/scan_cut/make_case.py $(REVISION_C_FINAL)/$(DESIGN).v $(REVISION_C_TESTS)/scan_cut.v
 	! python3 scripts/scan_shift.py $(REVISION_C_TESTS)/scan_cut.v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --work $(SCAN_DIR)/revision_c_cut --jobs $(FLOW_THREADS) > $(REVISION_C_TESTS)/scan_cut.log
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --spares spare_ --work $(SCAN_DIR)/revision_c_cut --jobs $(FLOW_THREADS) \
+		> $(REVISION_C_TESTS)/scan_cut.log
 	grep 'FAIL' $(REVISION_C_TESTS)/scan_cut.log
 
-# Sign-off of revision C, its clock report on sign-off's extraction, and each
-# of revision B's sinks within 5 ps of its arrival there
+# Sign-off of revision C and its clock report on sign-off's extraction. Each
+# of revision B's sinks must keep its arrival there within 5 ps
+# (sink-compare, once both reports exist).
 REVISION_C_SIGNOFF = $(BUILD)/signoff/revision_c
 signoff-c: revision-c revision-c-check-tests
 	signoff run $(REVISION_C_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVISION_C_SIGNOFF)
 	$(MAKE) clock-corners REPORT_NAME=revision_c LAYOUT=$(REVISION_C_FINAL)/$(DESIGN) \
 		SIGNOFF_OUT=$(REVISION_C_SIGNOFF) EXTRA_SDC=constraints/revision_b.sdc
-	$(MAKE) sink-compare
 
 .PHONY: sink-compare sink-compare-tests
 sink-compare:

@@ -51,7 +51,7 @@ proc find_net {reference} {
     lassign $reference kind first second
     switch $kind {
         new {
-            set net [$block findNet $first]
+            set net [$block findNet [escaped $first]]
         }
         port {
             set net [[$block findBTerm $first] getNet]
@@ -88,16 +88,21 @@ proc touch_connect {iterm net} {
     $inst setDoNotTouch $inst_mark
     $net setDoNotTouch $net_mark
 }
+# New names keep brackets escaped, as the database holds the names that
+# synthesis flattened.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
 proc patch_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
+    odb::dbNet_create [ord::get_db_block] [escaped $name]
 }
 proc patch_register {name master x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [escaped $name]]
     place_new $inst $x $y
     lappend ::new_registers $inst
 }
 proc patch_cell {name master x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [escaped $name]]
     place_new $inst $x $y
 }
 proc patch_connect {name pin reference} {

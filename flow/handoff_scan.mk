@@ -1,7 +1,7 @@
 # Scan description of each revision, beside its hand-off views
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SCAN_REVISIONS ?= a b
+HANDOFF_SCAN_REVISIONS ?= a b c
 SCAN_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SCAN_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -22,6 +22,12 @@ SCAN_ORDER_a ?= $(BUILD)/scan_stitch/$(DESIGN).v
 SCAN_ORDER_b ?= $(BUILD)/scan_stitch/$(DESIGN).v
 SCAN_STITCH_LOG_a ?= $(BUILD)/scan_stitch/scan_stitch.log
 SCAN_STITCH_LOG_b ?= $(BUILD)/scan_stitch/scan_stitch.log
+# Revision C stitches its new registers in its patch step, whose netlist gives
+# the order, and its spare flops stay off the chains.
+SCAN_LAYOUT_c ?= $(or $(HANDOFF_LAYOUT_c),$(BUILD)/revision_c/final/$(DESIGN))
+SCAN_ORDER_c ?= $(BUILD)/revision_c/patch/$(DESIGN).v
+SCAN_STITCH_LOG_c ?=
+SCAN_SPARES_c ?= spare_
 
 .PHONY: handoff-scan $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%) handoff-scan-tests handoff-scan-force
 handoff-scan-force:
@@ -48,7 +54,8 @@ $$(SCAN_WORK_$(1))/sources.txt: handoff-scan-force
 
 $(HANDOFF)/$(1)/$(DESIGN).scandef: $$(SCAN_WORK_$(1))/sources.txt $(SCAN_SCRIPTS)
 	python3 scripts/scan_description.py $(SCAN_ORDER_$(1)) $(SCAN_LIBERTY:%=--liberty %) \
-		$(if $(SCAN_STITCH_LOG_$(1)),--stitch-log $(SCAN_STITCH_LOG_$(1))) --revision $(call scan_upper,$(1)) \
+		$(if $(SCAN_STITCH_LOG_$(1)),--stitch-log $(SCAN_STITCH_LOG_$(1))) $(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1))) \
+		--revision $(call scan_upper,$(1)) \
 		--scandef $$@.next --table $(HANDOFF)/$(1)/reports/scan_chains.txt.next \
 		> $$(SCAN_WORK_$(1))/description.log || { cat $$(SCAN_WORK_$(1))/description.log; exit 1; }
 	mv $(HANDOFF)/$(1)/reports/scan_chains.txt.next $(HANDOFF)/$(1)/reports/scan_chains.txt
@@ -67,12 +74,14 @@ $(HANDOFF)/$(1)/reports/scan_check.txt: $(HANDOFF)/$(1)/$(DESIGN).scandef flow/h
 	rm $$(SCAN_WORK_$(1))/layout_scan.def
 	python3 scripts/scan_check.py $$< $(SCAN_LAYOUT_$(1)).v --table $(HANDOFF)/$(1)/reports/scan_chains.txt \
 		$(SCAN_LIBERTY:%=--liberty %) --def $(SCAN_LAYOUT_$(1)).def --reader-log $$(SCAN_WORK_$(1))/reader.log \
+		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1))) \
 		> $$@.next || { cat $$@.next; exit 1; }
 	mv $$@.next $$@
 	tail -1 $$@
 
 $(HANDOFF)/$(1)/reports/scan_structure.txt: $$(SCAN_WORK_$(1))/sources.txt $(SCAN_SCRIPTS)
 	python3 scripts/scan_structure.py $(SCAN_LAYOUT_$(1)).v $(SCAN_LIBERTY:%=--liberty %) \
+		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1))) \
 		--revision $(call scan_upper,$(1)) --out $$@.next > $$(SCAN_WORK_$(1))/structure.log \
 		|| { cat $$(SCAN_WORK_$(1))/structure.log; exit 1; }
 	mv $$@.next $$@

@@ -7,7 +7,7 @@ import sys
 
 from layout_cells import read_def
 from scan_description import TABLE_COLUMNS, plain
-from scan_netlist import Library, Netlist, netlist_name
+from scan_netlist import Library, Netlist, netlist_name, drop_spares
 
 SCANDEF_TOKEN = re.compile(r'\(|\)|;|[^\s();]+')
 
@@ -159,6 +159,7 @@ def main():
     parser.add_argument('--def', dest='layout', help='DEF of the same layout, whose components the names must be')
     parser.add_argument('--reader-log', help='chain lengths as a DEF reader took the file, "scandef NAME: N flops"')
     parser.add_argument('--top', default='care_area_decompressor')
+    parser.add_argument('--spares', help='name prefix of spare cells, which are left out')
     args = parser.parse_args()
 
     try:
@@ -166,6 +167,9 @@ def main():
         rows = read_table(args.table)
         library = Library(args.liberty)
         netlist = Netlist(args.netlist, args.top, library)
+        spares = drop_spares(netlist, args.spares) if args.spares else 0
+        if spares:
+            print(f'spare cells ({args.spares}*) left out: {spares}')
         components = dict(read_def(args.layout)[3]) if args.layout else None
         read_back = None
         if args.reader_log:

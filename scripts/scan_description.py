@@ -5,7 +5,7 @@ import hashlib
 import re
 import sys
 
-from scan_netlist import Library, Netlist, def_name
+from scan_netlist import Library, Netlist, def_name, drop_spares
 
 TABLE_COLUMNS = ('chain', 'scan_in', 'scan_out', 'clock', 'edge', 'length', 'inverted', 'first_flop', 'last_flop')
 
@@ -146,6 +146,7 @@ def main():
     parser.add_argument('netlist', help='netlist whose scan connections give the order')
     parser.add_argument('--liberty', action='append', required=True, help='Liberty of the cells and macros')
     parser.add_argument('--top', default='care_area_decompressor')
+    parser.add_argument('--spares', help='name prefix of spare cells, which are left out')
     parser.add_argument('--scan-in', default='scan_in', help='bus of the chain inputs')
     parser.add_argument('--scan-out', default='scan_out', help='bus of the chain outputs')
     parser.add_argument('--stitch-log', help='log of the stitching step, whose clocks and lengths must agree')
@@ -157,6 +158,9 @@ def main():
     try:
         library = Library(args.liberty)
         netlist = Netlist(args.netlist, args.top, library)
+        spares = drop_spares(netlist, args.spares) if args.spares else 0
+        if spares:
+            print(f'spare cells ({args.spares}*) left out: {spares}')
         chains = describe(netlist, args.scan_in, args.scan_out)
         logged = stitch_lengths(args.stitch_log) if args.stitch_log else None
     except (OSError, ValueError, KeyError) as error:

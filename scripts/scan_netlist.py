@@ -703,3 +703,18 @@ def netlist_name(name, names):
         if candidate in names:
             return candidate
     return None
+
+
+def drop_spares(netlist, prefix):
+    """Leave the spare cells, whose names start with prefix, out of a netlist; returns how many there were."""
+    spares = {name for name in netlist.instances if name.lstrip('\\').startswith(prefix)}
+    for name in spares:
+        del netlist.instances[name]
+    for table in (netlist.drivers, netlist.loads):
+        for net in list(table):
+            kept = [entry for entry in table[net] if entry[0] not in spares]
+            if kept:
+                table[net] = kept
+            else:
+                del table[net]
+    return len(spares)

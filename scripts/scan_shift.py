@@ -193,6 +193,7 @@ def main():
     parser.add_argument('--chains', type=int, default=8)
     parser.add_argument('--work', required=True, help='folder for the build and the run')
     parser.add_argument('--stitch-log', help='log of the stitching step, whose lengths every chain must keep')
+    parser.add_argument('--spares', help='name prefix of spare flops, which stay off the chains')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--jobs', type=int, default=4)
     args = parser.parse_args()
@@ -231,10 +232,13 @@ def main():
                 faults.append(f'chain {chain}: {lengths[chain]} flops traced, {length} stitched')
                 lengths[chain] = length
     scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOPS.match(cell)}
-    outside = scan_flops - members
+    spares = {name for name in scan_flops if args.spares and name.lstrip('\\').startswith(args.spares)}
+    outside = scan_flops - members - spares
+    if spares & members:
+        faults.append(f'spare flop {sorted(spares & members)[0]} is on a chain')
     if outside:
         faults.append(f'{len(outside)} of {len(scan_flops)} scan flops are on no chain, such as {sorted(outside)[0]}')
-    print(f'scan flops: {len(scan_flops)}, on chains: {len(members)}')
+    print(f'scan flops: {len(scan_flops)}, on chains: {len(members)}, spares off the chains: {len(spares)}')
 
     # Simulation
     os.makedirs(args.work, exist_ok=True)

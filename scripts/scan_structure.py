@@ -8,7 +8,7 @@ import sys
 from collections import Counter
 
 from scan_description import describe, plain
-from scan_netlist import Library, Netlist
+from scan_netlist import Library, Netlist, drop_spares
 
 COMBINATIONAL = ('buffer', 'inverter', 'logic')
 
@@ -26,6 +26,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--liberty', action='append', required=True, help='Liberty of the cells and macros')
     parser.add_argument('--top', default='care_area_decompressor')
+    parser.add_argument('--spares', help='name prefix of spare cells, which are left out')
     parser.add_argument('--revision', required=True, help='revision name for the header')
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--test-mode', default='test_mode')
@@ -35,6 +36,9 @@ def main():
     try:
         library = Library(args.liberty)
         netlist = Netlist(args.netlist, args.top, library)
+        spares = drop_spares(netlist, args.spares) if args.spares else 0
+        if spares:
+            print(f'spare cells ({args.spares}*) left out: {spares}')
         chains = describe(netlist, 'scan_in', 'scan_out')
         for port in (args.scan_enable, args.test_mode):
             netlist.port_net(port)
