@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench xcheck ci ci-signoff ci-early signoff signoff-a signoff-b clean
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-early signoff signoff-a signoff-b signoff-c clean
 
 all: place
 
@@ -41,14 +41,16 @@ ci-signoff:
 ci-early: ci-flow
 	signoff run $(LIMITS) --early $(CI_DEF) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: both revisions to GDS, own checks, the
-# command, and the clock trees of both revisions compared on its extraction.
+# Whole sign-off from a clean checkout: the three revisions to GDS, own
+# checks, the command, and the clock trees compared on its extraction (B with
+# A within 1 ps, each of B's sinks in C within 5 ps).
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 REVISION_A_SIGNOFF = $(BUILD)/signoff/revision_a
-signoff: signoff-a signoff-b
+signoff: signoff-a signoff-b signoff-c
 	$(MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
+	$(MAKE) sink-compare sink-compare-tests
 
 signoff-a: layout layout-check-tests floorplan-check-tests xcheck equiv
 	while IFS= read -r line; do grep -qxF -- "$$line" $(LIMITS) \

@@ -128,25 +128,10 @@ puts "patch: [llength $new_registers] registers added"
 # Spare cells
 source eco/c_spares.tcl
 
-# Legal places
-# Only the new cells move. Every other cell is locked for the legalizer and
-# given back its status after it.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Clock pins of the new registers
-# Each joins the nearest leaf of the ungated clk_core tree that has room for
-# another sink under the fanout limit of 8. No clock cell is added or moved.
+# Clock leaves
+# Each new register joins the leaf of the ungated clk_core tree whose buffer
+# is nearest and that has room for another sink under the fanout limit of 8.
+# No clock cell is added or moved.
 proc clock_root {net} {
     set gated 0
     while 1 {
@@ -239,11 +224,81 @@ foreach net [$block getNets] {
     }
 }
 puts "ungated clk_core leaves: [llength $leaves]"
-foreach inst $new_registers {
-    set leaf [nearest_net $leaves $inst]
-    touch_connect [$inst findITerm CLK] $leaf
-    puts "clock [$inst getName]: [$leaf getName]"
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock leaf [$net getName] has no driver"
 }
+# New registers first go beside the buffer of the nearest ungated leaf with
+# room, because the lanes' own leaves are mostly behind clock gates or full.
+set reserved [dict create]
+foreach net $leaves {
+    dict set reserved $net [sinks $net]
+}
+foreach inst $new_registers {
+    lassign [inst_center $inst] x y
+    set leaf ""
+    foreach net $leaves {
+        if {[dict get $reserved $net] >= 8} continue
+        lassign [inst_center [leaf_driver $net]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$leaf eq "" || $distance < $best} {
+            set leaf $net
+            set best $distance
+        }
+    }
+    if {$leaf eq ""} {
+        error "no clk_core leaf has room for [$inst getName]"
+    }
+    dict incr reserved $leaf
+    $inst setLocation {*}[[leaf_driver $leaf] getLocation]
+}
+
+# Legal places
+# Only the new cells move. Every other cell is locked for the legalizer and
+# given back its status after it.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Clock pins of the new registers, once they are legal
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set longest 0
+foreach inst $new_registers {
+    lassign [inst_center $inst] x y
+    set leaf ""
+    foreach net $leaves {
+        if {[sinks $net] >= 8} continue
+        lassign [inst_center [leaf_driver $net]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$leaf eq "" || $distance < $best} {
+            set leaf $net
+            set best $distance
+        }
+    }
+    if {$leaf eq ""} {
+        error "no clk_core leaf has room for [$inst getName]"
+    }
+    if {$best > $leaf_reach * $units} {
+        error "the nearest clk_core leaf with room is [expr {$best / $units}] um from [$inst getName], over $leaf_reach um"
+    }
+    touch_connect [$inst findITerm CLK] $leaf
+    set longest [expr {max($longest, $best)}]
+    puts "clock [$inst getName]: [$leaf getName], [expr {$best / $units}] um from its buffer"
+}
+puts "clock leaves: the farthest new sink is [expr {$longest / $units}] um from its buffer"
 
 # Scan
 # Each new register takes scan_en from the nearest net of its tree with room,

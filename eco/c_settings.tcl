@@ -7,3 +7,9 @@ set revision_c $::env(ECO_C_BUILD)
 # their first route in the second run.
 set eco_setup_margin 0.05
 set eco_setup_hook tools/eco_setup_hook.tcl
+
+# Clock
+# A new register joins a clock leaf whose buffer lies within this distance,
+# so that the leaf keeps its slew under sign-off's 150 ps at the typical
+# corner.
+set leaf_reach 200

@@ -80,11 +80,13 @@ what = "unread_input"
 names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
 reason = "no register has a writable bit in 30:28"
 
-# Revision B's routed layout, as the flow builds it. The new registers join
-# clk_core leaves as sinks of their own.
+# Revision B's routed layout, as the flow builds it. The registers that the
+# change adds are its exceptions: the counters and stall flags, which join
+# clk_core leaves as sinks of their own, and the spare flops, whose clock pins
+# are tied.
 [frozen]
 start = "$revision_b.def"
-except = ["u_register_file.stall_count*", "*.u_expander.stall_event*"]
+except = ["u_register_file.stall_count*", "*.u_expander.stall_event*", "spare_*_sdfrbpq_*"]
 
 # Supply feed points where the assumed TopMetal2 grid of the top crosses the
 # block's TopMetal1 straps, written by scripts/power_sources.py from the final DEF
