@@ -1,8 +1,8 @@
-# Hand-off views and reports of both revisions
+# Hand-off views and reports of every revision
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_REVISIONS = a b
+HANDOFF_REVISIONS = a b c
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_EXCERPTS ?= runs
@@ -21,12 +21,20 @@ HANDOFF_SIGNOFF_a ?= $(BUILD)/signoff/revision_a
 HANDOFF_SIGNOFF_b ?= $(BUILD)/signoff/revision_b
 HANDOFF_POWER_a ?= $(HANDOFF_SIGNOFF_a)/power/instances.tsv
 HANDOFF_POWER_b ?= $(HANDOFF_SIGNOFF_b)/power/instances.tsv
+HANDOFF_LAYOUT_c ?= $(BUILD)/revision_c/final/$(DESIGN)
+HANDOFF_EXTRA_SDC_c ?= constraints/revision_b.sdc
+HANDOFF_CONFIG_c ?= signoff/$(DESIGN)_c.toml
+HANDOFF_SIGNOFF_c ?= $(BUILD)/signoff/revision_c
+HANDOFF_POWER_c ?= $(HANDOFF_SIGNOFF_c)/power/instances.tsv
 HANDOFF_RUN_a ?= route-10
 HANDOFF_RUN_b ?= eco-02
+HANDOFF_RUN_c ?= revc-01
 
-# The layouts of release 1.0, which no later release changes
+# The released layouts: release 1.0's of revisions A and B, which no later
+# release changes, and release 1.1's of revision C
 HANDOFF_RELEASE_DEF_a = 11f2deb3ce0bfab8f8d917b9387baac7b967a0f2d5fe3ba45c494bd99912d67a
 HANDOFF_RELEASE_DEF_b = d4ada9eeffeb8ea2e1cc012e35cb0e686ccb1a5a5bcdc1a0e26e5d251c9fed50
+HANDOFF_RELEASE_DEF_c = 5bb7c61470d80aa66ce2f5feec9fc9f8340ee302f8bac31537d9987fab2a0fa7
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
@@ -73,7 +81,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(DESIGN)_%.spef): $(HANDOFF)/$(1)/$(DESIGN)
 		$(HANDOFF_SIGNOFF_$(1))/parasitics/%.spef $(HANDOFF)/$(1)/work/sources.txt
 	cp $$< $$@
 
-# The layout of release 1.0
+# The released layout
 $(HANDOFF)/$(1)/reports/def_sha256.txt: $(HANDOFF)/$(1)/$(DESIGN).def
 	mkdir -p $$(@D)
 	python3 scripts/handoff_def_check.py $$< --sha256 $(HANDOFF_RELEASE_DEF_$(1)) > $$@.next || { cat $$@.next; exit 1; }
@@ -129,7 +137,7 @@ $(HANDOFF)/$(1)/work/power.tsv: $(HANDOFF_POWER_$(1)) $(HANDOFF)/$(1)/work/sourc
 	cp $$< $$@
 endef
 
-uppercase = $(subst a,A,$(subst b,B,$(1)))
+uppercase = $(subst a,A,$(subst b,B,$(subst c,C,$(1))))
 
 # One mode at one corner: $(1) revision, $(2) mode, $(3) corner
 # The project's constraints are read first, in a session that also gives the
@@ -216,6 +224,14 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_ir,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_clock,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_mode_corner,$(revision),$(mode),$(corner))))))
+
+# Revision C's spare cells, by cluster and one by one with their places
+handoff-c: $(HANDOFF)/c/reports/spares.txt
+$(HANDOFF)/c/reports/spares.txt: $(HANDOFF)/c/$(DESIGN).def scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 scripts/spare_list.py $< > $@.next || { cat $@.next; exit 1; }
+	mv $@.next $@
+	head -3 $@
 
 # Missing sign-off outputs fail with their name
 $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) $(HANDOFF_SIGNOFF_$(revision))/report.json \

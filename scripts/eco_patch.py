@@ -324,7 +324,10 @@ class Patch:
             raise SystemExit(f'eco_patch: FAIL, net {net} of the new netlist has no driver')
         instance, pin = found
         if instance == 'port':
-            result = self.base.find(pin)
+            # A port feeds logic only through its input buffer.
+            port_net = self.base.find(pin)
+            buffered = [other for other in self.by_shape.get('port:' + pin, []) if other != port_net]
+            result = self.nearest(buffered, anchor) if buffered else port_net
         else:
             cell = self.new.cell(instance)
             if cell.kind in SEQUENTIAL:
