@@ -715,8 +715,26 @@ Revision C
 ==========
 
 Revision C is revision B with the stall counters. Its ports, pins, outline
-and clock tree stay as in revision B, and the 68 flops of the counters are
-the only registers it adds. It is signed off as ``care_area_decompressor_c``
-with revision B's limits. Its testbench is the same as that of the other
-revisions, and checks the counters where the define is set and an ERROR
-response at 0x040 to 0x04C where it is not.
+and clock tree stay as in revision B, and the 68 flops of the counters and
+stall flags are the only functional registers it adds. It is signed off as
+``care_area_decompressor_c`` with the C stepping's limits, which keep revision
+B's timing. Its testbench is the same as that of the other revisions, and
+checks the counters where the define is set and an ERROR response at 0x040
+to 0x04C where it is not.
+
+The counters go into revision B's routed database by a functional ECO (the
+``eco/c_*`` steps). Each lane's 16 counter flops and their carry chain sit
+beside that lane's expander, whose stall flag they count, because the
+register file in the west column has no room for a carry chain and its
+buffers. Only their 16 outputs run to the read multiplexer in the register
+file. Each new register joins the nearest ungated ``clk_core`` leaf that has
+room under the fanout limit of 8, and the nearest ``clk_core`` scan chain.
+
+The C stepping is an all-layer change anyway, so its base also gets spare
+cells for later fixes in the metal layers alone: 19 clusters of 24 cells (4
+NAND2, 4 NOR2, 4 inverters, 3 buffers, 2 AND2, 2 OAI21, 1 AOI21, 2 MUX2 and 2
+scan flops) with 7 tie cells each, 589 cells in all, about 1% of revision B's
+instances. One cluster sits at each lane's expander, output stage, run editor
+and row decoder, and one each at the register file, the remap table and the
+stream steering. Their inputs, the spare flops' clocks included, are tied low,
+their outputs are open, and they are dont_touch.

@@ -146,3 +146,14 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562
      - `release-1.0.1 <release-1.0.1.rst>`_
+   * - revc-01
+     - revision C: stall counters by functional ECO on eco-02, with spare cells
+     - GDS, sign-off run with --record
+     - 44,068
+     - +0.146 (flow extraction)
+     - 0
+     - +0.029 (60 ps uncertainty)
+     - not judged
+     - 0 router markers
+     - 1,575,380
+     - `revc-01 <revc-01.rst>`_

@@ -85,3 +85,52 @@ care_area_decompressor_b,setup_slack_ns,0.248567
 care_area_decompressor_b,synth_cells,43698
 care_area_decompressor_b,timed_endpoints,44790
 care_area_decompressor_b,wire_length_um,3.76489e+06
+care_area_decompressor_c,bench_ahb_core_wait_states,6
+care_area_decompressor_c,bench_beat_cycles,8192
+care_area_decompressor_c,bench_beats,8192
+care_area_decompressor_c,bench_cycles,8463
+care_area_decompressor_c,bench_drained_samples,5
+care_area_decompressor_c,bench_error_count_0,7
+care_area_decompressor_c,bench_error_count_1,4
+care_area_decompressor_c,bench_error_count_2,6
+care_area_decompressor_c,bench_error_count_3,1
+care_area_decompressor_c,bench_first_access_after_reset_error,1
+care_area_decompressor_c,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_c,bench_flushed_beats,0
+care_area_decompressor_c,bench_latency_max,6
+care_area_decompressor_c,bench_latency_row0,6
+care_area_decompressor_c,bench_latency_row1,6
+care_area_decompressor_c,bench_latency_row2,6
+care_area_decompressor_c,bench_latency_row3,6
+care_area_decompressor_c,bench_latency_row4,6
+care_area_decompressor_c,bench_latency_row5,6
+care_area_decompressor_c,bench_latency_row6,6
+care_area_decompressor_c,bench_overlong_discards,44
+care_area_decompressor_c,bench_pixels_per_cycle,32
+care_area_decompressor_c,bench_resume_beat,1877
+care_area_decompressor_c,bench_resume_row,18
+care_area_decompressor_c,bench_row1_cycles,256
+care_area_decompressor_c,bench_row3_cycles,256
+care_area_decompressor_c,bench_row6_cycles,256
+care_area_decompressor_c,bench_row8_cycles,257
+care_area_decompressor_c,bench_stall_count_0,42
+care_area_decompressor_c,bench_stall_count_1,44
+care_area_decompressor_c,bench_stall_count_2,7
+care_area_decompressor_c,bench_stall_count_3,9
+care_area_decompressor_c,bench_stall_saturation_rows,1773
+care_area_decompressor_c,bench_stall_sweep_offset,7
+care_area_decompressor_c,bench_stripe_major_beats,988
+care_area_decompressor_c,bench_stripe_major_beats_taken,160
+care_area_decompressor_c,cell_area_um2,1.12822e+06
+care_area_decompressor_c,core_area_um2,3.22859e+06
+care_area_decompressor_c,die_area_um2,3.37127e+06
+care_area_decompressor_c,excepted_endpoints,612
+care_area_decompressor_c,exceptions,34
+care_area_decompressor_c,hold_slack_ns,0.026031
+care_area_decompressor_c,max_delays_ns,7
+care_area_decompressor_c,period_ns,7
+care_area_decompressor_c,power_mw,39.5199
+care_area_decompressor_c,setup_slack_ns,0.177259
+care_area_decompressor_c,synth_cells,44056
+care_area_decompressor_c,timed_endpoints,45198
+care_area_decompressor_c,wire_length_um,3.96533e+06
