@@ -2,15 +2,19 @@
 Care-area decompressor: hand-off
 =================================
 
-``care_area_decompressor`` goes to chip integration as a hard block in two
+``care_area_decompressor`` goes to chip integration as a hard block in three
 revisions. Revision A is the base design and ships in the A stepping.
 Revision B is an ECO on revision A's routed database for the B stepping, with
-60 ps of hold uncertainty and a 0.9 ns transition limit on every net. Both
-revisions have the same outline, pins, macros and clock tree, so the top
-places either one in the same spot.
+60 ps of hold uncertainty and a 0.9 ns transition limit on every net.
+Revision C, for the C stepping, is revision B with a stall counter for each
+lane (``STALL_COUNT_k`` at 0x040 to 0x04C), added by a functional ECO on
+revision B's routed database, and with spare cells. All three have the same
+outline, pins, pin order and macros, so the top places any of them in the same
+spot. Revision C keeps revision B's clock cells and adds 68 sinks to its
+ungated ``clk_core`` leaves.
 
 ``make handoff`` writes one folder of views and reports for each revision,
-``build/handoff/a`` and ``build/handoff/b``. This note says what is in them,
+``build/handoff/a``, ``build/handoff/b`` and ``build/handoff/c``. This note says what is in them,
 how each file is made and what the top must provide around the block. The
 ports, clocks and resets themselves are described in *Care-area decompressor:
 integration notes*. Since release 1.0.1 every view stands on its own: the
@@ -82,7 +86,7 @@ hand-off constraints name it instead (``set_input_delay -clock clk_core
 register nearest the mean differs from corner to corner, each mode has one
 file per corner. Revision B's files also hold ``constraints/revision_b.sdc``,
 which raises the hold uncertainty to 0.06 ns and sets the 0.9 ns transition
-limit.
+limit, and so do revision C's.
 
 A session on the routed layout with sign-off's extraction reads the project's
 constraints for each mode and corner and records the registers that they
@@ -91,7 +95,7 @@ constraints with those registers in place of the procedure calls, and checks
 that they are the ones that the sign-off run's own session resolved. A second
 session then reads the hand-off file, and the worst setup and hold slack of
 each of the 27 port groups (a bus or a single port) must equal the project's
-within 1 ps. Both revisions pass at every mode and corner with no difference
+within 1 ps. All three revisions pass at every mode and corner with no difference
 at all (``reports/sdc_check.txt``). These sessions run in OpenROAD, as
 sign-off's own do. The router's timer resolved other registers at every
 corner and gave output checks less credit for the clock path that they share
@@ -107,7 +111,7 @@ extraction, whose slow and fast files only scaled the capacitance, and read
 setup 0.09 ns lower than sign-off at the slow corner. That extraction is no
 longer handed off. The timing reports of the hand-off, one session for each
 mode and corner on the hand-off DEF, SPEF and SDC, now give sign-off's worst
-slacks within 1 ps in both revisions (``reports/signoff_match.txt``):
+slacks within 1 ps in all three revisions (``reports/signoff_match.txt``):
 
 ======================  =======  ========  ========  ========  ==========
 Worst slack (ns)        Mode     slow      typical   fast      Revision
@@ -118,9 +122,15 @@ Hold and removal        func     0.1943    0.0982    0.0241    B
 Setup and recovery      shift    5.6393    6.1997    6.4930    A and B
 Hold and removal        shift    0.2144    0.1182    0.0310    A
 Hold and removal        shift    0.1944    0.0982    0.0241    B
+Setup and recovery      func     0.1773    2.0503    2.8568    C
+Hold and removal        func     0.2019    0.1024    0.0260    C
+Setup and recovery      shift    5.6107    6.1875    6.4837    C
+Hold and removal        shift    0.2019    0.1024    0.0260    C
 ======================  =======  ========  ========  ========  ==========
 
-Revision B's hold is lower because of its 60 ps of uncertainty. Total
+Revisions B and C have less hold slack because of their 60 ps of uncertainty.
+Revision C's setup slack is 71 ps lower than revision B's, on the carry chain
+of a stall counter. Total
 negative slack is 0 everywhere, and no pin is over a transition, capacitance
 or fanout limit.
 
@@ -129,7 +139,8 @@ Layout
 
 The hand-off also checks that each revision's DEF is byte for byte the one of
 release 1.0 (``reports/def_sha256.txt``): sha256 ``11f2deb3ce0bfab8...`` for
-revision A (route-10) and ``d4ada9eeffeb8ea2...`` for revision B (eco-02).
+revision A (route-10) and ``d4ada9eeffeb8ea2...`` for revision B (eco-02),
+and the one of release 1.1, ``5bb7c61470d80aa6...``, for revision C (revc-01).
 ``make handoff-check-tests`` shows this check, the constraint check and the
 comparison with sign-off failing on a DEF with one byte changed, a
 ``pix_ready`` budget moved by 0.1 ns, budgets counted from another register,
@@ -201,12 +212,14 @@ OpenROAD, as sign-off does.
 Building
 ========
 
-``make handoff`` builds both revisions, and ``make handoff-a`` or
-``make handoff-b`` one of them. Revision A's views come from ``build/final``
-and revision B's from ``build/revision_b/final``. The views and reports also
+``make handoff`` builds all three revisions, and ``make handoff-a``,
+``make handoff-b`` or ``make handoff-c`` one of them. Revision A's views come
+from ``build/final``, revision B's from ``build/revision_b/final`` and
+revision C's from ``build/revision_c/final``. The views and reports also
 need the revision's whole sign-off run, for its extraction, its power table,
 its reading of the constraints and its slacks: ``build/signoff/revision_a``
-for revision A and ``build/signoff/revision_b`` for revision B (``make
+for revision A, ``build/signoff/revision_b`` for revision B and
+``build/signoff/revision_c`` for revision C (``make
 signoff``). Each input is a make variable (``HANDOFF_LAYOUT_a``,
 ``HANDOFF_SIGNOFF_a``, ``HANDOFF_CONFIG_a``, ``HANDOFF_EXTRA_SDC_b`` and so
 on), so a layout made elsewhere can be handed off too::
@@ -214,8 +227,8 @@ on), so a layout made elsewhere can be handed off too::
     make handoff-a HANDOFF_LAYOUT_a=/path/to/final/care_area_decompressor \
         HANDOFF_SIGNOFF_a=build/signoff/revision_a HANDOFF_RUN_a=route-10
 
-With ``make -j4 handoff`` and three threads a session, both revisions took
-6 minutes for release 1.0.1. The 36 OpenROAD timing sessions took about 45 s
+With ``make -j4 handoff`` and three threads a session, revisions A and B took
+8.4 minutes for release 1.0.1, and revision C alone 2.8 minutes. The 36 OpenROAD timing sessions took about 45 s
 each, most of it in reading the DEF and SPEF, the IR session three minutes a
 revision, and each router session for the views a few seconds. A view is
 copied again whenever the path, the layout's DEF or the sign-off run named for
@@ -310,25 +323,37 @@ clock latency in their arcs.
      - ``clk_core`` skew, all sinks
      - ``clk_fabric`` insertion
      - Revision B
+     - Revision C
    * - slow_1p08V_125C
      - 2.117 ns
      - 0.496 ns
      - 2.017 ns
      - the same within 0.1 ps
+     - 2.120, 0.493 and 2.024 ns
    * - typ_1p20V_25C
      - 1.346 ns
      - 0.322 ns
      - 1.269 ns
      - the same within 0.1 ps
+     - 1.348, 0.318 and 1.273 ns
    * - fast_1p32V_m40C
      - 0.908 ns
      - 0.218 ns
      - 0.836 ns
      - the same within 0.1 ps
+     - 0.909, 0.214 and 0.838 ns
 
 Revision A's figures come from the hand-off run on route-10 with the
-parasitics of its sign-off run, and revision B's from eco-02's (``make
-clock-compare`` holds them within 1 ps). The skew counts the SRAM clock pins,
+parasitics of its sign-off run, revision B's from eco-02's (``make
+clock-compare`` holds them within 1 ps) and revision C's from revc-01's.
+Revision C's trees are within the limits, but its sinks do not keep revision
+B's arrivals within 5 ps: at the slow corner 3,585 of 8,532 ``clk_core`` sinks
+and 1,005 of 1,008 ``clk_fabric`` sinks moved by more, with a mean of +7.5 ps
+and at most 33 ps (``scripts/sink_compare.py``). The ECO's route moved the
+wires of 77 clock nets, and the ``clk_fabric`` tree, whose wires changed on
+only 3 leaves, moved as a whole by a median of 7.3 ps, which points at
+coupling to the new wires. The cause was not isolated further. A top that
+balances its trees to revision C must use revision C's own clock report. The skew counts the SRAM clock pins,
 which are tapped about 0.3 ns early at the slow corner on purpose. The mean
 register arrival of each band at the slow corner lies between 1.941 and 2.001
 ns.
@@ -479,7 +504,7 @@ Results
 -------
 
 Every one of the 5,412 port checks of each revision passed
-(``reports/view_check.txt``, runs route-10 and eco-02). The table gives the
+(``reports/view_check.txt``, runs route-10, eco-02 and revc-01). The table gives the
 view's slack minus the flat slack, with the raw resets left out and each
 output's common-path credit (below) taken off.
 
@@ -492,12 +517,15 @@ A         both   fast_1p32V_m40C   -3.9 to +2.6            24.4 to 50.4
 B         both   slow_1p08V_125C   -7.5 to +4.2            57.0 to 141.8
 B         both   typ_1p20V_25C     -5.7 to +3.4            35.9 to 102.8
 B         both   fast_1p32V_m40C   -4.1 to +2.6            24.4 to 50.4
+C         both   slow_1p08V_125C   -7.9 to +4.9            57.0 to 112.0
+C         both   typ_1p20V_25C     -6.9 to +4.2            35.9 to 69.8
+C         both   fast_1p32V_m40C   -6.7 to +4.9            24.4 to 45.3
 ========  =====  ================  ======================  ======================
 
 ``pix_ready`` is the one input that is not registered at the edge. It reaches
 36 endpoints, all in ``u_pixel_pipeline.u_output_stage``: the credit and beat
 counters, the enables of the eight output and skid clock gates, ``pix_valid``,
-``pix_last`` and the stage's control flops. Its setup slack, 0.675 ns at the
+``pix_last`` and the stage's control flops. Its setup slack in revision A, 0.675 ns at the
 slow corner to ``flushing``, is the block's worst port slack, and the view
 gives it within 3.4 ps.
 
@@ -550,21 +578,28 @@ chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. Chains
 on the rising edge, and no chain inverts or crosses a clock domain, so there
 are no lockup latches. The chains were stitched by location after the first
 global placement. Neither the repair buffers of the routed layout nor
-revision B's ECO changed their order, so both revisions have the same chains,
-flop for flop.
+revision B's ECO changed their order, so revisions A and B have the same
+chains, flop for flop. Revision C's ECO puts each of its 68 new registers into
+the nearest ``clk_core`` chain just ahead of the nearest chain flop, so chains
+0 to 5 grow by 5 to 21 flops. Its 38 spare flops stay off the chains.
 
 ``care_area_decompressor.scandef`` gives each chain from ``START PIN
 scan_in[i]`` through its flops, each as ``( IN SCD ) ( OUT Q )``, to ``STOP PIN
 scan_out[i]``. Every flop is ``ORDERED``, and the ``PARTITION`` names the clock
 and edge. ``reports/scan_chains.txt`` has one row per chain:
 
-=====  ==============  ===============  ==============  ======
-Chain  Scan in         Scan out         Clock           Length
-=====  ==============  ===============  ==============  ======
-0-5    ``scan_in[i]``  ``scan_out[i]``  ``clk_core``    1,218
-6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``    1,212
-7      ``scan_in[7]``  ``scan_out[7]``  ``clk_fabric``  1,004
-=====  ==============  ===============  ==============  ======
+=====  ==============  ===============  ==============  =============  ==========
+Chain  Scan in         Scan out         Clock           Length, A, B   Length, C
+=====  ==============  ===============  ==============  =============  ==========
+0      ``scan_in[0]``  ``scan_out[0]``  ``clk_core``    1,218          1,225
+1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``    1,218          1,229
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``    1,218          1,229
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``    1,218          1,223
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``    1,218          1,239
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``    1,218          1,231
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``    1,212          1,212
+7      ``scan_in[7]``  ``scan_out[7]``  ``clk_fabric``  1,004          1,004
+=====  ==============  ===============  ==============  =============  ==========
 
 Shift and capture
 -----------------
@@ -596,7 +631,8 @@ Shift and capture
 
 In shift each flop takes its scan input ``SCD`` on the rising edge of its
 chain's clock. Every scan port has 10.0 ns (25% of the period) outside the
-block on its own clock. A load takes 1,218 cycles, 48.72 us at 25 MHz, and
+block on its own clock. A load takes 1,218 cycles in revisions A and B
+(1,239 in revision C), 48.72 us at 25 MHz, and
 chain 7 needs 214 leading fill bits when it shifts beside the others. Both
 clocks can be pulsed together during shift.
 
@@ -675,14 +711,45 @@ failing on two flops swapped, a chain cut short, a renamed flop, a scan input
 tied low in the netlist, a stitching log with one flop too many, and a
 netlist with ``test_mode`` tied low.
 
+Spare cells
+===========
+
+Revisions A and B have no spare cells. A fix after tapeout therefore cannot be
+made in the metal layers alone on those bases, and needs new masks for the
+base layers too.
+
+Revision C has 589 spare cells in 19 clusters, listed one by one with their
+places in ``reports/spares.txt``. Each cluster holds 4 NAND2, 4 NOR2, 4
+inverters, 3 buffers, 2 AND2, 2 OAI21, 1 AOI21, 2 MUX2 and 2 scan flops
+(``sg13g2_sdfrbpq_1``), with 7 tie cells that hold every input low, the
+flops' clock pins included. Outputs are open, and every spare cell is
+dont_touch and named ``spare_<cluster>_<cell>_<n>``. The clusters sit at each
+lane's expander, output stage, run editor and row decoder, at the register
+file, at the remap table and at the stream steering:
+
+===========  ================  ================
+Cluster      x (um)            y (um)
+===========  ================  ================
+expander_k   767 to 1,078      314 to 1,425
+output_k     1,639 to 1,910    302 to 1,425
+editor_k     268 to 361        488 to 1,077
+decoder_k    1,171 to 1,637    204 to 1,402
+registers    234 to 272        824 to 847
+remap        133 to 163        783 to 809
+steering     299 to 337        1,006 to 1,036
+===========  ================  ================
+
+A later fix uses them by cutting a tie net and routing new metal to their
+pins. The spare flops need a clock from a nearby ``clk_core`` leaf, which has
+room for at most eight sinks.
+
 Known limitations
 =================
 
-* Neither revision has spare cells. A fix after tapeout therefore cannot be
-  made in the metal layers alone on these bases, and needs new masks for the
-  base layers too.
 * The functional views cannot hold the raw resets' 7.0 ns bound, so the top
   must bound those paths itself, as given under "Timing views".
+* Revision C's clock sinks do not keep revision B's arrivals within 5 ps, as
+  given under "Clock balance". Its own clock report is the one to balance to.
 * The outputs of the views are up to 146 ps more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.
 
@@ -693,7 +760,8 @@ What was not checked
   mode has no constraint mode of its own. Its data paths are those of the
   functional mode, timed at 7 and 10 ns with ``test_mode`` at 0, and its reset
   paths those of the shift mode. Revision B's netlist was checked
-  structurally but not shift-simulated.
+  structurally but not shift-simulated. Revision C's was shift-simulated
+  through all eight chains with no wrong bit (``make revision-c-checks``).
 * The views and the SCANDEF were read by the router and OpenROAD only, not by
   the top's own tools. The view check's flat session runs in the router,
   whose output slacks with the reference pins read up to 0.13 ns below
