@@ -351,8 +351,10 @@ B's arrivals within 5 ps: at the slow corner 3,585 of 8,532 ``clk_core`` sinks
 and 1,005 of 1,008 ``clk_fabric`` sinks moved by more, with a mean of +7.5 ps
 and at most 33 ps (``scripts/sink_compare.py``). The ECO's route moved the
 wires of 77 clock nets, and the ``clk_fabric`` tree, whose wires changed on
-only 3 leaves, moved as a whole by a median of 7.3 ps, which points at
-coupling to the new wires. The cause was not isolated further. A top that
+only 3 leaves, moved as a whole by a median of 7.3 ps. In sign-off's
+extraction its trunk nets gained up to 7.8 fF at the slow corner from the new
+wires that cross them (``clknet_2_2_0_clk_fabric_tap_net`` and
+``clk_fabric_band_2_net``), and ``clk_core``'s trunk nets up to 3.4 fF. A top that
 balances its trees to revision C must use revision C's own clock report. The skew counts the SRAM clock pins,
 which are tapped about 0.3 ns early at the slow corner on purpose. The mean
 register arrival of each band at the slow corner lies between 1.941 and 2.001
