@@ -2,6 +2,64 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.1
+===========
+
+Release 1.1 adds revision C for the C stepping. It is revision B with a stall
+counter for each lane, ``STALL_COUNT_k`` at 0x040 + 4k: read only, cleared by
+a write, saturating at 0xFFFF, counting the ``clk_core`` cycles in which the
+lane's expander holds a group with more run starts than it resolves in a
+cycle (*Care-area decompressor: interface*). One RTL serves all three
+revisions: the define ``STALL_COUNTERS``, on only in ``design_c.json``, adds
+the counters, and revisions A and B still synthesize and lay out bit for bit
+as in release 1.0.
+
+Revision C is made by a functional ECO on revision B's routed database (run
+revc-01). The cones of the 68 new registers and of the 32 registers whose
+function changes are copied from the synthesis with the counters, reusing
+each routed net that a solver proves equal, and the 659 gates that then drive
+nothing are swept. The new registers join existing ungated ``clk_core``
+leaves and the nearest scan chains; no clock cell is added, moved or resized.
+The base also gets 589 spare cells in 19 clusters, listed in the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+   * - Setup slack, slow corner, func / shift
+     - +0.177 / +5.611 ns
+   * - Hold slack, fast corner, 60 ps uncertainty
+     - +0.026 ns
+   * - Instances added or moved by the change
+     - 1,336 of 58,735 (2.27%), spare cells apart; 1,912 added with the
+       spares, 659 removed, 37 resized, 13 moved
+   * - Nets routed again
+     - 4,522 (sign-off's frozen figures)
+   * - Netlist
+     - proved equal to the synthesis with the counters (eqcheck, registers
+       paired); sign-off equiv and rtl passed
+   * - Frozen ports, pins, pin order, outline and clock tree
+     - 6 of 6, the new registers and spare flops excepted
+   * - clk_core insertion / skew, slow corner
+     - 2.120 / 0.493 ns
+   * - IR drop, VDD, at 39.5 mW
+     - 0.83 mV (0.069%)
+   * - Mutants, coverage
+     - 86.7% (26 of 30), control 100%; 98.66% of lines, 98.48% of branches
+
+The figures come from the sign-off run of revision C at commit 2df9927 with
+``--record``. One ``make -j3 signoff`` from a clean checkout of commit 14b55e2
+rebuilt all three layouts bit for bit and gave SIGNOFF PASS on the three
+configurations, and revision B's clocks equalled revision A's within 1 ps
+(``runs/release-1.1.rst``). ``signoff run --release`` then passed on revision C's configuration of the
+same checkout (SIGNOFF PASS, 31 checks); in that mode the command leaves out
+the kit's extra DRC rules and says so, and the whole run above ran them.
+
+Still open: revision C's clock sinks do not keep revision B's arrivals within
+5 ps (the own check ``make sink-compare`` fails), and the items of the
+README's open list.
+
 Release 1.0.1
 =============
 

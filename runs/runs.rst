@@ -157,3 +157,14 @@ scan swap.
      - 0 router markers
      - 1,575,380
      - `revc-01 <revc-01.rst>`_
+   * - release-1.1
+     - route-10, eco-02 and revc-01 from a clean checkout
+     - whole sign-off of the three revisions, SIGNOFF PASS; revision C's sink check fails
+     - 43,698 (A, B), 44,068 (C)
+     - +0.249 (A, B), +0.177 (C)
+     - 0
+     - +0.031 (A), +0.024 (B), +0.026 (C)
+     - 0 edges over adjusted capacity (A)
+     - 0; sign-off drc passed
+     - 1,569,562 (A, B), 1,575,380 (C)
+     - `release-1.1 <release-1.1.rst>`_
