@@ -37,7 +37,7 @@ The base also gets 589 spare cells in 19 clusters, listed in the hand-off.
    * - Nets routed again
      - 4,522 (sign-off's frozen figures)
    * - Netlist
-     - proved equal to the synthesis with the counters (eqcheck, registers
+     - proved equal to the synthesis with the counters (equivalence check, registers
        paired); sign-off equiv and rtl passed
    * - Frozen ports, pins, pin order, outline and clock tree
      - 6 of 6, the new registers and spare flops excepted
