@@ -349,7 +349,7 @@ clock-compare`` holds them within 1 ps) and revision C's from revc-01's.
 Revision C's trees are within the limits, but its sinks do not keep revision
 B's arrivals within 5 ps: at the slow corner 3,585 of 8,532 ``clk_core`` sinks
 and 1,005 of 1,008 ``clk_fabric`` sinks moved by more, with a mean of +7.5 ps
-and at most 33 ps (``scripts/sink_compare.py``). The ECO's route moved the
+and at most 74.5 ps (``scripts/sink_compare.py``). The ECO's route moved the
 wires of 77 clock nets, and the ``clk_fabric`` tree, whose wires changed on
 only 3 leaves, moved as a whole by a median of 7.3 ps. In sign-off's
 extraction its trunk nets gained up to 7.8 fF at the slow corner from the new
