@@ -354,7 +354,10 @@ wires of 77 clock nets, and the ``clk_fabric`` tree, whose wires changed on
 only 3 leaves, moved as a whole by a median of 7.3 ps. In sign-off's
 extraction its trunk nets gained up to 7.8 fF at the slow corner from the new
 wires that cross them (``clknet_2_2_0_clk_fabric_tap_net`` and
-``clk_fabric_band_2_net``), and ``clk_core``'s trunk nets up to 3.4 fF. A top that
+``clk_fabric_band_2_net``), and ``clk_core``'s trunk nets up to 3.4 fF.
+The largest changes are on the 44 leaves that took new registers: their 275
+old sinks moved by a mean of 27.9 ps in the flow's own extraction, because the
+new sinks hang up to 114 um from those leaves' buffers. A top that
 balances its trees to revision C must use revision C's own clock report. The skew counts the SRAM clock pins,
 which are tapped about 0.3 ns early at the slow corner on purpose. The mean
 register arrival of each band at the slow corner lies between 1.941 and 2.001
