@@ -27,14 +27,14 @@ $(REVISION_C)/patch/inputs.sha: $(REVISION_B)/final/$(DESIGN).def $(REVISION_B)/
 $(REVISION_C)/patch/patch.tcl: $(REVISION_C)/patch/inputs.sha tools/equiv_c.mk tools/equiv_failing.py
 	$(MAKE) --no-print-directory revision-c-rounds
 
-$(REVISION_C)/patch/$(DESIGN).odb: $(REVISION_C)/patch/patch.tcl eco/c_patch.tcl eco/c_spares.tcl $(ECO_C_SCRIPTS)
+$(REVISION_C)/patch/$(DESIGN).odb: $(REVISION_C)/patch/patch.tcl eco/c_patch.tcl eco/c_spares.tcl eco/c_room.tcl $(ECO_C_SCRIPTS)
 	rm -f $@
 	$(ECO_C_RUN) eco/c_patch.tcl > $(REVISION_C)/patch/patch.log 2>&1 || { tail -30 $(REVISION_C)/patch/patch.log; exit 1; }
 	grep -E '^(patch|spare cells|cells added)' $(REVISION_C)/patch/patch.log
 
 # Limits, setup and hold of the patched nets, on revision B's extraction of
 # the others, then once more on the extraction of a first route
-ECO_C_REPAIR_INPUTS = eco/c_repair.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+ECO_C_REPAIR_INPUTS = eco/c_repair.tcl eco/c_room.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
 $(REVISION_C)/repair/$(DESIGN).odb: $(REVISION_C)/patch/$(DESIGN).odb scripts/spef_drop_nets.py $(ECO_C_REPAIR_INPUTS)
 	mkdir -p $(@D)
 	rm -f $@
@@ -54,26 +54,51 @@ $(REVISION_C)/fix/$(DESIGN).odb: $(REVISION_C)/extract/$(DESIGN).def $(ECO_C_REP
 	head -2 $(REVISION_C)/fix/timing_before.txt
 	head -2 $(REVISION_C)/fix/timing_after.txt
 
-# Routes, and the extraction of each
-$(REVISION_C)/route/$(DESIGN).odb: $(REVISION_C)/repair/$(DESIGN).odb eco/c_route.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
-	mkdir -p $(@D)
-	rm -f $@
-	ECO_C_FROM=repair ECO_C_TO=route ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_C_RUN) eco/c_route.tcl > $(REVISION_C)/route/route.log 2>&1 \
-		|| { tail -30 $(REVISION_C)/route/route.log; exit 1; }
-	grep -E 'router markers|antenna round' $(REVISION_C)/route/route.log
+# Routes, and the extraction of each. Every net that keeps its wiring is held
+# as special wiring, with the tracks beside clock metal kept free, while the
+# patched nets are routed. A held signal net that the router's violations pair
+# with a routed net is released and the route runs once more (the third and
+# fourth rounds of a trial released 4 and 3 more nets), unless it lies beside
+# clock metal: its coupling to the clock would go with its wiring. What is
+# left goes to the mend in eco/c_route.tcl.
+# The wiring then goes back into the database, which is checked whole.
+ECO_C_ROUTE_SCRIPTS = eco/c_route_held.tcl eco/c_route.tcl scripts/def_hold_nets.py scripts/def_route_wires.py \
+	scripts/held_route_conflicts.py tools/eco_route_hook.tcl
+define eco_c_route
+$(REVISION_C)/$(2)/$(DESIGN).odb: $(REVISION_C)/$(1)/$(DESIGN).odb $(ECO_C_ROUTE_SCRIPTS) $(ECO_C_SDC) $(ECO_C_SCRIPTS)
+	mkdir -p $$(@D)
+	rm -f $$@ $(REVISION_C)/$(2)/release.txt
+	touch $(REVISION_C)/$(2)/release.txt
+	for round in 1 2; do \
+		python3 scripts/def_hold_nets.py $(REVISION_C)/$(1)/$(DESIGN).def \
+			$(foreach lef,$(KIT_LIBS)/lef/sg13g2_tech.lef $(KIT_LIBS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS),--lef $(lef)) \
+			--release $(REVISION_C)/$(2)/release.txt --out $(REVISION_C)/$(2)/held.def --nets $(REVISION_C)/$(2)/nets.txt \
+			--neighbours $(REVISION_C)/$(2)/neighbours.txt --keepouts $(REVISION_C)/$(2)/keepouts.txt || exit 1; \
+		ECO_C_TO=$(2) ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_C_RUN) eco/c_route_held.tcl \
+			> $(REVISION_C)/$(2)/route_held_$$$$round.log 2>&1 || { tail -30 $(REVISION_C)/$(2)/route_held_$$$$round.log; exit 1; }; \
+		grep -E '^held route' $(REVISION_C)/$(2)/route_held_$$$$round.log; \
+		python3 scripts/held_route_conflicts.py $(REVISION_C)/$(2)/route_drc.rpt $(REVISION_C)/$(2)/held.def \
+			--nets $(REVISION_C)/$(2)/nets.txt --release $(REVISION_C)/$(2)/release.txt \
+			--keep $(REVISION_C)/$(2)/neighbours.txt > $(REVISION_C)/$(2)/conflicts_$$$$round.txt || { cat $(REVISION_C)/$(2)/conflicts_$$$$round.txt; exit 1; }; \
+		tail -1 $(REVISION_C)/$(2)/conflicts_$$$$round.txt; \
+		if grep -q '^held_route_conflicts: 0 held nets released' $(REVISION_C)/$(2)/conflicts_$$$$round.txt; then break; fi; \
+	done
+	python3 scripts/def_route_wires.py $(REVISION_C)/$(2)/routed.def $(REVISION_C)/$(2)/held.def \
+		--nets $(REVISION_C)/$(2)/nets.txt --out $(REVISION_C)/$(2)/wires.tcl
+	ECO_C_FROM=$(1) ECO_C_TO=$(2) $(ECO_C_RUN) eco/c_route.tcl > $(REVISION_C)/$(2)/route.log 2>&1 \
+		|| { tail -30 $(REVISION_C)/$(2)/route.log; exit 1; }
+	grep -E '^(route:|route mended|held route in|router markers)' $(REVISION_C)/$(2)/route.log
+endef
+$(eval $(call eco_c_route,repair,route))
+$(eval $(call eco_c_route,fix,route_again))
+$(REVISION_C)/repair/$(DESIGN).def: $(REVISION_C)/repair/$(DESIGN).odb
+$(REVISION_C)/fix/$(DESIGN).def: $(REVISION_C)/fix/$(DESIGN).odb
 
 $(REVISION_C)/extract/$(DESIGN).def: $(REVISION_C)/route/$(DESIGN).odb eco/c_final.tcl flow/clock_sinks.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@
 	ECO_C_FROM=route ECO_C_TO=extract $(ECO_C_RUN) eco/c_final.tcl > $(REVISION_C)/extract/final.log 2>&1 \
 		|| { tail -30 $(REVISION_C)/extract/final.log; exit 1; }
-
-$(REVISION_C)/route_again/$(DESIGN).odb: $(REVISION_C)/fix/$(DESIGN).odb eco/c_route.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
-	mkdir -p $(@D)
-	rm -f $@
-	ECO_C_FROM=fix ECO_C_TO=route_again ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_C_RUN) eco/c_route.tcl \
-		> $(REVISION_C)/route_again/route.log 2>&1 || { tail -30 $(REVISION_C)/route_again/route.log; exit 1; }
-	grep -E 'router markers|antenna round' $(REVISION_C)/route_again/route.log
 
 $(REVISION_C_FINAL)/$(DESIGN).def: $(REVISION_C)/route_again/$(DESIGN).odb eco/c_final.tcl flow/clock_sinks.tcl $(ECO_C_SDC) $(ECO_C_SCRIPTS)
 	mkdir -p $(@D)
@@ -125,6 +150,11 @@ revision-c-checks: $(REVISION_C_FINAL)/timing.pass $(REVISION_C_FINAL)/power_sou
 		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --spares spare_ --work $(SCAN_DIR)/revision_c --jobs $(FLOW_THREADS) \
 		> $(REVISION_C_FINAL)/scan_shift.txt || { cat $(REVISION_C_FINAL)/scan_shift.txt; exit 1; }
 	cat $(REVISION_C_FINAL)/scan_shift.txt
+	python3 scripts/clock_wiring_check.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_FINAL)/$(DESIGN).def \
+		$$(sed -n 's/^route mended: clock nets changed [0-9]*: *//p' $(REVISION_C)/route/route.log $(REVISION_C)/route_again/route.log \
+			| tr ' ' '\n' | sed -n 's/^./--allow &/p') > $(REVISION_C_FINAL)/clock_wiring.txt \
+		|| { cat $(REVISION_C_FINAL)/clock_wiring.txt; exit 1; }
+	tail -2 $(REVISION_C_FINAL)/clock_wiring.txt
 
 # Own checks seen to fail on bad inputs
 REVISION_C_TESTS = $(REVISION_C)/tests
@@ -146,13 +176,26 @@ revision-c-check-tests: $(REVISION_C_FINAL)/timing.pass revision-c-equiv-test
 		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --spares spare_ --work $(SCAN_DIR)/revision_c_cut --jobs $(FLOW_THREADS) \
 		> $(REVISION_C_TESTS)/scan_cut.log
 	grep 'FAIL' $(REVISION_C_TESTS)/scan_cut.log
+	python3 tests/cases/clock_wire_moved/make_case.py $(REVISION_C_FINAL)/$(DESIGN).def $(REVISION_C_TESTS)/clock_wire_moved.def \
+		clk_fabric_band_2_net
+	! python3 scripts/clock_wiring_check.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_TESTS)/clock_wire_moved.def \
+		> $(REVISION_C_TESTS)/clock_wire_moved.log
+	grep 'FAIL: clock net clk_fabric_band_2_net kept its pins and changed its wiring' $(REVISION_C_TESTS)/clock_wire_moved.log
+	mkdir -p $(REVISION_C_TESTS)/route_shifted
+	python3 tests/cases/route_shifted/make_case.py $(REVISION_C)/route/wires.tcl $(REVISION_C_TESTS)/route_shifted/wires.tcl
+	! ECO_C_FROM=repair ECO_C_TO=tests/route_shifted ECO_C_MEND=0 ECO_C_RELEASE=$(REVISION_C)/route/release.txt \
+		$(ECO_C_RUN) eco/c_route.tcl > $(REVISION_C_TESTS)/route_shifted.log 2>&1
+	grep -E '^router markers [1-9]' $(REVISION_C_TESTS)/route_shifted.log
 
 # Sign-off of revision C and its clock report on sign-off's extraction. Each
 # of revision B's sinks must keep its arrival there within 5 ps
 # (sink-compare, once both reports exist).
+# SIGNOFF_C_ARGS=--record records revision C's figures alone, so that the
+# other two can run beside it.
 REVISION_C_SIGNOFF = $(BUILD)/signoff/revision_c
+SIGNOFF_C_ARGS ?= $(SIGNOFF_ARGS)
 signoff-c: revision-c revision-c-check-tests
-	signoff run $(REVISION_C_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVISION_C_SIGNOFF)
+	signoff run $(REVISION_C_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_C_ARGS) --out $(REVISION_C_SIGNOFF)
 	$(MAKE) clock-corners REPORT_NAME=revision_c LAYOUT=$(REVISION_C_FINAL)/$(DESIGN) \
 		SIGNOFF_OUT=$(REVISION_C_SIGNOFF) EXTRA_SDC=constraints/revision_b.sdc
 
@@ -161,6 +204,14 @@ sink-compare:
 	python3 scripts/sink_compare.py $(BUILD)/reports/revision_b $(BUILD)/reports/revision_c \
 		> $(BUILD)/reports/revision_c/sink_compare.txt || { cat $(BUILD)/reports/revision_c/sink_compare.txt; exit 1; }
 	cat $(BUILD)/reports/revision_c/sink_compare.txt
+
+# Which sinks moved, by leaf and sign, at the slow corner of sign-off's
+# extraction: an account of sink-compare's miss
+.PHONY: sink-causes
+sink-causes:
+	python3 scripts/sink_causes.py $(BUILD)/reports/revision_b/slow_1p08V_125C/clock_sinks.tsv \
+		$(BUILD)/reports/revision_c/slow_1p08V_125C/clock_sinks.tsv --def $(REVISION_C_FINAL)/$(DESIGN).def \
+		--patch-log $(REVISION_C)/patch/patch.log | tee $(BUILD)/reports/revision_c/sink_causes.txt
 
 sink-compare-tests:
 	rm -rf $(REVISION_C_TESTS)/sinks

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source eco/settings.tcl
 source eco/c_settings.tcl
+source eco/c_room.tcl
 read_db $base/$design.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -259,7 +260,8 @@ foreach inst $new_registers {
 
 # Legal places
 # Only the new cells move. Every other cell is locked for the legalizer and
-# given back its status after it.
+# given back its status after it. Sites under clock wires are blocked, and
+# signal wires over the new cells are routed again (eco/c_room.tcl).
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -267,7 +269,9 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set room [held_wire_blockages]
 detailed_placement
+remove_blockages $room
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -388,6 +392,22 @@ dict for {name state} $before {
         }
     }
 }
+# Signal wires over the new cells go too (eco/c_room.tcl).
+set placed_new {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend placed_new $inst
+    }
+}
+set released 0
+foreach net [wires_over_cells $placed_new] {
+    if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr released
+        lappend lines "released [$net getName]"
+    }
+}
+puts "nets released over new cells: $released"
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]

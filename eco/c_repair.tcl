@@ -8,6 +8,7 @@ source flow/route_settings.tcl
 source flow/corner_views.tcl
 source eco/settings.tcl
 source eco/c_settings.tcl
+source eco/c_room.tcl
 read_db $revision_c/$::env(ECO_C_FROM)/$design.odb
 set block [ord::get_db_block]
 
@@ -109,7 +110,8 @@ if {$limit_misses} {
 }
 set setup_options {}
 source $eco_setup_hook
-repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
+set margin [expr {$::env(ECO_C_TO) eq "fix" ? $eco_fix_setup_margin : $eco_setup_margin}]
+repair_timing -setup -setup_margin $margin {*}$setup_options
 set hold_options {}
 source $eco_hold_hook
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
@@ -122,7 +124,8 @@ foreach clock {clk_core clk_fabric} {
     unset_input_delay -clock $clock [get_ports {rst_core_n rst_fabric_n}]
 }
 
-# Legal places for the repair's cells and the patch's resized ones
+# Legal places for the repair's cells and the patch's resized ones, off the
+# sites under clock wires (eco/c_room.tcl)
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
@@ -131,7 +134,9 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set room [held_wire_blockages]
 detailed_placement
+remove_blockages $room
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -182,6 +187,22 @@ dict for {name state} $after {
         dict set touched $net $name
     }
 }
+# Signal wires over the placed cells go too (eco/c_room.tcl).
+set placed {}
+dict for {name state} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange $state 0 3]} {
+        lappend placed [$block findInst $name]
+    }
+}
+set released 0
+foreach net [wires_over_cells $placed] {
+    if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] released
+        incr released
+        lappend lines "released [$net getName]"
+    }
+}
+puts "nets released over placed cells: $released"
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -219,3 +240,5 @@ foreach inst [$block getInsts] {
     }
 }
 write_db $reports/$design.odb
+# The route starts from this DEF (scripts/def_hold_nets.py).
+write_def $reports/$design.def
