@@ -154,7 +154,8 @@ $(eval $(call layout_stage,global_route,global_route))
 $(eval $(call layout_stage,detail_route,detail_route))
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
 	$(PNR) flow/final.tcl > $(BUILD)/final/final.log 2>&1 || { tail -30 $(BUILD)/final/final.log; exit 1; }
-$(BUILD)/final/$(DESIGN).v $(BUILD)/final/clock_sinks.tsv: $(BUILD)/final/$(DESIGN).def
+$(addprefix $(BUILD)/final/$(DESIGN),.v _power.v .odb .spef _slow.spef _fast.spef) $(BUILD)/final/clock_sinks.tsv: \
+		$(BUILD)/final/$(DESIGN).def
 
 # Clock tree report over every sink
 $(BUILD)/clock_tree/clock_report.txt: $(BUILD)/clock_tree/$(DESIGN).odb scripts/clock_report.py
