@@ -28,13 +28,13 @@ HANDOFF_SIGNOFF_c ?= $(BUILD)/signoff/revision_c
 HANDOFF_POWER_c ?= $(HANDOFF_SIGNOFF_c)/power/instances.tsv
 HANDOFF_RUN_a ?= route-10
 HANDOFF_RUN_b ?= eco-02
-HANDOFF_RUN_c ?= revc-01
+HANDOFF_RUN_c ?= revc-02
 
 # The released layouts: release 1.0's of revisions A and B, which no later
-# release changes, and release 1.1's of revision C
+# release changes, and release 1.1.1's of revision C (revc-02)
 HANDOFF_RELEASE_DEF_a = 11f2deb3ce0bfab8f8d917b9387baac7b967a0f2d5fe3ba45c494bd99912d67a
 HANDOFF_RELEASE_DEF_b = d4ada9eeffeb8ea2e1cc012e35cb0e686ccb1a5a5bcdc1a0e26e5d251c9fed50
-HANDOFF_RELEASE_DEF_c = 5bb7c61470d80aa66ce2f5feec9fc9f8340ee302f8bac31537d9987fab2a0fa7
+HANDOFF_RELEASE_DEF_c = ea2bca7083a03546fd25216961d1b35025d6fd3c58009ad7b63276081ae33e81
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
