@@ -205,6 +205,12 @@ sink-compare:
 		> $(BUILD)/reports/revision_c/sink_compare.txt || { cat $(BUILD)/reports/revision_c/sink_compare.txt; exit 1; }
 	cat $(BUILD)/reports/revision_c/sink_compare.txt
 
+# Picture of the change over revision B (doc/images/revision_c_change.png)
+.PHONY: change-picture
+change-picture: $(REVISION_C_FINAL)/$(DESIGN).def scripts/change_picture.py
+	python3 scripts/change_picture.py $(REVISION_B)/final/$(DESIGN).def $(REVISION_C_FINAL)/$(DESIGN).def \
+		doc/images/revision_c_change.png
+
 # Which sinks moved, by leaf and sign, at the slow corner of sign-off's
 # extraction: an account of sink-compare's miss
 .PHONY: sink-causes
