@@ -140,7 +140,7 @@ Layout
 The hand-off also checks that each revision's DEF is byte for byte the one of
 release 1.0 (``reports/def_sha256.txt``): sha256 ``11f2deb3ce0bfab8...`` for
 revision A (route-10) and ``d4ada9eeffeb8ea2...`` for revision B (eco-02),
-and the one of release 1.1, ``5bb7c61470d80aa6...``, for revision C (revc-01).
+and the one of release 1.1.1, ``ea2bca7083a03546...``, for revision C (revc-02).
 ``make handoff-check-tests`` shows this check, the constraint check and the
 comparison with sign-off failing on a DEF with one byte changed, a
 ``pix_ready`` budget moved by 0.1 ns, budgets counted from another register,
@@ -329,37 +329,37 @@ clock latency in their arcs.
      - 0.496 ns
      - 2.017 ns
      - the same within 0.1 ps
-     - 2.120, 0.493 and 2.024 ns
+     - 2.117, 0.495 and 2.017 ns
    * - typ_1p20V_25C
      - 1.346 ns
      - 0.322 ns
      - 1.269 ns
      - the same within 0.1 ps
-     - 1.348, 0.318 and 1.273 ns
+     - 1.346, 0.322 and 1.269 ns
    * - fast_1p32V_m40C
      - 0.908 ns
      - 0.218 ns
      - 0.836 ns
      - the same within 0.1 ps
-     - 0.909, 0.214 and 0.838 ns
+     - 0.908, 0.217 and 0.836 ns
 
 Revision A's figures come from the hand-off run on route-10 with the
 parasitics of its sign-off run, revision B's from eco-02's (``make
-clock-compare`` holds them within 1 ps) and revision C's from revc-01's.
-Revision C's trees are within the limits, but its sinks do not keep revision
-B's arrivals within 5 ps: at the slow corner 3,585 of 8,532 ``clk_core`` sinks
-and 1,005 of 1,008 ``clk_fabric`` sinks moved by more, with a mean of +7.5 ps
-and at most 74.5 ps (``scripts/sink_compare.py``). The ECO's route moved the
-wires of 77 clock nets, and the ``clk_fabric`` tree, whose wires changed on
-only 3 leaves, moved as a whole by a median of 7.3 ps. In sign-off's
-extraction its trunk nets gained up to 7.8 fF at the slow corner from the new
-wires that cross them (``clknet_2_2_0_clk_fabric_tap_net`` and
-``clk_fabric_band_2_net``), and ``clk_core``'s trunk nets up to 3.4 fF.
-The largest changes are on the 44 leaves that took new registers: their 275
-old sinks moved by a mean of 27.9 ps in the flow's own extraction, because the
-new sinks hang up to 114 um from those leaves' buffers. A top that
-balances its trees to revision C must use revision C's own clock report. The skew counts the SRAM clock pins,
-which are tapped about 0.3 ns early at the slow corner on purpose. The mean
+clock-compare`` holds them within 1 ps) and revision C's from revc-02's.
+Revision C's trees are within the limits, but not every sink keeps revision
+B's arrival within 5 ps: in sign-off's extraction 666, 341 and 251 sinks moved
+by more at the slow, typical and fast corners, all on ``clk_core``, at most
+76.9 ps (``scripts/sink_compare.py``). At the slow corner 282 of them are the
+old sinks of the 45 leaves that took the new registers, up to 76.9 ps later,
+because each new register loads a leaf whose ``sg13g2_buf_2`` buffer slows by
+about 10 ps for it; 83 arrive up to 10.7 ps earlier, where clock wires lost
+the coupling of swept or rerouted nets; and 301 arrive up to 10.2 ps later,
+with coupling to new wires (``make sink-causes``). The change was routed with
+every other net held and the tracks beside clock wires kept free, and of the
+clock nets that kept their pins only four changed their wiring. A top that
+balances its trees to revision C must use revision C's own clock report. The
+skew counts the SRAM clock pins, which are tapped about 0.3 ns early at the
+slow corner on purpose. The mean
 register arrival of each band at the slow corner lies between 1.941 and 2.001
 ns.
 
@@ -753,8 +753,9 @@ Known limitations
 
 * The functional views cannot hold the raw resets' 7.0 ns bound, so the top
   must bound those paths itself, as given under "Timing views".
-* Revision C's clock sinks do not keep revision B's arrivals within 5 ps, as
-  given under "Clock balance". Its own clock report is the one to balance to.
+* Revision C's clock sinks do not all keep revision B's arrivals within 5 ps
+  (666 at the slow corner, at most 76.9 ps), as given under "Clock balance".
+  Its own clock report is the one to balance to.
 * The outputs of the views are up to 146 ps more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.
 

@@ -2,6 +2,68 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.1.1
+=============
+
+Release 1.1.1 hands off a new layout of revision C (run revc-02); revisions A
+and B are release 1.0's layouts, unchanged. The patch, the spare cells and the
+function are release 1.1's. What changed is how the change is placed and
+routed, so that revision B's clock tree keeps its timing:
+
+* New and resized cells are kept off the sites under clock wires, and a signal
+  net whose Metal1 lies over a placed cell is routed again.
+* The change is routed on a copy of the layout in which every other net is
+  fixed metal, with the two tracks beside each clock wire kept free on Metal2
+  to Metal5. Signal nets that stand in the way are released, except those
+  beside clock metal; one more route of the whole layout mends the last
+  violations, with the same keep-outs, and changed 4 clock nets. The wiring of
+  every other clock net that kept its pins is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C, release 1.1.1
+     - Release 1.1
+   * - Setup slack, slow corner, func / shift
+     - +0.039 / +5.587 ns
+     - +0.177 / +5.611 ns
+   * - Hold slack, fast corner, 60 ps uncertainty
+     - +0.024 ns
+     - +0.026 ns
+   * - Instances added or moved by the change, spare cells apart
+     - 1,399 of 58,735 (2.38%)
+     - 1,336 (2.27%)
+   * - Added with the spares / removed / resized / moved (sign-off frozen)
+     - 1,938 / 659 / 106 / 50
+     - 1,912 / 659 / 37 / 13
+   * - Nets routed again (sign-off frozen)
+     - 4,352
+     - 4,522
+   * - Sinks of revision B more than 5 ps off, slow / typical / fast
+     - 666 / 341 / 251 (at most 76.9 ps)
+     - 9,743 in all (at most 74.5 ps)
+   * - clk_core insertion / skew, slow corner
+     - 2.117 / 0.495 ns
+     - 2.120 / 0.493 ns
+   * - IR drop, VDD, at 39.5 mW
+     - 0.83 mV (0.069%)
+     - 0.83 mV (0.069%)
+
+The figures come from one ``make -j3 signoff SIGNOFF_C_ARGS=--record`` on a
+clean checkout of commit 3d50b7d, which rebuilt all three layouts bit for bit
+(revision C's DEF sha256 ``ea2bca7083a03546...``) and gave SIGNOFF PASS on the
+three configurations (``runs/release-1.1.1.rst``). Frozen ports, pins, pin
+order, outline and clock tree pass with only the new registers and spare flops
+excepted; the netlist is proved equal to the synthesis with the counters; the
+mutants (86.7%) and coverage are release 1.1's, from the same RTL.
+
+Still open: 282 of the slow corner's 666 sinks are on the 45 clock leaves that
+take the new registers, whose ``sg13g2_buf_2`` buffers slow by about 10 ps
+for each new sink; the others move by at most 10.7 ps with coupling that the
+change adds or takes away. ``make sink-compare`` fails, and the items of the
+README's open list stand.
+
 Release 1.1
 ===========
 

@@ -168,3 +168,25 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562 (A, B), 1,575,380 (C)
      - `release-1.1 <release-1.1.rst>`_
+   * - revc-02
+     - revision C again: the change routed with every other net held, new cells off clock wires
+     - GDS, sign-off run with --record
+     - 44,056
+     - +0.094 (flow extraction)
+     - 0
+     - +0.028 (60 ps uncertainty, flow extraction)
+     - not judged
+     - 0 router markers
+     - 1,575,380
+     - `revc-02 <revc-02.rst>`_
+   * - release-1.1.1
+     - route-10, eco-02 and revc-02 from a clean checkout
+     - whole sign-off of the three revisions, SIGNOFF PASS; revision C's sink check fails (1,258 sinks over 5 ps at three corners, 9,743 in release 1.1)
+     - 43,698 (A, B), 44,056 (C)
+     - +0.249 (A, B), +0.039 (C)
+     - 0
+     - +0.031 (A), +0.024 (B), +0.024 (C)
+     - 0 edges over adjusted capacity (A)
+     - 0; sign-off drc passed
+     - 1,569,562 (A, B), 1,575,380 (C)
+     - `release-1.1.1 <release-1.1.1.rst>`_

@@ -121,16 +121,16 @@ care_area_decompressor_c,bench_stall_saturation_rows,1773
 care_area_decompressor_c,bench_stall_sweep_offset,7
 care_area_decompressor_c,bench_stripe_major_beats,988
 care_area_decompressor_c,bench_stripe_major_beats_taken,160
-care_area_decompressor_c,cell_area_um2,1.12822e+06
+care_area_decompressor_c,cell_area_um2,1.12875e+06
 care_area_decompressor_c,core_area_um2,3.22859e+06
 care_area_decompressor_c,die_area_um2,3.37127e+06
 care_area_decompressor_c,excepted_endpoints,612
 care_area_decompressor_c,exceptions,34
-care_area_decompressor_c,hold_slack_ns,0.026031
+care_area_decompressor_c,hold_slack_ns,0.024089
 care_area_decompressor_c,max_delays_ns,7
 care_area_decompressor_c,period_ns,7
-care_area_decompressor_c,power_mw,39.5199
-care_area_decompressor_c,setup_slack_ns,0.177259
+care_area_decompressor_c,power_mw,39.5194
+care_area_decompressor_c,setup_slack_ns,0.038806
 care_area_decompressor_c,synth_cells,44056
 care_area_decompressor_c,timed_endpoints,45198
-care_area_decompressor_c,wire_length_um,3.96533e+06
+care_area_decompressor_c,wire_length_um,3.97218e+06
