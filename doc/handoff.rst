@@ -79,7 +79,7 @@ Constraints
 
 The project's constraints count each port budget from the clock arrival at
 one register of the block, the one nearest the mean arrival of all its
-registers at that corner. They find that register through the sign-off
+registers    234 to 272        824 to 847
 command's SDC procedures, which a top on another machine does not have. The
 hand-off constraints name it instead (``set_input_delay -clock clk_core
 -reference_pin [get_pins {...}]``), a form that any timer reads. Because the
@@ -122,15 +122,16 @@ Hold and removal        func     0.1943    0.0982    0.0241    B
 Setup and recovery      shift    5.6393    6.1997    6.4930    A and B
 Hold and removal        shift    0.2144    0.1182    0.0310    A
 Hold and removal        shift    0.1944    0.0982    0.0241    B
-Setup and recovery      func     0.1773    2.0503    2.8568    C
-Hold and removal        func     0.2019    0.1024    0.0260    C
-Setup and recovery      shift    5.6107    6.1875    6.4837    C
-Hold and removal        shift    0.2019    0.1024    0.0260    C
+Setup and recovery      func     0.0388    2.0159    2.8369    C
+Hold and removal        func     0.1975    0.1000    0.0241    C
+Setup and recovery      shift    5.5865    6.1702    6.4787    C
+Hold and removal        shift    0.1975    0.0999    0.0241    C
 ======================  =======  ========  ========  ========  ==========
 
 Revisions B and C have less hold slack because of their 60 ps of uncertainty.
-Revision C's setup slack is 71 ps lower than revision B's, on the carry chain
-of a stall counter. Total
+Revision C's setup slack is 210 ps lower than revision B's, on the register
+file's read decode that the patch copied (release 1.1's layout had 71 ps less
+than revision B, on a stall counter's carry chain). Total
 negative slack is 0 everywhere, and no pin is over a transition, capacitance
 or fanout limit.
 
@@ -228,7 +229,8 @@ on), so a layout made elsewhere can be handed off too::
         HANDOFF_SIGNOFF_a=build/signoff/revision_a HANDOFF_RUN_a=route-10
 
 With ``make -j4 handoff`` and three threads a session, revisions A and B took
-8.4 minutes for release 1.0.1, and revision C alone 2.8 minutes. The 36 OpenROAD timing sessions took about 45 s
+8.4 minutes for release 1.0.1, and revision C alone 2.8 minutes for release
+1.1 and 14.6 minutes for release 1.1.1, beside a sign-off run. The 36 OpenROAD timing sessions took about 45 s
 each, most of it in reading the DEF and SPEF, the IR session three minutes a
 revision, and each router session for the views a few seconds. A view is
 copied again whenever the path, the layout's DEF or the sign-off run named for
@@ -509,7 +511,7 @@ Results
 -------
 
 Every one of the 5,412 port checks of each revision passed
-(``reports/view_check.txt``, runs route-10, eco-02 and revc-01). The table gives the
+(``reports/view_check.txt``, runs route-10, eco-02 and revc-02). The table gives the
 view's slack minus the flat slack, with the raw resets left out and each
 output's common-path credit (below) taken off.
 
@@ -522,9 +524,9 @@ A         both   fast_1p32V_m40C   -3.9 to +2.6            24.4 to 50.4
 B         both   slow_1p08V_125C   -7.5 to +4.2            57.0 to 141.8
 B         both   typ_1p20V_25C     -5.7 to +3.4            35.9 to 102.8
 B         both   fast_1p32V_m40C   -4.1 to +2.6            24.4 to 50.4
-C         both   slow_1p08V_125C   -7.9 to +4.9            57.0 to 112.0
-C         both   typ_1p20V_25C     -6.9 to +4.2            35.9 to 69.8
-C         both   fast_1p32V_m40C   -6.7 to +4.9            24.4 to 45.3
+C         both   slow_1p08V_125C   -7.5 to +4.2            57.0 to 188.1
+C         both   typ_1p20V_25C     -5.6 to +3.4            35.9 to 102.8
+C         both   fast_1p32V_m40C   -5.7 to +2.7            24.4 to 68.8
 ========  =====  ================  ======================  ======================
 
 ``pix_ready`` is the one input that is not registered at the edge. It reaches
@@ -537,8 +539,9 @@ gives it within 3.4 ps.
 Checks outside the tolerance
 ----------------------------
 
-Outputs, ``scan_out`` included, read 24 to 146 ps worse in the view in every
-mode and corner. The flat budget counts from the clock pin of a register
+Outputs, ``scan_out`` included, read 22 to 146 ps worse in the view in every
+mode and corner in revisions A and B, and up to 194 ps in revision C, whose
+slow-corner budgets count from another register. The flat budget counts from the clock pin of a register
 inside the block, and the output's own register shares the clock tree with it
 down to where the branches split, so flat timing takes that shared part off
 as clock reconvergence pessimism. At the top the budget counts from the clock
@@ -586,7 +589,7 @@ global placement. Neither the repair buffers of the routed layout nor
 revision B's ECO changed their order, so revisions A and B have the same
 chains, flop for flop. Revision C's ECO puts each of its 68 new registers into
 the nearest ``clk_core`` chain just ahead of the nearest chain flop, so chains
-0 to 5 grow by 5 to 21 flops. Its 38 spare flops stay off the chains.
+0 to 5 grow by 8 to 16 flops. Its 38 spare flops stay off the chains.
 
 ``care_area_decompressor.scandef`` gives each chain from ``START PIN
 scan_in[i]`` through its flops, each as ``( IN SCD ) ( OUT Q )``, to ``STOP PIN
@@ -596,12 +599,12 @@ and edge. ``reports/scan_chains.txt`` has one row per chain:
 =====  ==============  ===============  ==============  =============  ==========
 Chain  Scan in         Scan out         Clock           Length, A, B   Length, C
 =====  ==============  ===============  ==============  =============  ==========
-0      ``scan_in[0]``  ``scan_out[0]``  ``clk_core``    1,218          1,225
+0      ``scan_in[0]``  ``scan_out[0]``  ``clk_core``    1,218          1,226
 1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``    1,218          1,229
-2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``    1,218          1,229
-3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``    1,218          1,223
-4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``    1,218          1,239
-5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``    1,218          1,231
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``    1,218          1,228
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``    1,218          1,227
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``    1,218          1,234
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``    1,218          1,232
 6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``    1,212          1,212
 7      ``scan_in[7]``  ``scan_out[7]``  ``clk_fabric``  1,004          1,004
 =====  ==============  ===============  ==============  =============  ==========
@@ -636,9 +639,9 @@ Shift and capture
 
 In shift each flop takes its scan input ``SCD`` on the rising edge of its
 chain's clock. Every scan port has 10.0 ns (25% of the period) outside the
-block on its own clock. A load takes 1,218 cycles in revisions A and B
-(1,239 in revision C), 48.72 us at 25 MHz, and
-chain 7 needs 214 leading fill bits when it shifts beside the others. Both
+block on its own clock. A load takes 1,218 cycles in revisions A and B,
+48.72 us at 25 MHz, and 1,234 cycles (49.36 us) in revision C; chain 7 needs
+214 leading fill bits (230 in revision C) when it shifts beside the others. Both
 clocks can be pulsed together during shift.
 
 ``test_mode`` drives only the select pins of four multiplexers, one in each
@@ -735,13 +738,13 @@ file, at the remap table and at the stream steering:
 ===========  ================  ================
 Cluster      x (um)            y (um)
 ===========  ================  ================
-expander_k   767 to 1,078      314 to 1,425
+expander_k   765 to 1,079      272 to 1,429
 output_k     1,639 to 1,910    302 to 1,425
-editor_k     268 to 361        488 to 1,077
-decoder_k    1,171 to 1,637    204 to 1,402
+editor_k     228 to 364        480 to 1,077
+decoder_k    1,169 to 1,637    204 to 1,402
 registers    234 to 272        824 to 847
-remap        133 to 163        783 to 809
-steering     299 to 337        1,006 to 1,036
+remap        133 to 173        783 to 809
+steering     299 to 336        1,006 to 1,036
 ===========  ================  ================
 
 A later fix uses them by cutting a tie net and routing new metal to their
@@ -756,7 +759,8 @@ Known limitations
 * Revision C's clock sinks do not all keep revision B's arrivals within 5 ps
   (666 at the slow corner, at most 76.9 ps), as given under "Clock balance".
   Its own clock report is the one to balance to.
-* The outputs of the views are up to 146 ps more pessimistic than flat timing,
+* The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
+  (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.
 
 What was not checked
