@@ -56,7 +56,11 @@ clean checkout of commit 3d50b7d, which rebuilt all three layouts bit for bit
 three configurations (``runs/release-1.1.1.rst``). Frozen ports, pins, pin
 order, outline and clock tree pass with only the new registers and spare flops
 excepted; the netlist is proved equal to the synthesis with the counters; the
-mutants (86.7%) and coverage are release 1.1's, from the same RTL.
+mutants (86.7%) and coverage are release 1.1's, from the same RTL. ``signoff
+run --release`` then passed on revision C's configuration of the same build
+(SIGNOFF PASS, 31 checks, ``record`` comparing 51 figures); in that mode the
+command leaves out the kit's extra DRC rules and says so, and the whole run
+ran them. ``make handoff-c`` passed on that build.
 
 Still open: 282 of the slow corner's 666 sinks are on the 45 clock leaves that
 take the new registers, whose ``sg13g2_buf_2`` buffers slow by about 10 ps

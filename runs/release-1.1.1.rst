@@ -66,3 +66,24 @@ The worst setup path is the register file's read decode, which the patch
 copied (``u_register_file.access_address[4]`` to ``read_data[3]``). The
 flow's own extraction read it at +0.094 ns; release 1.1's layout had
 +0.177 ns at sign-off.
+
+Release bars
+============
+
+``signoff run --release`` then ran on revision C's configuration of the same
+checkout (commit faf25fc, which changes only the hand-off's released DEF hash)
+and build, beside ``make handoff-c``::
+
+    SIGNOFF PASS care_area_decompressor_c: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``record`` check compared 51 figures with the ones just recorded and
+passed. In that mode the command left out the kit's extra DRC rules and said
+so ("the kit's extra rules were not run: this is a release of over 10,000
+cells"); the whole run above ran them, and drc passed there. Revisions A and
+B were not run with ``--release`` again: their layouts, constraints and
+configurations are those of release 1.0, whose release runs passed.
+
+``make handoff-c`` (14.6 minutes) passed every check of revision C's
+hand-off on this build: the DEF is the released one (``ea2bca70...``), the
+hand-off timing equals sign-off within 1 ps at every mode and corner, and the
+views pass all 5,412 port checks (``runs/handoff-c.rst``).
