@@ -217,7 +217,58 @@ change-picture: $(REVISION_C_FINAL)/$(DESIGN).def scripts/change_picture.py
 sink-causes:
 	python3 scripts/sink_causes.py $(BUILD)/reports/revision_b/slow_1p08V_125C/clock_sinks.tsv \
 		$(BUILD)/reports/revision_c/slow_1p08V_125C/clock_sinks.tsv --def $(REVISION_C_FINAL)/$(DESIGN).def \
-		--patch-log $(REVISION_C)/patch/patch.log | tee $(BUILD)/reports/revision_c/sink_causes.txt
+		--patch-log $(REVISION_C)/patch/patch.log \
+		--flow $(REVISION_B)/final/clock_sinks.tsv $(REVISION_C_FINAL)/clock_sinks.tsv \
+		> $(BUILD)/reports/revision_c/sink_causes.txt || { cat $(BUILD)/reports/revision_c/sink_causes.txt; exit 1; }
+	cat $(BUILD)/reports/revision_c/sink_causes.txt
+
+# Where along the tree the sinks moved: arrivals at every clock pin of
+# revisions B and C at the slow corner of sign-off's extraction, compared
+# (an account of sink-compare's miss, like sink-causes)
+.PHONY: sink-paths sink-paths-test
+SINK_PATHS_CORNER = slow_1p08V_125C
+sink_pin_table = REPORT_DEF=$(1).def REPORT_SPEF_DIR=$(2)/parasitics REPORT_CORNER=$(SINK_PATHS_CORNER) REPORT_MODE=func \
+	REPORT_EXTRA_SDC=constraints/revision_b.sdc REPORT_THREADS=$(REPORT_THREADS) REPORT_PIN_TABLE=$(3) \
+	$(PNR) flow/clock_pin_arrivals.tcl > $(3:.tsv=.log) 2>&1 || { tail -20 $(3:.tsv=.log); exit 1; }
+sink-paths:
+	$(call sink_pin_table,$(REVISION_B)/final/$(DESIGN),$(BUILD)/signoff/revision_b,$(BUILD)/reports/revision_b/clock_pins.tsv)
+	$(call sink_pin_table,$(REVISION_C_FINAL)/$(DESIGN),$(REVISION_C_SIGNOFF),$(BUILD)/reports/revision_c/clock_pins.tsv)
+	python3 scripts/sink_paths.py $(BUILD)/reports/revision_b/clock_pins.tsv $(BUILD)/reports/revision_c/clock_pins.tsv \
+		--spef $(BUILD)/signoff/revision_b/parasitics/$(SINK_PATHS_CORNER).spef \
+		$(REVISION_C_SIGNOFF)/parasitics/$(SINK_PATHS_CORNER).spef \
+		> $(BUILD)/reports/revision_c/sink_paths.txt || { cat $(BUILD)/reports/revision_c/sink_paths.txt; exit 1; }
+	cat $(BUILD)/reports/revision_c/sink_paths.txt
+
+# Its failing input: a table that names a pin twice
+sink-paths-test: sink-paths
+	mkdir -p $(REVISION_C_TESTS)
+	{ cat $(BUILD)/reports/revision_c/clock_pins.tsv; sed -n 2p $(BUILD)/reports/revision_c/clock_pins.tsv; } \
+		> $(REVISION_C_TESTS)/clock_pins_twice.tsv
+	! python3 scripts/sink_paths.py $(BUILD)/reports/revision_b/clock_pins.tsv $(REVISION_C_TESTS)/clock_pins_twice.tsv \
+		> $(REVISION_C_TESTS)/sink_paths.log
+	grep 'FAIL, .* twice' $(REVISION_C_TESTS)/sink_paths.log
+
+# Lower bound of what new clock pins cost the old sinks of the leaves that
+# take them, from the slow corner's Liberty (an estimate; runs/revc-02.rst)
+.PHONY: leaf-budget leaf-budget-test
+leaf-budget: $(REVISION_C_FINAL)/$(DESIGN).def
+	mkdir -p $(BUILD)/reports/revision_c
+	LEAVES_DB=$(REVISION_B)/final/$(DESIGN).odb LEAVES_OUT=$(BUILD)/reports/revision_b/clock_leaves.tsv \
+		$(PNR) flow/clock_leaves.tcl > $(BUILD)/reports/revision_b/clock_leaves.log 2>&1 \
+		|| { tail -20 $(BUILD)/reports/revision_b/clock_leaves.log; exit 1; }
+	python3 scripts/leaf_budget.py $(BUILD)/reports/revision_b/clock_leaves.tsv $(CELL_LIB) \
+		--patch-log $(REVISION_C)/patch/patch.log --def $(REVISION_C_FINAL)/$(DESIGN).def \
+		> $(BUILD)/reports/revision_c/leaf_budget.txt || { cat $(BUILD)/reports/revision_c/leaf_budget.txt; exit 1; }
+	cat $(BUILD)/reports/revision_c/leaf_budget.txt
+
+# Its failing input: a patch log that names no new register
+leaf-budget-test: leaf-budget
+	mkdir -p $(REVISION_C_TESTS)
+	grep -v '^clock ' $(REVISION_C)/patch/patch.log > $(REVISION_C_TESTS)/no_registers.log
+	! python3 scripts/leaf_budget.py $(BUILD)/reports/revision_b/clock_leaves.tsv $(CELL_LIB) \
+		--patch-log $(REVISION_C_TESTS)/no_registers.log --def $(REVISION_C_FINAL)/$(DESIGN).def \
+		> $(REVISION_C_TESTS)/leaf_budget.log
+	grep 'FAIL, .* names no new register' $(REVISION_C_TESTS)/leaf_budget.log
 
 sink-compare-tests:
 	rm -rf $(REVISION_C_TESTS)/sinks

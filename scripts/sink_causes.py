@@ -5,13 +5,16 @@ Reads two clock sink tables (clock, pin, late_ns, early_ns), the later
 revision's DEF for the clock net of each sink, and the list of clock leaves
 that took new sinks (lines 'clock REGISTER: LEAF, ...' of the patch log).
 Each sink that moved by more than the tolerance is counted by clock, by
-whether its leaf took new sinks, and by the sign of its late change. This is
+whether its leaf took new sinks, and by the sign of its late change. With
+--flow and the two revisions' sink tables from the flow's own extraction, it
+also compares the late changes of the two extractions sink by sink. This is
 an account of the miss, not a check: it always exits 0 once its inputs read.
 """
 import argparse
 import collections
 import csv
 import re
+import statistics
 import sys
 
 
@@ -49,11 +52,14 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True, help="the later revision's DEF")
     parser.add_argument('--patch-log', required=True, help='log that names the leaves of the new sinks')
     parser.add_argument('--tolerance', type=float, default=0.005, help='ns')
+    parser.add_argument('--flow', nargs=2, metavar=('REFERENCE', 'REVISION'),
+                        help="the two revisions' sink tables from the flow's own extraction")
     args = parser.parse_args()
     try:
         reference = read_sinks(args.reference)
         revision = read_sinks(args.revision)
         net_of = clock_net_of_pins(args.def_file)
+        flow = [read_sinks(path) for path in args.flow] if args.flow else None
     except (OSError, ValueError, KeyError) as error:
         print(f'sink_causes: FAIL, {error}')
         return 1
@@ -85,6 +91,25 @@ def main():
     for group in sorted(counts):
         print(f'{group[0]}, {group[1]}, {group[2]}: {counts[group]} sinks, at most {largest[group] * 1000:.1f} ps')
     print(f'sink_causes: {sum(counts.values())} sinks in all')
+    if flow:
+        pairs = []
+        for key, (late, _) in reference.items():
+            if key in revision and key in flow[0] and key in flow[1]:
+                pairs.append(((revision[key][0] - late) * 1000, (flow[1][key][0] - flow[0][key][0]) * 1000))
+        if not pairs:
+            print("sink_causes: FAIL, the flow's tables share no sink with these")
+            return 1
+        differences = [s - f for s, f in pairs]
+        mean = statistics.mean(differences)
+        spread = statistics.pstdev(differences)
+        limit = args.tolerance * 1000 + 1e-9
+        over_here = sum(1 for s, _ in pairs if abs(s) > limit)
+        over_flow = sum(1 for _, f in pairs if abs(f) > limit)
+        here_only = [f for s, f in pairs if abs(s) > limit and abs(f) <= limit]
+        print(f"Late changes, these tables against the flow's extraction, {len(pairs)} sinks: larger here by "
+              f"{mean:.2f} ps on average (standard deviation {spread:.2f} ps); over the tolerance here {over_here}, "
+              f"in the flow's {over_flow}; {len(here_only)} are over it only here, at "
+              f"{statistics.mean(here_only) if here_only else 0:.2f} ps on average in the flow's")
     return 0
 
 
