@@ -39,8 +39,15 @@ the same reports::
 
 No ``clk_fabric`` sink moved by more than 5 ps. Sign-off's extraction finds
 more of the later ones than the flow's own (301 against 68); where that
-difference comes from was not traced. The failing case of the sink check (``make sink-compare-tests``) did not run after
-it.
+difference comes from was not traced in this run. The failing case of the
+sink check (``make sink-compare-tests``) did not run after it.
+
+Later, at commit e8fb6af on this same build, ``make sink-compare-tests`` ran
+and its case failed as it must (``FAIL, slow_1p08V_125C: ...
+g_lane[2].u_row_decoder.out_tail[15]$_DFFE_PP_/CLK (clk_core) moved by
+6.0 ps``), and the difference was traced: sign-off's extraction reads each
+sink's change 0.25 ps larger than the flow's on average, and many sinks sit
+between 4 and 5 ps (``runs/revc-02.rst``, "Accounts of the moved sinks").
 
 Revision C
 ==========

@@ -12,7 +12,8 @@ and cells whose changes add up to most over all moved sinks are listed, with
 how much of each sink's change came from above its own leaf.
 
 With the two revisions' SPEF files of the same corner, each listed net's
-total capacitance in both is printed too.
+total capacitance in both is printed too, and its ground and listed coupling
+capacitance (the extraction counts couplings under its threshold as ground).
 
 An account, not a check: it exits 0 once its inputs read, and 1 when a table
 is missing, empty or names a pin twice, or a SPEF lacks a listed net.
@@ -42,23 +43,38 @@ def read_table(path):
 
 
 def net_capacitances(path, wanted):
-    """Total capacitance (fF) of the wanted nets, from the *D_NET lines."""
+    """Total, ground and listed coupling capacitance (fF) of the wanted nets."""
     names = {}
     found = {}
     scale = None
+    current = None
+    section = None
     with open(path) as spef:
         for line in spef:
             if line.startswith('*C_UNIT'):
                 words = line.split()
                 scale = float(words[1]) * {'PF': 1e3, 'FF': 1.0}[words[2].upper()]
-            elif line.startswith('*') and line[1:2].isdigit() and ' ' in line.strip():
-                key, name = line.split(None, 1)
-                names[key] = name.strip().replace('\\', '')
             elif line.startswith('*D_NET'):
                 words = line.split()
                 name = names.get(words[1], words[1]).replace('\\', '')
-                if name in wanted:
-                    found[name] = float(words[2]) * scale
+                current = name if name in wanted else None
+                section = None
+                if current:
+                    found[current] = [float(words[2]) * scale, 0.0, 0.0]
+            elif current is not None:
+                if line.startswith('*END'):
+                    current = None
+                elif line.startswith('*'):
+                    section = line.split()[0]
+                elif section == '*CAP':
+                    words = line.split()
+                    if len(words) == 3:
+                        found[current][1] += float(words[2]) * scale
+                    elif len(words) == 4:
+                        found[current][2] += float(words[3]) * scale
+            elif line.startswith('*') and line[1:2].isdigit() and ' ' in line.strip():
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace('\\', '')
     if scale is None:
         raise ValueError(f'{path} has no *C_UNIT')
     missing = set(wanted) - set(found)
@@ -157,7 +173,9 @@ def main():
         line = f'  {total:8.1f} {count:5d} {total / count:6.2f}  {net}  {part}'
         if capacitance:
             key = net.replace('\\', '')
-            line += f'  (net {capacitance[0][key]:.2f} -> {capacitance[1][key]:.2f} fF)'
+            (total, ground, coupled), (total_after, ground_after, coupled_after) = capacitance[0][key], capacitance[1][key]
+            line += (f'  (net {total:.2f} -> {total_after:.2f} fF, ground {ground:.2f} -> {ground_after:.2f}, '
+                     f'coupling {coupled:.2f} -> {coupled_after:.2f})')
         print(line)
     return 0
 
