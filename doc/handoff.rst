@@ -758,7 +758,9 @@ Known limitations
   must bound those paths itself, as given under "Timing views".
 * Revision C's clock sinks do not all keep revision B's arrivals within 5 ps
   (666 at the slow corner, at most 76.9 ps), as given under "Clock balance".
-  Its own clock report is the one to balance to.
+  Its own clock report is the one to balance to. That check of the project's
+  own fails, so revision C is not signed off; the miss stands in
+  ``signoff/pending`` with its figure and cause.
 * The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
   (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.

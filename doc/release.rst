@@ -65,8 +65,11 @@ ran them. ``make handoff-c`` passed on that build.
 Still open: 282 of the slow corner's 666 sinks are on the 45 clock leaves that
 take the new registers, whose ``sg13g2_buf_2`` buffers slow by about 10 ps
 for each new sink; the others move by at most 10.7 ps with coupling that the
-change adds or takes away. ``make sink-compare`` fails, and the items of the
-README's open list stand.
+change adds or takes away. ``make sink-compare`` fails, so revision C is not
+signed off: the miss stands in ``signoff/pending`` (row ``sink-compare``)
+with its figure and cause, and ``runs/revc-02.rst`` ("Accounts of the moved
+sinks") shows why the counters' leaves can't meet it and where along the tree
+the other sinks moved. The items of the README's open list stand.
 
 Release 1.1
 ===========
