@@ -181,7 +181,7 @@ scan swap.
      - `revc-02 <revc-02.rst>`_
    * - release-1.1.1
      - route-10, eco-02 and revc-02 from a clean checkout
-     - whole sign-off of the three revisions, SIGNOFF PASS; revision C's sink check fails (1,258 sinks over 5 ps at three corners, 9,743 in release 1.1)
+     - whole sign-off of the three revisions, SIGNOFF PASS; revision C's sink check fails (1,258 sinks over 5 ps at three corners, 9,743 in release 1.1), so C is not signed off and the miss stands in signoff/pending
      - 43,698 (A, B), 44,056 (C)
      - +0.249 (A, B), +0.039 (C)
      - 0
