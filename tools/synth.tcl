@@ -1,5 +1,5 @@
 # Synthesis of care_area_decompressor with gatesyn
-# Words: top=NAME rtl=FILE_LIST sdc=FILE netlist=FILE stages=DIR reports=DIR threads=N [defines=A,B]
+# Words: top=NAME rtl=FILE_LIST sdc=FILE[,FILE] netlist=FILE stages=DIR reports=DIR threads=N [defines=A,B] [core_period=NS]
 
 foreach word $argv {
     lassign [split $word =] key value
@@ -53,7 +53,13 @@ if {[info exists option(defines)]} {
     }
 }
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff $option(sdc)
+# A speed grade's core period reaches the SDC as a global variable.
+if {[info exists option(core_period)]} {
+    set ::core_period $option(core_period)
+}
+foreach sdc [split $option(sdc) ,] {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -stages $option(stages)
 write_netlist $option(netlist)

@@ -10,6 +10,8 @@ DESIGN ?= care_area_decompressor
 BUILD ?= build
 FLOW_THREADS ?= $(or $(THREADS),4)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_OPTIONS ?=
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -24,9 +26,9 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth/rtl
 	cp $(RTL_FILES) $(BUILD)/synth/rtl/
 	printf '%s\n' $(SYNTH_RTL) > $(BUILD)/synth/files.f
-	$(SYNTH) tools/synth.tcl top=$(DESIGN) rtl=$(BUILD)/synth/files.f sdc=constraints/func.sdc \
+	$(SYNTH) tools/synth.tcl top=$(DESIGN) rtl=$(BUILD)/synth/files.f sdc=$(SYNTH_SDC) \
 		netlist=$@ stages=$(BUILD)/synth/stages reports=$(BUILD)/synth/reports threads=$(FLOW_THREADS) \
-		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+		$(SYNTH_OPTIONS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(BUILD)/synth/synth.log
 
 # Revision C's synthesis, from the same RTL with the stall counters on
