@@ -22,6 +22,7 @@ include eco/eco.mk
 include eco/c.mk
 include eco/c1_source.mk
 include eco/c1.mk
+include flow/revision_d.mk
 
 # Test inputs
 cases:

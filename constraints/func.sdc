@@ -3,9 +3,13 @@
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
+# A speed grade sets its own core period before this file is read.
+if {![info exists ::core_period]} {
+    set ::core_period 7.0
+}
 
 # Clocks
-create_clock -name clk_core -period 7.0 [get_ports clk_core]
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 10.0 [get_ports clk_fabric]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_fabric]
@@ -60,17 +64,19 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {pix_data* pix_valid pix_last
 # South edge, scan
 # Chains 0 to 6 hold clk_core registers and chain 7 holds clk_fabric
 # registers. scan_en and test_mode reach both domains, so they get both clocks.
+# Each gets a quarter of its clock's period.
+set core_scan_budget [expr {0.25 * $::core_period}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 1.75 $core_scan_inputs
+set_input_delay {*}$core_edge -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 1.75 $core_scan_outputs
+set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
 set_input_delay {*}$fabric_edge -max 2.5 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_edge -max 2.5 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay {*}$core_edge -max 1.75 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $core_scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_edge -max 2.5 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports {scan_en test_mode}]
@@ -78,7 +84,7 @@ set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports {scan_en test_mod
 # Raw resets
 # Both resets assert asynchronously and are released through reset_sync, so
 # the pins have no clock. The bound keeps the reset tree within one core period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # Crossings
@@ -89,22 +95,22 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # Code-buffer Gray pointers, one sync_cell a bit
 set write_pointer_sync [get_pins -hierarchical {*u_code_buffer.g_sync*u_write_sync.stage_first*/D}]
 set read_pointer_sync [get_pins -hierarchical {*u_code_buffer.g_sync*u_read_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to $write_pointer_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk_fabric] -to $write_pointer_sync
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
 
 # Register handshake toggles
 set request_sync [get_pins -hierarchical {u_register_file.u_request_sync.stage_first*/D}]
 set acknowledge_sync [get_pins -hierarchical {u_ahb_slave.u_acknowledge_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to $request_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $request_sync
 set_false_path -hold -from [get_clocks clk_fabric] -to $request_sync
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 
 # Core readiness for the stream, a level synchronized on the fabric side
 set core_ready_sync [get_pins -hierarchical {u_core_ready_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_ready_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_ready_sync
 set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 
 # Held AHB access
@@ -114,7 +120,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 # the other's words only after its synchronizer has seen the toggle.
 set held_request [get_cells {u_ahb_slave.hold_address* u_ahb_slave.hold_write* u_ahb_slave.hold_data*}]
 set held_response [get_cells {u_register_file.read_data*}]
-set_max_delay 7.0 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_max_delay $::core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
-set_max_delay 7.0 -ignore_clock_latency -from $held_response -to [get_clocks clk_fabric]
+set_max_delay $::core_period -ignore_clock_latency -from $held_response -to [get_clocks clk_fabric]
 set_false_path -hold -from $held_response -to [get_clocks clk_fabric]

@@ -21,7 +21,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     }]
 }
 set mode_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
-read_sdc $mode_sdc
+foreach sdc $mode_sdc {read_sdc $sdc}
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query {}
     rename counted_$query $query

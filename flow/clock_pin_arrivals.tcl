@@ -37,7 +37,7 @@ set_thread_count $::env(REPORT_THREADS)
 set mode_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $mode_sdc
+foreach sdc $mode_sdc {read_sdc $sdc}
 foreach sdc $::env(REPORT_EXTRA_SDC) {
     read_sdc $sdc
 }

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/corner_views.tcl
 read_db $build/detail_place/$design.odb
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 source flow/via_rc.tcl
 set_routing_layers -signal $routing_layers
@@ -454,7 +454,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds once the tree is built, so it is read again.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 source flow/via_rc.tcl
 estimate_parasitics -placement
@@ -499,9 +499,9 @@ repair_timing -hold -hold_margin $hold_margin
 # in shift mode, so hold is repaired once under its constraints too. Reading
 # the functional constraints back replaces all but the raw resets' input
 # delays, which only shift mode has.
-read_sdc $shift_sdc
+foreach sdc $shift_sdc {read_sdc $sdc}
 repair_timing -hold -hold_margin $hold_margin
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 foreach clock {clk_core clk_fabric} {
     unset_input_delay -clock $clock [get_ports {rst_core_n rst_fabric_n}]
 }

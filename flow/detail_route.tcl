@@ -5,7 +5,7 @@ source flow/route_settings.tcl
 source flow/corner_views.tcl
 read_db $build/global_route/$design.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 source flow/via_rc.tcl
 set_routing_layers -signal $routing_layers

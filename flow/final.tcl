@@ -18,7 +18,7 @@ write_db $final/$design.odb
 
 # Extraction and timing
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 set_routing_layers -signal $routing_layers
 # Vias take the kit's resistance, and each corner's capacitance is the nominal
 # extraction scaled by 1.12 (slow) or 0.88 (fast), as sign-off reads them.

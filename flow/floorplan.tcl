@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 read_verilog $build/synth/$design.v
 link_design $design
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 
 set db [ord::get_db]

@@ -7,17 +7,23 @@ OPENROAD ?= openroad
 export BUILD_DIR = $(BUILD)
 export FLOW_THREADS
 
-FLOW_SCRIPTS = flow/settings.tcl flow/views.tcl
+# A revision built afresh names its settings file and its SDCs, in the order
+# that the flow reads them.
+FLOW_REVISION_SETTINGS ?=
+FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
+export FLOW_REVISION_SETTINGS
+FLOW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_REVISION_SETTINGS)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
-INPUTS_synth = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-INPUTS_floorplan = $(BUILD)/synth/$(DESIGN).v constraints/func.sdc flow/floorplan.tcl $(FLOW_SCRIPTS)
+INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+INPUTS_floorplan = $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/floorplan.tcl $(FLOW_SCRIPTS)
 INPUTS_scan = $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
-INPUTS_global_place = $(BUILD)/scan/$(DESIGN).odb constraints/func.sdc flow/global_place.tcl $(FLOW_SCRIPTS)
-INPUTS_scan_stitch = $(BUILD)/global_place/$(DESIGN).odb constraints/func.sdc flow/scan_stitch.tcl $(FLOW_SCRIPTS)
-INPUTS_detail_place = $(BUILD)/scan_stitch/$(DESIGN).odb constraints/func.sdc flow/detail_place.tcl $(FLOW_SCRIPTS)
+INPUTS_global_place = $(BUILD)/scan/$(DESIGN).odb $(FLOW_SDC) flow/global_place.tcl $(FLOW_SCRIPTS)
+INPUTS_scan_stitch = $(BUILD)/global_place/$(DESIGN).odb $(FLOW_SDC) flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+INPUTS_detail_place = $(BUILD)/scan_stitch/$(DESIGN).odb $(FLOW_SDC) flow/detail_place.tcl $(FLOW_SCRIPTS)
 INPUTS_equiv = $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v tools/equiv_job.py
-CHECK_INPUTS = constraints/func.sdc constraints/shift.sdc flow/check_design.tcl scripts/check_floorplan.py $(FLOW_SCRIPTS)
+CHECK_INPUTS = $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/check_design.tcl scripts/check_floorplan.py $(FLOW_SCRIPTS)
 
 .PHONY: synth floorplan place ci-flow picture check-floorplan flow-force
 flow-force:
@@ -63,7 +69,7 @@ $(BUILD)/scan_stitch/checks.pass: $(BUILD)/scan_stitch_check/inputs.sha
 	rm -f $@
 	CHECK_STAGE=scan_stitch $(PNR) flow/check_design.tcl > $(BUILD)/scan_stitch/checks.log 2>&1 \
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/scan_stitch/checks.log | head -60; exit 1; }
-	CHECK_STAGE=scan_stitch CHECK_SDC=constraints/shift.sdc $(PNR) flow/check_design.tcl > $(BUILD)/scan_stitch/checks_shift.log 2>&1 \
+	CHECK_STAGE=scan_stitch CHECK_SDC="$(FLOW_SHIFT_SDC)" $(PNR) flow/check_design.tcl > $(BUILD)/scan_stitch/checks_shift.log 2>&1 \
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/scan_stitch/checks_shift.log | head -60; exit 1; }
 	python3 scripts/check_floorplan.py --def $(BUILD)/scan_stitch/$(DESIGN).def --settings flow/settings.tcl \
 		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def
@@ -133,12 +139,12 @@ SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32
 ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/route_settings.tcl flow/corner_views.tcl flow/via_rc.tcl flow/macro_inputs.tcl flow/held_nets.tcl \
 	tools/clock_tree_hook.tcl
 
-INPUTS_clock_tree = $(BUILD)/detail_place/$(DESIGN).odb constraints/func.sdc constraints/shift.sdc \
+INPUTS_clock_tree = $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
 	flow/clock_tree.tcl flow/clock_sinks.tcl $(ROUTE_SCRIPTS)
-INPUTS_global_route = $(BUILD)/clock_tree/$(DESIGN).odb constraints/func.sdc constraints/shift.sdc \
+INPUTS_global_route = $(BUILD)/clock_tree/$(DESIGN).odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
 	flow/global_route.tcl $(ROUTE_SCRIPTS)
-INPUTS_detail_route = $(BUILD)/global_route/$(DESIGN).odb constraints/func.sdc flow/detail_route.tcl $(ROUTE_SCRIPTS)
-INPUTS_final = $(BUILD)/detail_route/$(DESIGN).odb constraints/func.sdc flow/final.tcl flow/clock_sinks.tcl $(ROUTE_SCRIPTS)
+INPUTS_detail_route = $(BUILD)/global_route/$(DESIGN).odb $(FLOW_SDC) flow/detail_route.tcl $(ROUTE_SCRIPTS)
+INPUTS_final = $(BUILD)/detail_route/$(DESIGN).odb $(FLOW_SDC) flow/final.tcl flow/clock_sinks.tcl $(ROUTE_SCRIPTS)
 
 .PHONY: cts route final gds layout layout-checks layout-check-tests power-sources
 

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 read_db $build/scan/$design.odb
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 set_routing_layers -signal $routing_layers
 set_dont_use $repair_dont_use

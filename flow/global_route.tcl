@@ -5,7 +5,7 @@ source flow/route_settings.tcl
 source flow/corner_views.tcl
 read_db $build/clock_tree/$design.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 source $wire_rc
 source flow/via_rc.tcl
 set_routing_layers -signal $routing_layers
@@ -28,9 +28,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-read_sdc $shift_sdc
+foreach sdc $shift_sdc {read_sdc $sdc}
 repair_timing -hold -hold_margin $hold_margin
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 foreach clock {clk_core clk_fabric} {
     unset_input_delay -clock $clock [get_ports {rst_core_n rst_fabric_n}]
 }

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 read_db $build/global_place/$design.odb
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 
 set block [ord::get_db_block]
 set scan_masters [concat [dict values $scan_twins] sg13g2_sdfbbp_1]

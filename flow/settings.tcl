@@ -91,3 +91,8 @@ set repair_dont_use {
     sg13g2_dfrbp* sg13g2_sdfbbp_1
 }
 set port_buffer sg13g2_buf_4
+
+# Settings of a revision that the flow builds afresh, read over the above
+if {[info exists ::env(FLOW_REVISION_SETTINGS)]} {
+    source $::env(FLOW_REVISION_SETTINGS)
+}
