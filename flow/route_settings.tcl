@@ -49,6 +49,6 @@ set route_threads 8
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Settings of a revision that the flow builds afresh, read over the above
-if {[info exists ::env(FLOW_REVISION_SETTINGS)]} {
+if {[info exists ::env(FLOW_REVISION_SETTINGS)] && $::env(FLOW_REVISION_SETTINGS) ne ""} {
     source $::env(FLOW_REVISION_SETTINGS)
 }

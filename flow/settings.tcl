@@ -93,6 +93,6 @@ set repair_dont_use {
 set port_buffer sg13g2_buf_4
 
 # Settings of a revision that the flow builds afresh, read over the above
-if {[info exists ::env(FLOW_REVISION_SETTINGS)]} {
+if {[info exists ::env(FLOW_REVISION_SETTINGS)] && $::env(FLOW_REVISION_SETTINGS) ne ""} {
     source $::env(FLOW_REVISION_SETTINGS)
 }
