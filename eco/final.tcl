@@ -21,7 +21,7 @@ write_db $final/$design.odb
 # As in revision A: the kit's via resistance, and each corner's capacitance
 # the nominal extraction scaled by 1.12 (slow) or 0.88 (fast).
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 read_sdc $revision_b_sdc
 set_routing_layers -signal $routing_layers
 foreach {via ohms} $via_ohms {

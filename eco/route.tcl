@@ -6,7 +6,7 @@ source flow/corner_views.tcl
 source eco/settings.tcl
 read_db $eco/repair/$design.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+foreach sdc $func_sdc {read_sdc $sdc}
 read_sdc $revision_b_sdc
 source $wire_rc
 source flow/via_rc.tcl

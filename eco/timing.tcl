@@ -11,7 +11,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $final/${design}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+foreach sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode] {read_sdc $sdc}
 read_sdc $revision_b_sdc
 
 set report [open $final/timing_$mode.txt w]

@@ -92,8 +92,9 @@ proc tie_tree {tie} {
 }
 set tie_count 0
 set ties {}
+# Spare cells' ties are dont_touch and keep their loads.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} && ![$inst isDoNotTouch]} {
         lappend ties $inst
     }
 }

@@ -8,6 +8,21 @@ source $wire_rc
 set_routing_layers -signal $routing_layers
 set_dont_use $repair_dont_use
 
+# Spare cells
+# A revision whose settings name a spare-cell script gets its clusters here,
+# ahead of the first legalization, so that repair and the tree work around them.
+if {[info exists spare_cells_script]} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set reports $build/detail_place
+    file mkdir $reports
+    proc place_new {inst x y} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    source $spare_cells_script
+}
+
 # Ports and limits
 # scan_en and test_mode are held by case analysis, which buffer_ports passes
 # over, so their port buffers are put in by name.

@@ -12,6 +12,7 @@ export FLOW_THREADS
 FLOW_REVISION_SETTINGS ?=
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
+SCAN_SHIFT_OPTIONS ?=
 export FLOW_REVISION_SETTINGS
 FLOW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_REVISION_SETTINGS)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -198,7 +199,7 @@ layout-checks: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 		|| { cat $(BUILD)/final/hold_buffers.txt; exit 1; }
 	cat $(BUILD)/final/hold_buffers.txt
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log --work $(SCAN_DIR)/final --jobs $(FLOW_THREADS) \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SCAN_SHIFT_OPTIONS) --work $(SCAN_DIR)/final --jobs $(FLOW_THREADS) \
 		> $(BUILD)/final/scan_shift.txt || { cat $(BUILD)/final/scan_shift.txt; exit 1; }
 	cat $(BUILD)/final/scan_shift.txt
 
@@ -219,5 +220,5 @@ layout-check-tests: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 	grep 'FAIL' $(BUILD)/tests/hold_area.log
 	python3 tests/cases/scan_cut/make_case.py $(BUILD)/final/$(DESIGN).v $(BUILD)/tests/scan_cut.v
 	! python3 scripts/scan_shift.py $(BUILD)/tests/scan_cut.v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log --work $(SCAN_DIR)/cut --jobs $(FLOW_THREADS) > $(BUILD)/tests/scan_cut.log
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SCAN_SHIFT_OPTIONS) --work $(SCAN_DIR)/cut --jobs $(FLOW_THREADS) > $(BUILD)/tests/scan_cut.log
 	grep 'FAIL, chain' $(BUILD)/tests/scan_cut.log
