@@ -12,6 +12,7 @@ FLOW_THREADS ?= $(or $(THREADS),4)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_OPTIONS ?=
+EQUIV_REF_OPTIONS ?=
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -60,7 +61,7 @@ EQUIV_DIR = $(BUILD)/equiv
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_REF) --top $(DESIGN) --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_REF) --top $(DESIGN) --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --remove-port scan_out $(EQUIV_REF_OPTIONS) \
 		-o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
