@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/corner_views.tcl
 source eco/settings.tcl
+source eco/d_settings.tcl
 read_db $base/$design.odb
 set block [ord::get_db_block]
 

@@ -264,31 +264,35 @@ set middle [expr {$die_height / 2}]
 set west_column_middle [expr {$die_margin_x + $west_column / 2}]
 set central_channel_middle [expr {$die_margin_x + $west_column + $code_buffer_width + $central_channel / 2}]
 
-set north_pins [concat [bus_bits s_axis_tdata 0 63] [bus_bits s_axis_tdest 0 1] s_axis_tvalid s_axis_tready \
-    ahb_hsel [bus_bits ahb_haddr 0 11] [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] \
-    [bus_bits ahb_hwdata 0 31] ahb_hready [bus_bits ahb_hrdata 0 31] ahb_hreadyout ahb_hresp rst_fabric_n]
-set_io_pin_constraint -pin_names $north_pins -region top:$die_margin_x-[expr {$die_margin_x + $north_pin_span}]
-place_pin -pin_name clk_fabric -layer $pin_layer_vertical -location [list $west_column_middle $die_height] -force_to_die_boundary
+if {[info exists released_pins_def]} {
+    source flow/released_pins.tcl
+} else {
+    set north_pins [concat [bus_bits s_axis_tdata 0 63] [bus_bits s_axis_tdest 0 1] s_axis_tvalid s_axis_tready \
+        ahb_hsel [bus_bits ahb_haddr 0 11] [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] \
+        [bus_bits ahb_hwdata 0 31] ahb_hready [bus_bits ahb_hrdata 0 31] ahb_hreadyout ahb_hresp rst_fabric_n]
+    set_io_pin_constraint -pin_names $north_pins -region top:$die_margin_x-[expr {$die_margin_x + $north_pin_span}]
+    place_pin -pin_name clk_fabric -layer $pin_layer_vertical -location [list $west_column_middle $die_height] -force_to_die_boundary
 
-set west_pins [concat [bus_bits offset_data 0 15] offset_valid offset_ready]
-set_io_pin_constraint -pin_names $west_pins \
-    -region left:[expr {$middle - $west_pin_span / 2}]-[expr {$middle + $west_pin_span / 2}]
+    set west_pins [concat [bus_bits offset_data 0 15] offset_valid offset_ready]
+    set_io_pin_constraint -pin_names $west_pins \
+        -region left:[expr {$middle - $west_pin_span / 2}]-[expr {$middle + $west_pin_span / 2}]
 
-# Lane k's pixels leave within band k. pix_ready enters at mid-height because
-# it reaches the output registers of all four bands in the same cycle.
-for {set lane 0} {$lane < $band_count} {incr lane} {
-    set next [expr {$lane + 1}]
-    set_io_pin_constraint -pin_names [bus_bits pix_data [expr {64 * $lane}] [expr {64 * $lane + 63}]] \
-        -region right:[expr {$band_bottom($lane) + 10}]-[expr {$band_bottom($next) - 10}]
+    # Lane k's pixels leave within band k. pix_ready enters at mid-height because
+    # it reaches the output registers of all four bands in the same cycle.
+    for {set lane 0} {$lane < $band_count} {incr lane} {
+        set next [expr {$lane + 1}]
+        set_io_pin_constraint -pin_names [bus_bits pix_data [expr {64 * $lane}] [expr {64 * $lane + 63}]] \
+            -region right:[expr {$band_bottom($lane) + 10}]-[expr {$band_bottom($next) - 10}]
+    }
+    place_pin -pin_name pix_ready -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
+    set_io_pin_constraint -pin_names {pix_valid pix_last} -region right:[expr {$middle - 20}]-[expr {$middle + 20}]
+
+    place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $central_channel_middle 0] -force_to_die_boundary
+    set south_pins [concat rst_core_n scan_en test_mode [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
+    set_io_pin_constraint -pin_names $south_pins -region bottom:$die_margin_x-[expr {$central_channel_middle - 10}]
+
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 30
 }
-place_pin -pin_name pix_ready -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
-set_io_pin_constraint -pin_names {pix_valid pix_last} -region right:[expr {$middle - 20}]-[expr {$middle + 20}]
-
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $central_channel_middle 0] -force_to_die_boundary
-set south_pins [concat rst_core_n scan_en test_mode [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
-set_io_pin_constraint -pin_names $south_pins -region bottom:$die_margin_x-[expr {$central_channel_middle - 10}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 30
 
 # Power grid
 # Metal1 rails and TopMetal1 straps feed the rows, and the straps are the

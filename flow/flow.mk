@@ -12,13 +12,15 @@ export FLOW_THREADS
 FLOW_REVISION_SETTINGS ?=
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
-SCAN_SHIFT_OPTIONS ?=
+# Spare cells, where a revision places them, stay off the scan chains.
+SPARE_OPTIONS ?=
+FLOORPLAN_INPUTS ?=
 export FLOW_REVISION_SETTINGS
 FLOW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_REVISION_SETTINGS)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-INPUTS_floorplan = $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/floorplan.tcl $(FLOW_SCRIPTS)
+INPUTS_floorplan = $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOORPLAN_INPUTS)
 INPUTS_scan = $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
 INPUTS_global_place = $(BUILD)/scan/$(DESIGN).odb $(FLOW_SDC) flow/global_place.tcl $(FLOW_SCRIPTS)
 INPUTS_scan_stitch = $(BUILD)/global_place/$(DESIGN).odb $(FLOW_SDC) flow/scan_stitch.tcl $(FLOW_SCRIPTS)
@@ -80,7 +82,7 @@ $(BUILD)/detail_place/checks.pass: $(BUILD)/detail_place_check/inputs.sha
 	CHECK_STAGE=detail_place CHECK_LEGAL=1 $(PNR) flow/check_design.tcl > $(BUILD)/detail_place/checks.log 2>&1 \
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/detail_place/checks.log | head -60; exit 1; }
 	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place/$(DESIGN).def --settings flow/settings.tcl \
-		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --legal
+		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --legal $(SPARE_OPTIONS)
 	touch $@
 
 # Global route estimate, band crossings in the west column
@@ -199,7 +201,7 @@ layout-checks: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 		|| { cat $(BUILD)/final/hold_buffers.txt; exit 1; }
 	cat $(BUILD)/final/hold_buffers.txt
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SCAN_SHIFT_OPTIONS) --work $(SCAN_DIR)/final --jobs $(FLOW_THREADS) \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SPARE_OPTIONS) --work $(SCAN_DIR)/final --jobs $(FLOW_THREADS) \
 		> $(BUILD)/final/scan_shift.txt || { cat $(BUILD)/final/scan_shift.txt; exit 1; }
 	cat $(BUILD)/final/scan_shift.txt
 
@@ -220,5 +222,5 @@ layout-check-tests: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 	grep 'FAIL' $(BUILD)/tests/hold_area.log
 	python3 tests/cases/scan_cut/make_case.py $(BUILD)/final/$(DESIGN).v $(BUILD)/tests/scan_cut.v
 	! python3 scripts/scan_shift.py $(BUILD)/tests/scan_cut.v --cells $(SCAN_DIR)/cells.v \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SCAN_SHIFT_OPTIONS) --work $(SCAN_DIR)/cut --jobs $(FLOW_THREADS) > $(BUILD)/tests/scan_cut.log
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(BUILD)/scan_stitch/scan_stitch.log $(SPARE_OPTIONS) --work $(SCAN_DIR)/cut --jobs $(FLOW_THREADS) > $(BUILD)/tests/scan_cut.log
 	grep 'FAIL, chain' $(BUILD)/tests/scan_cut.log

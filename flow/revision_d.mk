@@ -33,20 +33,21 @@ $(REVISION_D_SOURCE)/applied: $(REVISION_D_SOURCE)/inputs.sha
 REVISION_D_MAKE = $(MAKE) BUILD=$(REVISION_D) \
 	RTL_FILES='$$(sort $$(wildcard $(REVISION_D_SOURCE)/rtl/*.v))' \
 	SYNTH_SDC=constraints/func.sdc,constraints/revision_b.sdc \
-	SYNTH_OPTIONS="defines=STALL_COUNTERS core_period=$(REVISION_D_PERIOD)" \
+	SYNTH_OPTIONS="defines=STALL_COUNTERS core_period=$(REVISION_D_PERIOD)" EQUIV_REF_OPTIONS="-D STALL_COUNTERS" \
 	FLOW_SDC="constraints/revision_d.sdc constraints/func.sdc constraints/revision_b.sdc" \
 	FLOW_SHIFT_SDC="constraints/shift.sdc constraints/revision_b.sdc" \
-	FLOW_REVISION_SETTINGS=flow/revision_d_settings.tcl SCAN_SHIFT_OPTIONS="--spares spare_"
+	FLOW_REVISION_SETTINGS=flow/revision_d_settings.tcl SPARE_OPTIONS="--spares spare_" \
+	FLOORPLAN_INPUTS="flow/released_pins.tcl $(BUILD)/floorplan/$(DESIGN).def"
 
 revision-d-synth: $(REVISION_D_SOURCE)/applied
 	$(REVISION_D_MAKE) synth
-revision-d-place: $(REVISION_D_SOURCE)/applied
+revision-d-place: $(REVISION_D_SOURCE)/applied $(BUILD)/floorplan/$(DESIGN).odb
 	$(REVISION_D_MAKE) place
-revision-d-ci-flow: $(REVISION_D_SOURCE)/applied
+revision-d-ci-flow: $(REVISION_D_SOURCE)/applied $(BUILD)/floorplan/$(DESIGN).odb
 	$(REVISION_D_MAKE) ci-flow
-revision-d-layout: $(REVISION_D_SOURCE)/applied
+revision-d-layout: $(REVISION_D_SOURCE)/applied $(BUILD)/floorplan/$(DESIGN).odb
 	$(REVISION_D_MAKE) layout
-revision-d-global-route: $(REVISION_D_SOURCE)/applied
+revision-d-global-route: $(REVISION_D_SOURCE)/applied $(BUILD)/floorplan/$(DESIGN).odb
 	$(REVISION_D_MAKE) $(REVISION_D)/global_route/$(DESIGN).odb
 
 # ECO on the routed database: the last setup, hold and limit misses
@@ -59,7 +60,7 @@ REVISION_D_ECO_RUN = FLOW_REVISION_SETTINGS=flow/revision_d_settings.tcl BUILD_D
 	ECO_BASE=$(REVISION_D)/final ECO_BUILD=$(REVISION_D_ECO) ECO_NAME="revision D" $(PNR)
 
 $(eval $(call content_stamp,revision_d/eco/repair,$(REVISION_D)/final/$(DESIGN).def $(REVISION_D_SDC) \
-	eco/d_repair.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(REVISION_D_SCRIPTS)))
+	eco/d_repair.tcl eco/d_settings.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(REVISION_D_SCRIPTS)))
 $(eval $(call content_stamp,revision_d/eco/route,$(REVISION_D_ECO)/repair/$(DESIGN).odb $(REVISION_D_SDC) \
 	eco/route.tcl $(REVISION_D_SCRIPTS)))
 $(eval $(call content_stamp,revision_d/eco/final,$(REVISION_D_ECO)/route/$(DESIGN).odb $(REVISION_D_SDC) \
@@ -103,3 +104,60 @@ $(REVISION_D_FINAL)/$(DESIGN).gds: $(REVISION_D_FINAL)/$(DESIGN).def scripts/def
 
 .PHONY: revision-d-eco
 revision-d-eco: $(REVISION_D_FINAL)/$(DESIGN).gds $(REVISION_D_FINAL)/timing.pass
+
+# Own checks of revision D: feed points, insertion and skew, hold buffers,
+# scan shift through every chain, the floorplan and scan targets, four-state
+# reset, and LEF pins equal to revision A's
+REVISION_D_CONFIG = signoff/$(DESIGN)_d.toml
+REVISION_D_CHECKS = $(REVISION_D)/checks
+REVISION_D_SIGNOFF = $(BUILD)/signoff/revision_d
+SIGNOFF_D_ARGS ?=
+
+$(REVISION_D_FINAL)/power_sources.toml: $(REVISION_D_FINAL)/$(DESIGN).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+$(REVISION_D_CHECKS)/revision_a.lef: $(BUILD)/final/$(DESIGN).odb flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	HANDOFF_LAYOUT=$< HANDOFF_LEF=$@ FLOW_THREADS=$(FLOW_THREADS) $(PNR) flow/handoff_abstract.tcl \
+		> $(REVISION_D_CHECKS)/revision_a_lef.log 2>&1 || { tail -20 $(REVISION_D_CHECKS)/revision_a_lef.log; exit 1; }
+$(REVISION_D_CHECKS)/revision_d.lef: $(REVISION_D_FINAL)/$(DESIGN).odb flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	HANDOFF_LAYOUT=$< HANDOFF_LEF=$@ FLOW_THREADS=$(FLOW_THREADS) $(PNR) flow/handoff_abstract.tcl \
+		> $(REVISION_D_CHECKS)/revision_d_lef.log 2>&1 || { tail -20 $(REVISION_D_CHECKS)/revision_d_lef.log; exit 1; }
+
+.PHONY: revision-d-checks revision-d-check-tests signoff-d
+revision-d-checks: revision-d-eco $(REVISION_D_FINAL)/power_sources.toml $(SCAN_DIR)/cells.v \
+		$(REVISION_D_CHECKS)/revision_a.lef $(REVISION_D_CHECKS)/revision_d.lef
+	while IFS= read -r line; do grep -qxF -- "$$line" $(REVISION_D_CONFIG) \
+		|| { echo "the feed points in $(REVISION_D_CONFIG) differ from $(REVISION_D_FINAL)/power_sources.toml"; exit 1; }; done \
+		< $(REVISION_D_FINAL)/power_sources.toml
+	python3 scripts/clock_report.py $(REVISION_D_FINAL)/clock_sinks.tsv > $(REVISION_D_FINAL)/clock_report.txt \
+		|| { cat $(REVISION_D_FINAL)/clock_report.txt; exit 1; }
+	tail -2 $(REVISION_D_FINAL)/clock_report.txt
+	python3 scripts/hold_buffers.py $(REVISION_D_FINAL)/$(DESIGN).def > $(REVISION_D_FINAL)/hold_buffers.txt \
+		|| { cat $(REVISION_D_FINAL)/hold_buffers.txt; exit 1; }
+	tail -2 $(REVISION_D_FINAL)/hold_buffers.txt
+	python3 scripts/scan_shift.py $(REVISION_D_FINAL)/$(DESIGN).v --cells $(SCAN_DIR)/cells.v \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --stitch-log $(REVISION_D)/scan_stitch/scan_stitch.log --spares spare_ \
+		--work $(SCAN_DIR)/revision_d --jobs $(FLOW_THREADS) > $(REVISION_D_FINAL)/scan_shift.txt \
+		|| { cat $(REVISION_D_FINAL)/scan_shift.txt; exit 1; }
+	tail -1 $(REVISION_D_FINAL)/scan_shift.txt
+	python3 scripts/check_floorplan.py --def $(REVISION_D)/detail_place/$(DESIGN).def --settings flow/settings.tcl \
+		--sdc constraints/func.sdc --floorplan-def $(REVISION_D)/floorplan/$(DESIGN).def --legal --spares spare_
+	python3 scripts/spare_list.py $(REVISION_D_FINAL)/$(DESIGN).def > $(REVISION_D_FINAL)/spares.txt \
+		|| { cat $(REVISION_D_FINAL)/spares.txt; exit 1; }
+	sed -n '1,3p' $(REVISION_D_FINAL)/spares.txt
+	python3 scripts/lef_pins.py $(REVISION_D_CHECKS)/revision_a.lef $(REVISION_D_CHECKS)/revision_d.lef
+	$(REVISION_D_MAKE) xcheck XCHECK_DEFINES=STALL_COUNTERS
+
+# The same checks seen to fail on bad inputs
+revision-d-check-tests: revision-d-checks
+	$(REVISION_D_MAKE) layout-check-tests floorplan-check-tests
+	mkdir -p $(REVISION_D_CHECKS)/tests
+	python3 tests/cases/lef_pin_moved/make_case.py $(REVISION_D_CHECKS)/revision_d.lef $(REVISION_D_CHECKS)/tests/pin_moved.lef
+	! python3 scripts/lef_pins.py $(REVISION_D_CHECKS)/revision_a.lef $(REVISION_D_CHECKS)/tests/pin_moved.lef \
+		> $(REVISION_D_CHECKS)/tests/pin_moved.log
+	grep 'lef_pins: FAIL' $(REVISION_D_CHECKS)/tests/pin_moved.log
+
+signoff-d: revision-d-checks revision-d-check-tests
+	signoff run $(REVISION_D_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_D_ARGS) --out $(REVISION_D_SIGNOFF)

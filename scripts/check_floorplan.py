@@ -117,6 +117,7 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--sdc', required=True)
     parser.add_argument('--legal', action='store_true', help='the cells are legalized')
+    parser.add_argument('--spares', help='name prefix of spare scan flops, which stay off the chains')
     arguments = parser.parse_args()
 
     faults = []
@@ -253,7 +254,7 @@ def main():
     if re.search(r'\bTop(Metal|Via)2\b', layout['text']):
         faults.append('TopMetal2 is used')
 
-    faults += check_chains(layout, lef, settings, arguments.sdc, twins)
+    faults += check_chains(layout, lef, settings, arguments.sdc, twins, arguments.spares)
 
     for fault in faults[:60]:
         print('FAULT:', fault)
@@ -263,7 +264,7 @@ def main():
     print(f'check_floorplan: passed, utilization {utilization:.3f} at the floorplan')
 
 
-def check_chains(layout, lef, settings, sdc_path, twins):
+def check_chains(layout, lef, settings, sdc_path, twins, spares=None):
     faults = []
     components = layout['components']
     pin_net = {}
@@ -400,6 +401,10 @@ def check_chains(layout, lef, settings, sdc_path, twins):
             faults.append(f'{port} is timed against the other clock in the SDC')
         print(f'chain {chain}: {clock}, {len(members)} flops')
     missing = flops - visited
+    if spares:
+        off = {flop for flop in missing if unescape(flop).startswith(spares)}
+        missing -= off
+        print(f'spare scan flops off the chains: {len(off)}')
     if missing:
         faults.append(f'{len(missing)} scan flops in no chain, such as {unescape(sorted(missing)[0])}')
     return faults
