@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench xcheck ci ci-signoff ci-early signoff signoff-a signoff-b signoff-c clean
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-early signoff signoff-a signoff-b signoff-c clean
 
 all: place
 
@@ -23,6 +23,7 @@ include eco/c.mk
 include eco/c1_source.mk
 include eco/c1.mk
 include flow/revision_d.mk
+include eco/d_bench.mk
 
 # Test inputs
 cases:
@@ -36,7 +37,14 @@ bench:
 	signoff run $(LIMITS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # What CI runs on every landing
-ci: model-test ci-signoff ci-c ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
+ci: model-test ci-signoff ci-c ci-d ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
+
+# Revision D: lock, design and the locked bench, its own bench at 6.25 / 10.0
+# ns, and its flow through global placement with the early check
+ci-d: $(REVISION_D_SOURCE)/applied
+	signoff run signoff/$(DESIGN)_d.toml --only lock,design,bench --out $(BUILD)/signoff/ci_d
+	$(MAKE) bench-d-own revision-d-ci-flow
+	signoff run signoff/$(DESIGN)_d.toml --early $(REVISION_D)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_d
 
 ci-signoff:
 	signoff run $(LIMITS) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
