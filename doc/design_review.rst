@@ -370,3 +370,161 @@ CR2, like SC1, rests on static timing. The layout that followed (revc1-01)
 measured them: setup into the counters +0.22 to +0.31 ns on the flow's
 extraction, sign-off's setup slack +0.039 ns as in revision C, every clock sink
 of revision C within 0.6 ps of its arrival, and no antenna violation.
+
+Revision D
+==========
+
+Revision D's section of the plan was reviewed before any layout of revision D,
+against the requirements, revision D's limits, the rest of the plan, the
+interface, revision C1's RTL and the kit's slow-corner Liberty files. D1 to D5
+are the cases known before the review, and DR1 to DR12 are the faults it
+found. The review's figures come from the released runs, from route-10's
+final timing report on the flow's own extraction, or from the Liberty tables
+(estimates).
+No flow, testbench or sign-off run was made for the review itself. The first
+layout, revd-01, came after it. It placed and routed revision C1's RTL at 6.25
+ns unchanged, and every path that the plan had listed met, so revision D's RTL
+stays revision C1's and the restructurings stay in the plan as fallbacks. A
+finding is high when a limit or the function is missed, medium when a budget
+is wrong but has room, and low when only a figure or its wording is wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1, DR4
+     - Only the period changes in a ``clk_core`` slack, so an endpoint under
+       +0.75 ns of sign-off slack at 7.0 ns fails at 6.25 ns. Less 0.75 ns,
+       the released runs put the register file's read decode at -0.711 ns,
+       the run FIFO's ``read_bank`` loop at -0.386 ns, ``read_row`` to the
+       byte clock gates at -0.502 ns and ``pix_ready`` to ``flushing`` at
+       -0.075 ns. The flow's own reports read about 0.09 ns lower than
+       sign-off (0.157 against 0.248 ns on route-10's worst endpoint), which
+       the plan did not say.
+     - high
+     - The plan keeps 0.75 ns and adds the flow's 0.09 ns. No RTL change:
+       revd-01 failed after route only on 2 of 20,043 endpoints in lane 1's
+       run editor (-0.074 ns), small cells left slow by detailed routing. An
+       ECO stage on the routed database repairs that.
+     - revd-01, revd-02 and its ECO stage, sign-off of revision D
+   * - DR9
+     - The decode's +0.039 ns (revc1-01) is revision C's ECO wiring in a
+       routed database. Revision A had it above +0.364 ns, so -0.711 ns was
+       no prediction for a fresh layout.
+     - low
+     - No RTL change: revd-01 placed no register file endpoint under +0.3 ns.
+     - revd-01, revd-02
+   * - DR2
+     - The one-hot bank removes only the bank compare. From ``read_row`` the
+       path to the byte gates keeps the increment, the wrap compare, the row
+       multiplexer and the line compare, 1.3 ns in 12 cells on route-10
+       before any bank logic, so nothing took the 0.502 ns out.
+     - high
+     - No RTL change: in revd-01 the paths from ``read_row`` kept +0.098 ns
+       or more placed and the view to the byte gates +0.175 ns or more, and
+       all met after route. A registered one-hot line select stays the
+       fallback.
+     - revd-01, revd-02
+   * - DR5
+     - ``view_member`` and ``view_known`` still go through two rotations by
+       ``read_bank`` and a five-deep OR chain, on the loop and on the
+       ``read_row`` path, so the one-hot bank does not remove every decode.
+     - medium
+     - No RTL change: the ``read_bank`` group kept +0.106 ns on revd-01's
+       placed database and met after route.
+     - revd-01, revd-02
+   * - D2, DR8
+     - The offset path uses all six cycles (release-1.2), so the byte gates'
+       enables can't move a cycle earlier without merging two stages. The
+       plan preferred the gates to enable multiplexers, taking the gate
+       clock's lead as 0.30 ns (estimate), where route-10 shows 0.636 ns and
+       0.150 ns of gate setup, so the multiplexer would gain about 0.2 ns.
+     - medium
+     - No RTL change: the gates' paths kept +0.175 ns or more on revd-01's
+       placed database and met after route, so the gates stay and no stage is
+       added. Enable multiplexers at the 512 flops stay the fallback.
+     - revision D's testbench (``latency`` at 6.25 ns), revd-01
+   * - D3, DR7
+     - ``pix_ready`` has 3.54 ns inside the block at 6.25 ns and used 3.62 ns
+       in revision A, over 36 endpoints in four bands. Eight are the output
+       and skid clock gates, whose clock pins lead the register mean by about
+       0.67 ns (route-10), so they have about 2.7 ns.
+     - high
+     - No RTL change: revd-01 kept ``pix_ready`` to ``flushing`` at +0.282 ns
+       placed, and it met after route. The plan gives the gates' budget apart.
+     - revd-01, sign-off of revision D
+   * - DR1
+     - The core reset's release to lane 3's run FIFO
+       (``u_core_reset.stage_second`` to ``read_bank[3]``, after about 30
+       buffers) had +0.514 ns of recovery slack on route-10's extraction, so
+       -0.236 ns at 6.25 ns, and the plan listed no recovery paths.
+     - high
+     - No RTL change: in revd-01's sign-off the recovery paths met
+       (``u_core_reset.stage_second`` to ``u_output_stage.beat[3]`` at +0.557
+       ns), because the flow's repair buffers the reset tree.
+     - revd-01 (sign-off's slack check), revd-02
+   * - DR6
+     - The SRAM budgets took the macro clock lead at its nominal 0.30 ns, not
+       at the worse end of its 50 ps tolerance. The two-port read then leaves 0.33 ns (about
+       0.23 ns after clock OCV) and the SRAM inputs 5.12 ns (about 5.02 ns),
+       not 0.38 and 5.17 ns.
+     - medium
+     - The plan gives both at the lead's worse end. There is room, so nothing
+       else changes. revd-01's taps came 0.245 to 0.370 ns early, and its
+       SRAM captures met after route.
+     - revd-01, sign-off of revision D
+   * - D4, DR3
+     - The locked testbench runs the fabric clock at 10:7 of the core clock,
+       so at 6.25 ns ``clk_fabric`` runs at 8.93 ns and a row carries 89.6
+       words per lane, not 80. Its stall sweep starts on every seventh fabric
+       cycle, a fixed phase only at 10:7. The plan relied on it.
+     - high
+     - Revision D's own testbench, a patched copy of the locked one, at 6.25
+       / 10.0 ns with the sweep realigned to 5:8 (stall offset 8) and the
+       ``d_words`` case. The locked testbench runs unchanged.
+     - revision D's testbench, every run
+   * - D5
+     - A row at full rate lasts 1,600 ns at 160 MHz, 160 fabric beats, so the
+       input carries at most 80 words per lane and row on average, not 89.
+     - medium
+     - None needed: the plan and the interface give 80. The ``workload``
+       case uses about 9 words per lane and row, so the 31.9-pixel goal does
+       not rest on the bound.
+     - revision D's testbench, ``d_words`` (rows at and above 80 words)
+   * - DR10
+     - Sign-off bars the slew at registers' clock pins at 150 ps at the
+       typical corner (129.6 ps in release-1.1.1). The plan gave only 0.9 ns
+       on every net and 0.35 ns at SRAM pins, and revision D's tree is new.
+     - low
+     - The plan's budgets list the 150 ps with 129.6 ps beside it.
+     - sign-off's clocks check of revision D
+   * - DR11
+     - The top bounds its raw reset path by 5.49 ns because the block used at
+       most 1.50 ns of 7.0 ns (revision A). At 6.25 ns that leaves 4.75 ns,
+       revision D's layout sets its own figure, and the integration notes
+       said the reset pins need nothing from the top.
+     - low
+     - The integration notes say that the top bounds its part, with a share
+       that comes from revd-02's layout.
+     - revd-02
+   * - DR12
+     - The interface gave five wait states for d of 1.25 ns or less, leaving
+       out the acknowledge flop's clock-to-output (0.374 ns on route-10), its
+       wire and the first synchronizer flop's setup (0.24 to 0.30 ns,
+       estimate). At the slow corner d must be about 0.6 ns or less.
+     - low
+     - The interface gives the 1.25 ns as d plus that path and setup. Five or
+       six wait states still stands.
+     - revision D's testbench (core-register reads at 5:8)
+
+The port table, the loop budget of 5.74 ns, the crossings at a 6.25 ns bound,
+the six wait states at 7.0 ns, the die area, the 589 spare cells, the IR
+estimate of 43.8 mW, the rate of 5.104 Gpixel/s and the SRAMs' clock limits
+(0.4 ns minimum pulse width, no period limit) were found correct. The rows
+whose fix rests on revd-01 close with revd-02, which adds the copied pins, the
+spare cells and the ECO stage, and with sign-off of revision D.

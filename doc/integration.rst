@@ -2,8 +2,8 @@
 Care-area decompressor: integration notes
 ==============================================
 
-``care_area_decompressor`` is a hard block of about 1,857 x 1,395 um (die,
-estimate until RTL freeze fixes the outline) with 12 SRAM macros inside. It
+``care_area_decompressor`` is a hard block of 2,113.44 x 1,595.16 um (die,
+fixed at RTL freeze) with 12 SRAM macros inside. It
 takes code words from the DMA on the north edge and stage offsets from the
 metrology block on the west edge, and gives 256-bit pixel beats to the
 defect-detection block, which abuts the east edge. It routes signals on Metal1
@@ -11,8 +11,8 @@ to Metal5 and its supply grid on TopMetal1. TopMetal2 belongs to the top.
 
 The ports, the registers and the effect of each reset are specified in
 *Care-area decompressor: interface*. These notes give what the top needs
-around them. No figure below comes from a run of the block yet. Each is the
-specification's limit or an estimate marked as one.
+around them. A figure that comes from a run names it. The others are the
+specification's limits or estimates marked as such.
 
 Ports and budgets
 =================
@@ -72,7 +72,7 @@ height (``pix_data[64k+63:64k]``, lane 0 in the south). ``pix_valid``,
 ``pix_last`` and ``pix_ready`` sit at mid-height of the east edge and the
 offset ports at mid-height of the west edge. The north pins lie along the western
 900 um of the north edge. On the south edge, ``clk_core`` lies under the
-block's central channel, about 883 um from the west side of the core, and
+block's central channel, 1,160 um from the west side of the die, and
 ``rst_core_n`` and the scan ports lie west of it. The LEF gives every pin's
 place.
 
@@ -214,3 +214,113 @@ The top takes revision B's GDS, netlist, SPEF and Liberty for the B stepping
 without a floorplan change. Top-level timing should be run again with them,
 because cell sizes and hold buffers change along the block's port paths.
 Revision A's views stay in use for the A stepping.
+
+Revision D
+==========
+
+Revision D is the 160 MHz speed grade of revision C1, for a top that places
+it where the released revisions go. It has revision C1's ports, registers and
+behaviour, and it is signed off as ``care_area_decompressor_d``. No layout of
+revision D has been signed off yet, so the figures below are the
+specification's limits, derived budgets or estimates marked as such.
+
+Footprint
+---------
+
+The footprint is that of revision A's routed layout, and revision D's
+sign-off holds it there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision D
+   * - Outline
+     - Die 2,113.44 x 1,595.16 um, core 2,073.12 x 1,557.36 um, as released
+   * - Signal pins
+     - The same 453 pins, with the same names, layers, shapes, places and
+       order, so the LEF's pins equal revision A's
+   * - Supply
+     - VDD and VSS on vertical TopMetal1 straps, and no TopMetal2
+   * - Routing
+     - Metal1 to Metal5, and TopMetal1 for the grid
+   * - Obstructions
+     - Metal1 to Metal5 and TopMetal1 over the whole block, as released
+
+Everything inside the outline may differ from the released revisions: macro
+places, the grid below TopMetal1, the placement and the clock tree. The top
+therefore takes revision D's own GDS, netlist, SPEF and Liberty, and runs its
+timing again with them. The top grid assumed under `Power`_ serves revision D
+unchanged. Its switching power grows with the clock, to about 44 mW on the
+workload (estimate, route-10's 39.1 mW scaled by 7.0 / 6.25), and the block's
+drop stays within its 2% per supply.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 6.25 ns (160 MHz)
+     - 0.21 ns
+     - 0.06 ns
+   * - ``clk_fabric``
+     - 10.0 ns (100 MHz)
+     - 0.3 ns
+     - 0.06 ns
+
+The clocks enter at the same pins and stay asynchronous, and in shift mode
+both run at 40 ns from the tester as before. On ``clk_core`` the insertion
+delay is at most 3.0 ns over every sink and the skew at most 0.6 ns over the
+register sinks. The SRAM clock pins are left out of the skew because they are
+tapped about 0.3 ns early on purpose, for the read path and the SRAM input
+hold (*Care-area decompressor: plan*, section "Clock tree"). The top balances
+the neighbouring trees to 3.0 ns as for the other revisions. The tree is new,
+so the top must balance to revision D's own clock report and Liberty, not to
+revision C1's. Transition is held to 0.9 ns on every net, as in the B
+stepping.
+
+The external port budgets stay in nanoseconds, so the shares inside the block
+shrink with the core period. The neighbours on the west and east edges, which
+run on ``clk_core`` too, must meet the same budgets at 6.25 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Budget
+     - Left inside the block
+   * - North
+     - ``s_axis_*``, ``ahb_*``
+     - 5.0 ns in and out
+     - 10.0 - 5.0 - 0.3 = 4.7 ns, as before
+   * - West
+     - ``offset_*``
+     - 2.8 ns in and out
+     - 6.25 - 2.8 - 0.21 = 3.24 ns
+   * - East
+     - ``pix_*``
+     - 2.5 ns in and out
+     - 6.25 - 2.5 - 0.21 = 3.54 ns
+
+``pix_ready`` is still the one input without a register at the edge, and it
+has 3.54 ns inside the block. The crossings need nothing from the top.
+
+The raw resets ``rst_core_n`` and ``rst_fabric_n`` are bounded by 6.25 ns in
+all, from the top's reset source through the pin to the reset synchronizers.
+As for the released revisions (*Care-area decompressor: hand-off*, "Timing
+views", 5.49 ns of 7.0 ns), the top must bound its own part of that path
+itself. Its share for revision D is what the block's part in revd-02's layout
+leaves, and it is not given yet.
+
+The source must allow for the lower input rate at 160 MHz, 80
+words per lane and row on average at full output rate, and software for five
+or six wait states on a core-register access, both given in *Care-area
+decompressor: interface*, section "Revision D at 160 MHz".

@@ -654,6 +654,74 @@ not made because it would change what a fabric reset does to every core
 register. Software must rewrite any register it was writing when a fabric
 reset came, and in revision C1 take the stall counts of such a read as lost.
 
+Revision D at 160 MHz
+=====================
+
+Revision D has revision C1's ports, registers and behaviour, with
+``clk_core`` at 160 MHz (6.25 ns). ``clk_fabric`` stays at 100 MHz. Every rule
+in this document that counts core cycles keeps its count and takes less time.
+The latency bound of six core cycles is 37.5 ns, the core sees a fabric reset
+as a flush two core cycles (12.5 ns) after it asserts, and ``STALL_COUNT_k``
+counts core cycles. At full rate the block gives one beat a core cycle, which
+is 5.12 Gpixel/s. Two things differ at the ports, both because the fabric side
+keeps its clock.
+
+Input rate
+----------
+
+A row at full rate takes 256 beats, one a core cycle. At 160 MHz that is
+1,600 ns, or 160 fabric cycles, in which the input takes at most 160 beats of
+two code words. The stream can therefore bring 320 words a row, 80 per lane
+and row on average, END and FILL words included. At 143 MHz the row lasts
+1,792 ns (179.2 fabric cycles), which allows about 89 words per lane and row.
+
+The last condition of `Full rate`_, that codes arrive at least as fast as they
+are used, therefore holds in revision D only while the lanes' rows average at
+most 80 words. A row with more words is fine as long as the rows around it
+have fewer, so that the difference fits in each lane's 256-word code buffer.
+Where the stream stays denser for longer, the output gives beats at the rate
+at which the codes arrive.
+
+Register access
+---------------
+
+A core-register access goes through the steps given in `Stall counters across
+a reset`_. The AHB slave sends the request toggle at the end of the first wait
+state, 10 ns into the data phase. The core samples the toggle at its next
+edge, d later (d is up to one core period), carries the access out and
+toggles the acknowledge three core cycles after that edge. The slave takes the
+data and raises ``HREADYOUT`` at the third fabric edge after the acknowledge.
+
+At 143 MHz the acknowledge comes 31 to 38 ns into the data phase, so the
+slave raises ``HREADYOUT`` at 60 ns and every access has six wait states. At
+160 MHz it comes at 10 + d + 18.75 ns, which is 28.75 to 35 ns. The access
+has five wait states when the toggle is caught at the fabric edge at 30 ns.
+That needs d, plus the acknowledge flop's clock-to-output, its wire and the
+setup of the first synchronizer flop, to be 1.25 ns or less. At the slow
+corner d must then be about 0.6 ns or less (estimate). Otherwise the access
+has six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Wait states of a core-register access
+     - Whole access, address phase included
+   * - A to C1
+     - 7.0 ns
+     - 6
+     - 8 fabric cycles
+   * - D
+     - 6.25 ns
+     - 5 or 6, by the phase of the clocks
+     - 7 or 8 fabric cycles
+
+The core period is 5/8 of the fabric period, so the phase of the two clocks
+repeats every 50 ns where the clocks keep their nominal periods. The clocks
+are asynchronous, though, and a master must accept either count. Fabric
+registers and the ERROR response keep their timing.
+
 Scan and test
 =============
 

@@ -14,7 +14,9 @@ The block is flat, in IHP SG13G2, with about 31,000 standard cells (estimate)
 and 12 SRAM macros. Revision A is the base design. Revision B is an ECO on
 revision A's routed database that tightens the hold and transition limits.
 Revision C adds a stall counter for each lane, to go into revision B's routed
-database by a functional ECO.
+database by a functional ECO, and revision C1 makes those counters clear on
+read by a metal-only ECO. Revision D is revision C1's function at 160 MHz,
+laid out afresh in the released footprint.
 
 Everything that can be seen at the ports and in the registers, including the
 code format, the malformed cases and the effect of each reset, is specified in
@@ -36,6 +38,8 @@ Names
      - ``care_area_decompressor_b``
    * - Sign-off level of revision C
      - ``care_area_decompressor_c``
+   * - Sign-off level of revision D, the 160 MHz speed grade
+     - ``care_area_decompressor_d``
    * - Switch for revision C's stall counters
      - Verilog define ``STALL_COUNTERS``
    * - Clocks
@@ -774,3 +778,214 @@ taken the data, loses the count without a sign (interface, "Stall counters
 across a reset"). The core side has no signal that tells it whether the
 fabric side took the data, so a metal-only change with a few spare gates
 can't remove it, and software must allow for it.
+
+Revision D
+==========
+
+Revision D is the 160 MHz speed grade of the part. It has revision C1's
+function, registers and ports, with ``clk_core`` at 6.25 ns, and it is laid out
+afresh inside the released footprint. Ports, pin shapes, pin order and outline
+stay exactly as in revision A's routed layout, so the top places revision D
+where the other revisions go. Macro places, the grid below TopMetal1, the
+placement and the clock tree may change. It is signed off as
+``care_area_decompressor_d``, with the B stepping's 60 ps hold uncertainty and
+0.9 ns transition, crossings and raw resets bounded by one core period, and
+otherwise revision C1's targets. Revisions A, B, C and C1 stay as released.
+
+The RTL is revision C1's, byte for byte (see `Timing at 6.25 ns`_). The locked
+testbench runs on it unchanged, with its fabric clock at 10:7 of the core
+clock. Revision D's own testbench, a patched copy of the locked one, runs every
+case at 6.25 / 10.0 ns (5:8), with the stall sweep realigned to that ratio
+(stall offset 8 where it was 7) and a case of rows at and above 80 code words
+per lane (``d_words``). Sign-off measures the output rate with the locked
+testbench, in pixels per core cycle, and revision D's own testbench gives the
+rate, latency and wait states at the 5:8 clock ratio.
+
+Timing at 6.25 ns
+-----------------
+
+The period is the only term of a ``clk_core`` setup or recovery slack that
+changes, so every such endpoint loses exactly 0.75 ns, and the west and east
+port budgets lose the same. An endpoint under +0.75 ns of sign-off slack at 7.0
+ns fails at 6.25 ns unless the new layout shortens it. Note that the flow's own
+reports read about 0.09 ns lower than sign-off (0.157 against 0.248 ns on
+route-10's worst ``clk_core`` endpoint), so there the threshold is about +0.84
+ns.
+
+In a fresh layout the released runs' worst paths lose much less. revd-01, the
+first layout, took revision C1's RTL with revision A's floorplan, clock tree
+and repair settings. On its placed database, with ideal clocks, only 3
+endpoints failed, code buffer captures from the two-port SRAM read at -0.025
+ns, which the macros' early tap pays once the tree is built. The run FIFO's
+loop kept about +0.10 ns, its view to the byte clock gates +0.175 ns or more,
+``pix_ready`` to ``flushing`` +0.282 ns, and the register file's read decode
+more than +0.3 ns.
+
+After detailed route, sign-off's slack check read -0.074 ns of setup on 2 of
+20,043 endpoints and +0.025 ns of hold. Both endpoints lie on lane 1's remap in
+the run editor (``read_slot`` to ``edited[14]``), whose small cells were sized
+at global route and left slow by detailed routing. The core reset's recovery
+paths met in the same report (``u_core_reset.stage_second`` to
+``u_output_stage.beat[3]`` at +0.557 ns), because the flow's repair buffers
+the reset tree.
+
+What fails is a sizing loss after routing, which no change of the RTL would
+touch, so the RTL stays revision C1's and an ECO stage on the routed database
+repairs the loss. The closure run, revd-02, adds three things to revd-01:
+
+* spare cells from the first legalization, revision C's 19 clusters of 24
+  cells and 7 ties (589 cells),
+* every signal pin copied from revision A's floorplan, because the pin placer
+  put 418 of 453 pins elsewhere for revision C1's netlist (revd-01),
+* an ECO stage on the routed database that repairs setup with 0.15 ns of
+  margin on the flow's extraction, by sizing and buffering in place, with the
+  clock nets frozen and only new and resized cells legalized. The margin
+  covers what rerouting takes back: with 0.05 ns a run editor's remap path
+  read +0.050 ns before the reroute and -0.059 ns after it.
+
+Should a later run fail in the run FIFO, at the byte clock gates or in the
+register file, the RTL would be restructured within each cycle, with no loop
+split and no stage added on the offset path. The run FIFO would keep its bank
+and line as registered one-hot selects, the byte clock gates would become
+enable multiplexers at their 512 flops, and the register file would decode its
+hit flags and its lane and entry selects when it copies the request.
+
+SRAM read at 6.25 ns
+--------------------
+
+We derive the read as for revision A (see `Clock tree`_), from the kit's
+slow-corner Liberty files at 0.35 ns of SRAM clock transition and 10 fF on the
+data pin, so the figures are estimates. The macro clock pins are tapped 0.30
+ns ahead of their capture flops, within 50 ps, and each budget takes the lead
+at its worse end. The two-port read of the code buffers, 5.39 ns with a
+5% derate (5.66 ns), into a scan flop with 0.30 ns of setup leaves
+
+    6.25 - 0.21 - 5.66 - 0.30 + 0.25 = 0.33 ns
+
+for wire and skew, about 0.23 ns after the derate on the unshared clock
+branches. With 5 fF on the data pin the two-port access is 5.64 ns derated,
+and at the clock tree's aim of 0.20 ns on SRAM clock pins it gives back about
+0.05 ns. The single-port run lists read in 5.26 ns (5.52 ns derated) and keep
+0.47 ns. Before the lead, the same read at 7.0 ns leaves 0.83 ns, not the 1.07
+ns of revision A's table, which took a plain flop's setup and 5.3 ns of access.
+
+The SRAM inputs take the lead's long end. Their worst setup is 0.57 ns
+(``A_MEN`` falling), so an input path has 6.25 - 0.21 - 0.35 - 0.57 = 5.12 ns,
+about 5.02 ns after clock OCV.
+
+Loops and latency
+-----------------
+
+The row decoder's code loop and the run FIFO's ``read_bank`` update can't be
+pipelined, and each must close in one core cycle, about 5.74 ns from clock
+edge to D pin (6.25 ns less 0.21 ns of uncertainty and 0.30 ns of scan flop
+setup).
+
+The offset path uses all six of its cycles (release-1.2's ``latency`` run
+reads 6 in every row), one stage more than `Offset input and latency`_ plans,
+because the output stage registers its pop. A stage added there must be paid
+for by merging two others, for example by rounding ahead of the port register.
+The byte clock gates take their enables in the cycle of the write and need no
+stage while their paths meet, as in revd-01.
+
+Ports at 6.25 ns
+----------------
+
+The external delays stay in nanoseconds, so the shares inside the block
+shrink with the period. The south edge's delay is 25% of the period in
+``func`` mode.
+
+======  ==============================  ======  ========  ==========  =========
+Edge    Ports                           Clock   External  At 6.25 ns  At 7.0 ns
+======  ==============================  ======  ========  ==========  =========
+North   ``s_axis_*``, ``ahb_*``         fabric  5.0 ns    4.70 ns     4.70 ns
+West    ``offset_*``                    core    2.8 ns    3.24 ns     3.99 ns
+East    ``pix_*``                       core    2.5 ns    3.54 ns     4.29 ns
+South   ``scan_*`` of the core chains   core    1.56 ns   4.48 ns     5.04 ns
+======  ==============================  ======  ========  ==========  =========
+
+``pix_ready`` stays the one unregistered input, with 36 endpoints of the
+output stage in four bands (revision A used 3.62 ns). Its 3.54 ns counts from
+the mean clock arrival at the registers, but the eight output and skid clock
+gates are checked at their own clock pins, which lead that mean. In route-10's
+final report a byte gate got its clock at 1.311 ns against a register mean of
+1.984 ns, with 0.150 ns of setup, so the gates have about 3.54 - 0.15 - 0.67 =
+2.7 ns for the 584 um run to lanes 0 and 3, less any change of the lead in
+revision D's tree.
+
+Crossings, resets and clock tree
+--------------------------------
+
+Every crossing and both raw reset pins keep ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, now at 6.25 ns, for the
+reasons given under `Clocks, resets and crossings`_. The raw resets' bound is
+shared with the top, whose share comes from revd-02's layout and is given in
+the integration notes. On ``clk_core`` the skew limit holds over the register
+sinks, and the SRAM clock pins are tapped early on purpose by the lead.
+
+Rate at 6.25 ns
+---------------
+
+Full rate is 5.12 Gpixel/s, and 31.9 pixels a cycle gives 5.104 Gpixel/s
+against the goal of 5.1. The conditions of `Rates`_ count core cycles, except
+the input's. A row at full rate lasts 1,600 ns, or 160 fabric cycles, so the
+stream carries at most 320 words a row, 80 per lane and row on average (89 at
+7.0 ns). The interface gives this condition and the wait states of a register
+access at 160 MHz.
+
+Budgets of revision D
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Budget
+     - Measured
+   * - Setup and hold, sign-off
+     - 0.21 ns setup and 0.06 ns hold uncertainty, 5% OCV
+     - -0.074 / +0.025 ns (revd-01), revd-02
+   * - Placed timing before routing work
+     - Within 0.31 ns of 6.25 ns, no overflow at global route
+     - -0.099 ns, one track of overflow at global route (revd-01)
+   * - SRAM read, SRAM inputs
+     - 0.33 and 5.12 ns, about 0.23 and 5.02 ns after clock OCV (estimate)
+     - -0.025 ns placed, ideal clocks (revd-01)
+   * - Code loop and ``read_bank`` loop
+     - One core cycle, about 5.74 ns to the D pin
+     - about +0.10 ns placed (revd-01)
+   * - Offset sample to first beat
+     - 6 cycles, all used
+     - revision D's testbench
+   * - ``pix_ready``
+     - 3.54 ns to the flops, about 2.7 ns to the clock gates
+     - +0.282 ns placed to ``flushing`` (revd-01)
+   * - Crossings and raw resets
+     - 6.25 ns, the top's share from revd-02
+     - revd-02
+   * - ``clk_core`` insertion, every sink
+     - 3.0 ns
+     - 2.117 ns (release-1.0), 2.252 ns (revd-01)
+   * - ``clk_core`` skew over the register sinks
+     - 0.6 ns
+     - 0.272 ns (release-1.0, 0.496 ns with the SRAM pins), 0.539 ns
+       (revd-01)
+   * - Macro clock lead
+     - 0.30 ns, within 50 ps
+     - 0.24 to 0.35 ns (release-1.0), 0.245 to 0.370 ns (revd-01)
+   * - Slew at registers' clock pins, typical corner
+     - 150 ps (sign-off)
+     - 129.6 ps (release-1.1.1)
+   * - Transition
+     - 0.9 ns on every net, 0.35 ns at SRAM pins
+     - electrical check passed (revd-01)
+   * - Static IR drop
+     - 2% per supply (24 mV)
+     - 0.07% at 39.1 mW (route-10), about 0.08% at 44 mW (estimate)
+   * - Hold buffers
+     - Under 8% of standard-cell area
+     - 0.68% (release-1.0), 0.83% (revd-01)
+   * - Output rate, ``workload`` run
+     - 31.9 pixels a cycle, 5.1 Gpixel/s
+     - revision D's testbench
