@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-early signoff signoff-a signoff-b signoff-c clean
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-early signoff signoff-a signoff-b signoff-c signoff-d clean
 
 all: place
 
@@ -39,11 +39,10 @@ bench:
 # What CI runs on every landing
 ci: model-test ci-signoff ci-c ci-d ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
 
-# Revision D: lock, design and the locked bench, its own bench at 6.25 / 10.0
-# ns, and its flow through global placement with the early check
+# Revision D: lock, design and its bench at 6.25 / 10.0 ns, the locked bench
+# unchanged, and its flow through global placement with the early check
 ci-d: $(REVISION_D_SOURCE)/applied
-	signoff run signoff/$(DESIGN)_d.toml --only lock,design,bench --out $(BUILD)/signoff/ci_d
-	$(MAKE) bench-d-own revision-d-ci-flow
+	$(MAKE) bench-d-own bench-d-locked revision-d-ci-flow
 	signoff run signoff/$(DESIGN)_d.toml --early $(REVISION_D)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_d
 
 ci-signoff:
@@ -52,7 +51,7 @@ ci-signoff:
 ci-early: ci-flow
 	signoff run $(LIMITS) --early $(CI_DEF) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: the four revisions to GDS, own
+# Whole sign-off from a clean checkout: the five revisions to GDS, own
 # checks, the command, and the clock trees compared on its extraction (B with
 # A within 1 ps, each of C's sinks in C1 and each of B's sinks in C within
 # 5 ps). Revision C's comparison comes last: it misses, as signoff/pending
@@ -61,7 +60,7 @@ ci-early: ci-flow
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 REVISION_A_SIGNOFF = $(BUILD)/signoff/revision_a
-signoff: signoff-a signoff-b signoff-c signoff-c1
+signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d
 	$(MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
 	$(MAKE) sink-compare-c1 sink-compare-c1-tests
 	$(MAKE) sink-compare sink-compare-tests

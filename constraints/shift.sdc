@@ -3,6 +3,11 @@
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
+# The crossings keep the functional core period, which a speed grade sets
+# before this file is read.
+if {![info exists ::core_period]} {
+    set ::core_period 7.0
+}
 
 # Clocks
 # Both clocks come from the tester at 25 MHz.
@@ -68,22 +73,22 @@ set_input_delay {*}$fabric_edge -min 0.0 -add_delay $both_clock_ports
 # Code-buffer Gray pointers, one sync_cell a bit
 set write_pointer_sync [get_pins -hierarchical {*u_code_buffer.g_sync*u_write_sync.stage_first*/D}]
 set read_pointer_sync [get_pins -hierarchical {*u_code_buffer.g_sync*u_read_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to $write_pointer_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk_fabric] -to $write_pointer_sync
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
 
 # Register handshake toggles
 set request_sync [get_pins -hierarchical {u_register_file.u_request_sync.stage_first*/D}]
 set acknowledge_sync [get_pins -hierarchical {u_ahb_slave.u_acknowledge_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to $request_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $request_sync
 set_false_path -hold -from [get_clocks clk_fabric] -to $request_sync
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 
 # Core readiness for the stream, a level synchronized on the fabric side
 set core_ready_sync [get_pins -hierarchical {u_core_ready_sync.stage_first*/D}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_ready_sync
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_ready_sync
 set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 
 # Held AHB access
@@ -93,7 +98,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 # the other's words only after its synchronizer has seen the toggle.
 set held_request [get_cells {u_ahb_slave.hold_address* u_ahb_slave.hold_write* u_ahb_slave.hold_data*}]
 set held_response [get_cells {u_register_file.read_data*}]
-set_max_delay 7.0 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_max_delay $::core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
-set_max_delay 7.0 -ignore_clock_latency -from $held_response -to [get_clocks clk_fabric]
+set_max_delay $::core_period -ignore_clock_latency -from $held_response -to [get_clocks clk_fabric]
 set_false_path -hold -from $held_response -to [get_clocks clk_fabric]

@@ -1,11 +1,13 @@
-# Revision D's own testbench: revision D's with eco/d_bench.patch, in a copy
+# Revision D's testbenches: its own, the locked one with eco/d_bench.patch in a
+# copy, which revision D's sign-off runs, and the locked one unchanged
 
 REVISION_D_BENCH = $(REVISION_D)/bench
 REVISION_D_BENCH_PATCH = eco/d_bench.patch
-REVISION_D_BENCH_CONFIG = signoff/$(DESIGN)_d_bench.toml
+REVISION_D_BENCH_CONFIG = signoff/$(DESIGN)_d.toml
+REVISION_D_LOCKED_CONFIG = signoff/$(DESIGN)_d_locked.toml
 REVISION_D_BENCH_MUTANT = $(REVISION_D)/bench_mutant
 
-.PHONY: cases-d bench-d-own bench-d-own-test signoff-d-bench-function
+.PHONY: cases-d bench-d-own bench-d-locked bench-d-own-test signoff-d-bench-function
 
 # Revision D's own cases (d_*)
 cases-d:
@@ -31,8 +33,13 @@ $(REVISION_D_BENCH)/applied: $(REVISION_D_BENCH)/inputs.sha
 
 # Every run at 6.25 / 10.0 ns, the d_words case after the rate case
 bench-d-own: $(REVISION_D_BENCH)/applied
-	signoff run $(REVISION_D_BENCH_CONFIG) --only design,bench -j 4 --out $(REVISION_D)/signoff/bench_own
+	signoff run $(REVISION_D_BENCH_CONFIG) --only lock,design,bench -j 4 --out $(REVISION_D)/signoff/bench_own
 	grep -h 'FIGURE words' $(REVISION_D)/signoff/bench_own/bench/run.*then=d_words*.log
+
+# The locked testbench on revision D's RTL, unchanged. Its fabric clock runs at
+# 10:7 of the core clock, which signoff/pending records.
+bench-d-locked: $(REVISION_D_SOURCE)/applied
+	signoff run $(REVISION_D_LOCKED_CONFIG) --only lock,design,bench -j 4 --out $(REVISION_D)/signoff/bench_locked
 
 # Seen to fail: the stream side takes a beat only while its skid is empty, which halves the
 # input rate. The workload run still gives 32 pixels a cycle, and the d_words rows must fail.
@@ -44,7 +51,7 @@ bench-d-own-test: $(REVISION_D_BENCH)/applied
 	sed -i "$(REVISION_D_BENCH_FAULT)" $(REVISION_D_BENCH_MUTANT)/rtl/stream_steering.v
 	! cmp -s $(REVISION_D_SOURCE)/rtl/stream_steering.v $(REVISION_D_BENCH_MUTANT)/rtl/stream_steering.v
 	sed -e 's|$(REVISION_D_SOURCE)/rtl/|$(REVISION_D_BENCH_MUTANT)/rtl/|' -e '/"+test=/d' \
-		-e 's|"plusargs": \[|"plusargs": ["+test=d_words"|' design_d_bench.json > $(REVISION_D_BENCH_MUTANT)/design.json
+		-e 's|"plusargs": \[|"plusargs": ["+test=d_words"|' design_d.json > $(REVISION_D_BENCH_MUTANT)/design.json
 	sed 's|^design = .*|design = "$(REVISION_D_BENCH_MUTANT)/design.json"|' $(REVISION_D_BENCH_CONFIG) \
 		> $(REVISION_D_BENCH_MUTANT)/config.toml
 	if signoff run $(REVISION_D_BENCH_MUTANT)/config.toml --only design,bench -j 4 \

@@ -35,7 +35,7 @@ REVISION_D_MAKE = $(MAKE) BUILD=$(REVISION_D) \
 	SYNTH_SDC=constraints/func.sdc,constraints/revision_b.sdc \
 	SYNTH_OPTIONS="defines=STALL_COUNTERS core_period=$(REVISION_D_PERIOD)" EQUIV_REF_OPTIONS="-D STALL_COUNTERS" \
 	FLOW_SDC="constraints/revision_d.sdc constraints/func.sdc constraints/revision_b.sdc" \
-	FLOW_SHIFT_SDC="constraints/shift.sdc constraints/revision_b.sdc" \
+	FLOW_SHIFT_SDC="constraints/revision_d.sdc constraints/shift.sdc constraints/revision_b.sdc" \
 	FLOW_REVISION_SETTINGS=flow/revision_d_settings.tcl SPARE_OPTIONS="--spares spare_" \
 	FLOORPLAN_INPUTS="flow/released_pins.tcl $(BUILD)/floorplan/$(DESIGN).def"
 
@@ -149,6 +149,9 @@ revision-d-checks: revision-d-eco $(REVISION_D_FINAL)/power_sources.toml $(SCAN_
 	sed -n '1,3p' $(REVISION_D_FINAL)/spares.txt
 	python3 scripts/lef_pins.py $(REVISION_D_CHECKS)/revision_a.lef $(REVISION_D_CHECKS)/revision_d.lef
 	$(REVISION_D_MAKE) xcheck XCHECK_DEFINES=STALL_COUNTERS
+	if [ -f $(REVISION_D_PATCH) ]; then echo "revision D's RTL has timing changes ($(REVISION_D_PATCH))"; \
+	else diff -r $(REVISION_C1_SOURCE)/rtl $(REVISION_D_SOURCE)/rtl && echo "revision D's RTL is revision C1's"; fi
+	$(REVISION_D_MAKE) equiv
 
 # The same checks seen to fail on bad inputs
 revision-d-check-tests: revision-d-checks
@@ -159,5 +162,13 @@ revision-d-check-tests: revision-d-checks
 		> $(REVISION_D_CHECKS)/tests/pin_moved.log
 	grep 'lef_pins: FAIL' $(REVISION_D_CHECKS)/tests/pin_moved.log
 
-signoff-d: revision-d-checks revision-d-check-tests
+signoff-d: revision-d-checks revision-d-check-tests $(BUILD)/final/$(DESIGN).def $(REVISION_D_BENCH)/applied
 	signoff run $(REVISION_D_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_D_ARGS) --out $(REVISION_D_SIGNOFF)
+
+# Picture of revision D's routed layout
+.PHONY: revision-d-picture
+revision-d-picture: $(REVISION_D_FINAL)/$(DESIGN).png
+$(REVISION_D_FINAL)/$(DESIGN).png: $(REVISION_D_FINAL)/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$(REVISION_D_FINAL)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl > $(REVISION_D_FINAL)/picture.log 2>&1 \
+		|| { tail -20 $(REVISION_D_FINAL)/picture.log; exit 1; }

@@ -18,7 +18,7 @@ sdc = ["constraints/revision_d.sdc", "constraints/func.sdc", "constraints/revisi
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/revision_b.sdc"]
+sdc = ["constraints/revision_d.sdc", "constraints/shift.sdc", "constraints/revision_b.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

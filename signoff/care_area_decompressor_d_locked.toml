@@ -1,7 +1,7 @@
-# Care-area decompressor, revision D: its own testbench at 6.25 / 10.0 ns, on revision D's RTL
+# Care-area decompressor, revision D: the locked testbench, unchanged, on revision D's RTL
 include = "signoff/care_area_decompressor_d.limits.toml"
-name = "care_area_decompressor_d-bench"
-design = "design_d_bench.json"
+name = "care_area_decompressor_d-locked"
+design = "design_d_locked.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
