@@ -162,7 +162,7 @@ revision-d-check-tests: revision-d-checks
 		> $(REVISION_D_CHECKS)/tests/pin_moved.log
 	grep 'lef_pins: FAIL' $(REVISION_D_CHECKS)/tests/pin_moved.log
 
-signoff-d: revision-d-checks revision-d-check-tests $(BUILD)/final/$(DESIGN).def $(REVISION_D_BENCH)/applied
+signoff-d: revision-d-checks revision-d-check-tests $(BUILD)/final/$(DESIGN).def $(REVISION_D)/bench/applied
 	signoff run $(REVISION_D_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_D_ARGS) --out $(REVISION_D_SIGNOFF)
 
 # Picture of revision D's routed layout
