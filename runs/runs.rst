@@ -212,3 +212,25 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1)
      - `release-1.2 <release-1.2.rst>`_
+   * - revd-01
+     - revision D trial: revision C1's RTL at 6.25 ns, released floorplan and flow settings
+     - detailed route; sign-off slack and electrical checks only
+     - 46,122
+     - -0.025 (placed, route estimate), -0.074 (sign-off)
+     - -0.048 (placed)
+     - +0.025 (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 router markers
+     - 1,595,970
+     - `revd-01 <revd-01.rst>`_
+   * - revd-02
+     - revision D: pins copied from revision A, spare cells, ECO stage with 0.15 ns margin
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 46,122
+     - -0.101 (placed), +0.026 (flow extraction), +0.048 (sign-off)
+     - -0.816 (placed), 0 (sign-off)
+     - +0.026 (flow extraction), +0.019 (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 router markers; sign-off drc passed
+     - 1,595,970
+     - `revd-02 <revd-02.rst>`_

@@ -187,3 +187,62 @@ care_area_decompressor_c1,setup_slack_ns,0.038589
 care_area_decompressor_c1,synth_cells,44123
 care_area_decompressor_c1,timed_endpoints,45198
 care_area_decompressor_c1,wire_length_um,3.97151e+06
+care_area_decompressor_d,bench_ahb_core_wait_states,6
+care_area_decompressor_d,bench_beat_cycles,8192
+care_area_decompressor_d,bench_beats,8192
+care_area_decompressor_d,bench_cycles,8537
+care_area_decompressor_d,bench_drained_samples,5
+care_area_decompressor_d,bench_error_count_0,7
+care_area_decompressor_d,bench_error_count_1,4
+care_area_decompressor_d,bench_error_count_2,6
+care_area_decompressor_d,bench_error_count_3,1
+care_area_decompressor_d,bench_first_access_after_reset_error,1
+care_area_decompressor_d,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_d,bench_flushed_beats,0
+care_area_decompressor_d,bench_latency_max,6
+care_area_decompressor_d,bench_latency_row0,6
+care_area_decompressor_d,bench_latency_row1,6
+care_area_decompressor_d,bench_latency_row2,6
+care_area_decompressor_d,bench_latency_row3,6
+care_area_decompressor_d,bench_latency_row4,6
+care_area_decompressor_d,bench_latency_row5,6
+care_area_decompressor_d,bench_latency_row6,6
+care_area_decompressor_d,bench_overlong_discards,44
+care_area_decompressor_d,bench_pixels_per_cycle,32
+care_area_decompressor_d,bench_resume_beat,1465
+care_area_decompressor_d,bench_resume_row,12
+care_area_decompressor_d,bench_row1_cycles,256
+care_area_decompressor_d,bench_row3_cycles,256
+care_area_decompressor_d,bench_row6_cycles,256
+care_area_decompressor_d,bench_row8_cycles,257
+care_area_decompressor_d,bench_stall_count_0,42
+care_area_decompressor_d,bench_stall_count_1,44
+care_area_decompressor_d,bench_stall_count_2,7
+care_area_decompressor_d,bench_stall_count_3,9
+care_area_decompressor_d,bench_stall_lane_trials,5
+care_area_decompressor_d,bench_stall_polls,687
+care_area_decompressor_d,bench_stall_read_wait_states,6
+care_area_decompressor_d,bench_stall_saturation_offset,8
+care_area_decompressor_d,bench_stall_saturation_rows,1773
+care_area_decompressor_d,bench_stall_sweep_offset,8
+care_area_decompressor_d,bench_stripe_major_beats,988
+care_area_decompressor_d,bench_stripe_major_beats_taken,160
+care_area_decompressor_d,bench_words80_cycles,3328
+care_area_decompressor_d,bench_words80_pixels_per_cycle,32
+care_area_decompressor_d,bench_words96_cycles,3993
+care_area_decompressor_d,bench_words96_pixels_per_cycle,26.671
+care_area_decompressor_d,bench_words_bound,80
+care_area_decompressor_d,cell_area_um2,1.14107e+06
+care_area_decompressor_d,core_area_um2,3.22859e+06
+care_area_decompressor_d,die_area_um2,3.37127e+06
+care_area_decompressor_d,excepted_endpoints,612
+care_area_decompressor_d,exceptions,34
+care_area_decompressor_d,hold_slack_ns,0.018655
+care_area_decompressor_d,max_delays_ns,6.25
+care_area_decompressor_d,output_gpixel_per_s,5.12
+care_area_decompressor_d,period_ns,6.25
+care_area_decompressor_d,power_mw,42.6817
+care_area_decompressor_d,setup_slack_ns,0.048387
+care_area_decompressor_d,synth_cells,46110
+care_area_decompressor_d,timed_endpoints,45198
+care_area_decompressor_d,wire_length_um,3.80135e+06
