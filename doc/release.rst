@@ -2,6 +2,79 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.3
+===========
+
+Release 1.3 adds revision D, the 160 MHz speed grade. Revisions A, B, C and
+C1 are the layouts of release 1.2, unchanged, and rebuild bit for bit.
+Revision D has revision C1's RTL and function with ``clk_core`` at 6.25 ns,
+and is laid out afresh in revision A's footprint: the same ports, pin shapes,
+pin order and outline, so the top places it where the others go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What it is for
+     - Layout run
+     - DEF sha256
+   * - A
+     - the base revision, 40 ps of hold uncertainty, 1.2 ns on data nets
+     - route-10
+     - ``11f2deb3ce0bfab8...``
+   * - B
+     - the B stepping: 60 ps of hold uncertainty, 0.9 ns on every net
+     - eco-02
+     - ``d4ada9eeffeb8ea2...``
+   * - C
+     - the C stepping, with a stall counter for each lane and spare cells
+     - revc-02
+     - ``ea2bca7083a03546...``
+   * - C1
+     - revision C with stall counters that clear on read, metal layers only
+     - revc1-01
+     - ``ed48aef0f5ab4bcf...``
+   * - D
+     - the 160 MHz speed grade of revision C1, with B's limits and its own
+       spare cells
+     - revd-02
+     - ``341e2fa21855a8cd...``
+
+Changes since release 1.2
+-------------------------
+
+Revision D is new. Its first layout, revd-01, took revision C1's RTL at 6.25
+ns on the released floorplan and missed by 0.074 ns on two endpoints after
+routing, a sizing loss on a run editor's remap path, so the RTL stays revision
+C1's (*Care-area decompressor: plan*, "Revision D"). revd-02 copies every
+signal pin from revision A's floorplan, places revision C's 19 spare-cell
+clusters from the first legalization, and repairs the last setup misses by an
+ECO stage on the routed database. It is signed off as
+``care_area_decompressor_d`` with the D stepping's limits: setup +0.048 ns,
+hold +0.019 ns, IR drop 0.074%, 32.0 pixels a cycle and 5.12 Gpixel/s.
+
+What a user sees differ at 160 MHz is in *Care-area decompressor: interface*,
+"Revision D at 160 MHz": full rate holds up to 80 code words per lane row, not
+89, and an AHB access takes 5 or 6 wait states instead of 6. The integration
+notes give the footprint and clocks, and the design review has a section
+"Revision D".
+
+The other changes:
+
+* The functional and shift SDCs take the core period from a variable, 7.0 ns
+  unless ``constraints/revision_d.sdc`` sets 6.25 ns before them. The
+  crossing and raw-reset bounds and the core scan budgets follow it.
+  Revisions A to C1 read the same numbers as before.
+* The locked testbench runs on revision D unchanged, with its fabric clock at
+  10:7 of the core clock (8.928 ns), which ``signoff/pending`` records.
+  Revision D's sign-off runs its own copy (``eco/d_bench.patch``) at 6.25 /
+  10.0 ns, with the stall sweep realigned to 5:8 and a case of rows at 80 and
+  96 code words per lane (32.0 and 26.671 pixels a cycle).
+* CI also runs revision D's lock, design and benches, and its flow through
+  scan stitching with its early check and equivalence.
+* ``make signoff`` builds and signs off five revisions, and ``make handoff``
+  also gives revision D's views, with its spare list.
+
 Release 1.2
 ===========
 
