@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_REVISIONS = a b c c1
+HANDOFF_REVISIONS = a b c c1 d
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_EXCERPTS ?= runs
@@ -31,10 +31,28 @@ HANDOFF_EXTRA_SDC_c1 ?= constraints/revision_b.sdc
 HANDOFF_CONFIG_c1 ?= signoff/$(DESIGN)_c1.toml
 HANDOFF_SIGNOFF_c1 ?= $(BUILD)/signoff/revision_c1
 HANDOFF_POWER_c1 ?= $(HANDOFF_SIGNOFF_c1)/power/instances.tsv
+HANDOFF_LAYOUT_d ?= $(BUILD)/revision_d/eco/final/$(DESIGN)
+HANDOFF_EXTRA_SDC_d ?= constraints/revision_b.sdc
+HANDOFF_CONFIG_d ?= signoff/$(DESIGN)_d.toml
+HANDOFF_SIGNOFF_d ?= $(BUILD)/signoff/revision_d
+HANDOFF_POWER_d ?= $(HANDOFF_SIGNOFF_d)/power/instances.tsv
 HANDOFF_RUN_a ?= route-10
 HANDOFF_RUN_b ?= eco-02
 HANDOFF_RUN_c ?= revc-02
 HANDOFF_RUN_c1 ?= revc1-01
+HANDOFF_RUN_d ?= revd-02
+
+# Constraints read before each mode's own SDC
+# Revision D's speed grade sets the core period that both modes' SDC files
+# take. The clock report reads each mode's list from the flow settings, so D
+# names its own settings file there.
+HANDOFF_PRE_SDC_a ?=
+HANDOFF_PRE_SDC_b ?=
+HANDOFF_PRE_SDC_c ?=
+HANDOFF_PRE_SDC_c1 ?=
+HANDOFF_PRE_SDC_d ?= constraints/revision_d.sdc
+HANDOFF_SETTINGS_d ?= flow/revision_d_settings.tcl
+handoff_mode_sdc = $(if $(HANDOFF_PRE_SDC_$(1)),$(HANDOFF_PRE_SDC_$(1)) )constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))
 
 # Revision C1's own reports: the change list that the spare list is checked
 # against, and the mask list of the layout's own checks
@@ -48,6 +66,9 @@ HANDOFF_RELEASE_DEF_a = 11f2deb3ce0bfab8f8d917b9387baac7b967a0f2d5fe3ba45c494bd9
 HANDOFF_RELEASE_DEF_b = d4ada9eeffeb8ea2e1cc012e35cb0e686ccb1a5a5bcdc1a0e26e5d251c9fed50
 HANDOFF_RELEASE_DEF_c = ea2bca7083a03546fd25216961d1b35025d6fd3c58009ad7b63276081ae33e81
 HANDOFF_RELEASE_DEF_c1 = ed48aef0f5ab4bcff150162e382d4b1167ed947fa0c32929848e0549c39f1acc
+# Revision D's layout of run revd-02, as its ECO stage wrote it. D is not
+# released yet, so the value will be replaced by the released layout's then.
+HANDOFF_RELEASE_DEF_d = 341e2fa21855a8cd5edc5d30221d96e08cca9f445c25ec4b15363ab7ee4a15f8
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
@@ -133,7 +154,7 @@ $(HANDOFF)/$(1)/reports/top_grid.txt: $(HANDOFF)/$(1)/$(DESIGN).lef flow/handoff
 	cat $$@
 
 $(HANDOFF)/$(1)/inputs.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/work/power.tsv $(HANDOFF_CONFIG_$(1)) \
-		$(HANDOFF_MODES:%=constraints/%.sdc) $(HANDOFF_EXTRA_SDC_$(1)) handoff-force
+		$(HANDOFF_PRE_SDC_$(1)) $(HANDOFF_MODES:%=constraints/%.sdc) $(HANDOFF_EXTRA_SDC_$(1)) handoff-force
 	{ echo "revision: $$(call uppercase,$(1))"; \
 		echo "run: $(HANDOFF_RUN_$(1))"; \
 		echo "layout: $(HANDOFF_LAYOUT_$(1))"; \
@@ -141,7 +162,8 @@ $(HANDOFF)/$(1)/inputs.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/work/p
 		echo "sign-off run: $(HANDOFF_SIGNOFF_$(1))"; \
 		echo "power table: $(HANDOFF_POWER_$(1))"; \
 		echo "feed points: $(HANDOFF_CONFIG_$(1))"; \
-		echo "constraints added to each mode: $$(or $(HANDOFF_EXTRA_SDC_$(1)),none)"; \
+		echo "constraints added to each mode: $$(or $(HANDOFF_EXTRA_SDC_$(1)),none)";$(if $(HANDOFF_PRE_SDC_$(1)), \
+			echo "constraints read before each mode: $(HANDOFF_PRE_SDC_$(1))";) \
 		for corner in $(HANDOFF_CORNERS); do \
 			echo "spef $$$$corner: $(HANDOFF_SIGNOFF_$(1))/parasitics/$$$$corner.spef, sign-off's extraction"; done; \
 		echo; sha256sum $$(filter-out $(HANDOFF)/% handoff-force,$$^) $(HANDOFF)/$(1)/work/power.tsv; } > $$@
@@ -151,7 +173,7 @@ $(HANDOFF)/$(1)/work/power.tsv: $(HANDOFF_POWER_$(1)) $(HANDOFF)/$(1)/work/sourc
 	cp $$< $$@
 endef
 
-uppercase = $(subst a,A,$(subst b,B,$(subst c,C,$(1))))
+uppercase = $(subst a,A,$(subst b,B,$(subst c,C,$(subst d,D,$(1)))))
 
 # One mode at one corner: $(1) revision, $(2) mode, $(3) corner
 # The project's constraints are read first, in a session that also gives the
@@ -168,13 +190,13 @@ HANDOFF_SESSION_$(1)_$(3) = HANDOFF_DEF=$(HANDOFF)/$(1)/$(DESIGN).def HANDOFF_SP
 HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3) = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(3)/effective.sdc
 
 $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/$(DESIGN)_$(3).spef \
-		constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) flow/handoff_port_slack.tcl flow/handoff_corner.tcl
-	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC="constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))" HANDOFF_PORT_SLACK=$$@ \
+		$(call handoff_mode_sdc,$(1),$(2)) flow/handoff_port_slack.tcl flow/handoff_corner.tcl
+	$$(HANDOFF_SESSION_$(1)_$(3)) HANDOFF_SDC="$(call handoff_mode_sdc,$(1),$(2))" HANDOFF_PORT_SLACK=$$@ \
 		$(HANDOFF_TIMER) flow/handoff_port_slack.tcl > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
 
-$(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv constraints/$(2).sdc \
-		$(HANDOFF_EXTRA_SDC_$(1)) $$(HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3)) scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) --edges $$< \
+$(HANDOFF)/$(1)/$(DESIGN)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/work/project_$(2)_$(3).tsv $(call handoff_mode_sdc,$(1),$(2)) \
+		$$(HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3)) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $(call handoff_mode_sdc,$(1),$(2)) --edges $$< \
 		--signoff-sdc $$(HANDOFF_SIGNOFF_SDC_$(1)_$(2)_$(3)) \
 		--title "Revision $(call uppercase,$(1)), $(2) mode at $(3)" > $$@.next || { cat $$@.next; exit 1; }
 	mv $$@.next $$@
@@ -221,11 +243,12 @@ endef
 # The clock report runs on the sign-off run's parasitics, one session a
 # corner and mode.
 define handoff_clock
-$(HANDOFF)/$(1)/reports/clock_report.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF_EXTRA_SDC_$(1)) \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(1))/parasitics/%.spef)
+$(HANDOFF)/$(1)/reports/clock_report.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF_PRE_SDC_$(1)) $(HANDOFF_EXTRA_SDC_$(1)) \
+		$(HANDOFF_SETTINGS_$(1)) $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(1))/parasitics/%.spef)
 ifneq ($(and $(wildcard flow/clock_corners.tcl),$(filter %flow/signoff_reports.mk,$(MAKEFILE_LIST))),)
 	$(MAKE) --no-print-directory clock-corners LAYOUT=$(HANDOFF)/$(1)/$(DESIGN) SIGNOFF_OUT=$(HANDOFF_SIGNOFF_$(1)) \
-		EXTRA_SDC="$(HANDOFF_EXTRA_SDC_$(1))" REPORT_DIR=$(HANDOFF)/$(1)/reports/clock REPORT_THREADS=$(HANDOFF_THREADS)
+		EXTRA_SDC="$(HANDOFF_EXTRA_SDC_$(1))" REPORT_DIR=$(HANDOFF)/$(1)/reports/clock REPORT_THREADS=$(HANDOFF_THREADS)$(if \
+		$(HANDOFF_SETTINGS_$(1)), FLOW_REVISION_SETTINGS=$(HANDOFF_SETTINGS_$(1)))
 	cp $(HANDOFF)/$(1)/reports/clock/clock_report.txt $$@
 else
 	@echo "handoff: FAIL, no clock report at the three corners, because flow/clock_corners.tcl or make clock-corners is missing"
@@ -239,9 +262,10 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_clock,$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_mode_corner,$(revision),$(mode),$(corner))))))
 
-# Revision C's spare cells, by cluster and one by one with their places
-handoff-c: $(HANDOFF)/c/reports/spares.txt
-$(HANDOFF)/c/reports/spares.txt: $(HANDOFF)/c/$(DESIGN).def scripts/spare_list.py
+# Spare cells of revisions C and D, by cluster and one by one with their places
+handoff-c handoff-d: handoff-%: $(HANDOFF)/%/reports/spares.txt
+$(HANDOFF)/c/reports/spares.txt $(HANDOFF)/d/reports/spares.txt: $(HANDOFF)/%/reports/spares.txt: $(HANDOFF)/%/$(DESIGN).def \
+		scripts/spare_list.py
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< > $@.next || { cat $@.next; exit 1; }
 	mv $@.next $@
@@ -292,8 +316,9 @@ handoff-excerpt-tests: handoff-a
 	grep 'FAIL, .*timing_shift_fast_1p32V_m40C.txt has no "worst slack min" line' $(HANDOFF_TESTS)/excerpt.log
 
 # The hand-off checks seen to fail: a DEF with one byte changed, a port budget
-# moved by 0.1 ns, budgets counted from another register, and a timing report
-# 2 ps off sign-off
+# moved by 0.1 ns, budgets counted from another register, a core period and a
+# scan budget that the constraints cannot be resolved from, and a timing
+# report 2 ps off sign-off
 handoff-check-tests: handoff-a
 	rm -rf $(HANDOFF_TESTS)/checks
 	mkdir -p $(HANDOFF_TESTS)/checks/reports
@@ -315,6 +340,14 @@ handoff-check-tests: handoff-a
 	! python3 scripts/handoff_sdc.py constraints/func.sdc --edges $(HANDOFF_TESTS)/checks/reference_moved.tsv \
 		--signoff-sdc $(HANDOFF_SIGNOFF_SDC_a_func_slow_1p08V_125C) --title test > $(HANDOFF_TESTS)/checks/reference_moved.log
 	grep 'FAIL, core_edge: the sign-off run counted clk_core budgets from' $(HANDOFF_TESTS)/checks/reference_moved.log
+	python3 tests/cases/period_unresolved/make_case.py period constraints/revision_d.sdc $(HANDOFF_TESTS)/checks/period.sdc
+	! python3 scripts/handoff_sdc.py $(HANDOFF_TESTS)/checks/period.sdc constraints/func.sdc \
+		--edges $(HANDOFF)/a/work/project_func_slow_1p08V_125C.tsv --title test > $(HANDOFF_TESTS)/checks/period.log
+	grep 'FAIL, .*period.sdc: the core period is set to .*, which is not a plain number' $(HANDOFF_TESTS)/checks/period.log
+	python3 tests/cases/period_unresolved/make_case.py budget constraints/func.sdc $(HANDOFF_TESTS)/checks/budget.sdc
+	! python3 scripts/handoff_sdc.py $(HANDOFF_TESTS)/checks/budget.sdc \
+		--edges $(HANDOFF)/a/work/project_func_slow_1p08V_125C.tsv --title test > $(HANDOFF_TESTS)/checks/budget.log
+	grep 'FAIL, "core_scan_budget" is still in the resolved constraints' $(HANDOFF_TESTS)/checks/budget.log
 	cp $(HANDOFF)/a/reports/timing_*.txt $(HANDOFF_TESTS)/checks/reports/
 	python3 tests/cases/slack_shifted/make_case.py $(HANDOFF_TESTS)/checks/reports/timing_func_fast_1p32V_m40C.txt
 	! python3 scripts/handoff_signoff_match.py $(HANDOFF_TESTS)/checks/reports --signoff $(HANDOFF_SIGNOFF_a)/report.json \

@@ -1,7 +1,7 @@
 # Scan description of each revision, beside its hand-off views
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SCAN_REVISIONS ?= a b c c1
+HANDOFF_SCAN_REVISIONS ?= a b c c1 d
 SCAN_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SCAN_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -35,6 +35,13 @@ SCAN_LAYOUT_c1 ?= $(or $(HANDOFF_LAYOUT_c1),$(BUILD)/revision_c1/final/$(DESIGN)
 SCAN_ORDER_c1 ?= $(SCAN_ORDER_c)
 SCAN_STITCH_LOG_c1 ?=
 SCAN_SPARES_c1 ?= spare_
+# Revision D is laid out afresh with revision C's spare clusters, so its own
+# stitching step gives the order and the log, and the spare flops stay off
+# the chains.
+SCAN_LAYOUT_d ?= $(or $(HANDOFF_LAYOUT_d),$(BUILD)/revision_d/eco/final/$(DESIGN))
+SCAN_ORDER_d ?= $(BUILD)/revision_d/scan_stitch/$(DESIGN).v
+SCAN_STITCH_LOG_d ?= $(BUILD)/revision_d/scan_stitch/scan_stitch.log
+SCAN_SPARES_d ?= spare_
 
 .PHONY: handoff-scan $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%) handoff-scan-tests handoff-scan-force
 handoff-scan-force:

@@ -16,7 +16,7 @@ HANDOFF_VIEW_SOURCE ?= handoff
 ifeq ($(HANDOFF_VIEW_SOURCE),signoff)
 view_def = $(HANDOFF_LAYOUT_$(1)).def
 view_spef = $(HANDOFF_SIGNOFF_$(1))/parasitics/$(2).spef
-view_sdc = constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))
+view_sdc = $(call handoff_mode_sdc,$(1),$(2))
 view_lef = $(HANDOFF)/$(1)/work/views/$(DESIGN).lef
 view_made =
 else
@@ -29,7 +29,8 @@ endif
 view_inputs = $(call view_def,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(call view_spef,$(1),$(corner)) \
 	$(foreach mode,$(HANDOFF_MODES),$(call view_sdc,$(1),$(mode),$(corner))))
 
-.PHONY: handoff-views $(HANDOFF_REVISIONS:%=handoff-views-%) handoff-view-tests handoff-view-contents
+.PHONY: handoff-views $(HANDOFF_REVISIONS:%=handoff-views-%) handoff-view-tests handoff-view-contents \
+	handoff-view-constraint-tests
 handoff-views: $(HANDOFF_REVISIONS:%=handoff-views-%)
 
 # Stub top and the comparison of one revision: $(1) revision
@@ -109,6 +110,35 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_view,$(revision),$(mode),$(corner))))))
+
+# Revision D's views against its sign-off run
+# D's core period comes from a file read before the functional SDC, so its
+# views are also held to the sign-off run's clocks and constraints, and the
+# minimum period of each view to its clock's period.
+HANDOFF_VIEW_CONSTRAINTS = python3 scripts/handoff_view_constraints.py \
+	--signoff '$(HANDOFF_SIGNOFF_d)/timing/{mode}/{corner}/effective.sdc' --liberty '$(HANDOFF)/d/$(DESIGN)_{mode}_{corner}.lib'
+HANDOFF_VIEW_CONSTRAINT_TESTS = $(BUILD)/tests/handoff_view_constraints
+
+handoff-d: $(HANDOFF)/d/reports/view_constraints.txt
+$(HANDOFF)/d/reports/view_constraints.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(HANDOFF)/d/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF)/d/work/views/$(mode)_$(corner)/flat.tsv \
+		$(HANDOFF_SIGNOFF_d)/timing/$(mode)/$(corner)/effective.sdc)) scripts/handoff_view_constraints.py
+	mkdir -p $(@D)
+	$(HANDOFF_VIEW_CONSTRAINTS) --work $(HANDOFF)/d/work/views --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--title "Revision D's Liberty views against sign-off run $(HANDOFF_RUN_d)" > $@.next || { cat $@.next; exit 1; }
+	mv $@.next $@
+	cat $@
+
+# The same check seen to fail on the functional view's SDC files at 7.0 ns
+handoff-view-constraint-tests: $(HANDOFF)/d/reports/view_constraints.txt
+	rm -rf $(HANDOFF_VIEW_CONSTRAINT_TESTS)
+	python3 tests/cases/view_period_default/make_case.py $(HANDOFF)/d/work/views/func_slow_1p08V_125C \
+		$(HANDOFF_VIEW_CONSTRAINT_TESTS)/func_slow_1p08V_125C 7.0
+	! $(HANDOFF_VIEW_CONSTRAINTS) --work $(HANDOFF_VIEW_CONSTRAINT_TESTS) --modes func --corners slow_1p08V_125C --title test \
+		> $(HANDOFF_VIEW_CONSTRAINT_TESTS)/check.log
+	grep 'FAIL func slow_1p08V_125C: clk_core has a period of 7 ns in .*model.sdc, 6.25 ns in sign-off' \
+		$(HANDOFF_VIEW_CONSTRAINT_TESTS)/check.log
+	@echo "handoff-view-constraint-tests: the check failed on a view at the default period, as it must"
 
 # Failing cases of the comparison, on revision A's functional mode
 # Each case times the stub top on a spoilt view and compares it with the flat

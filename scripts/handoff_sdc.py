@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a mode's constraints at one corner with every port budget resolved and nothing sourced."""
+"""Write a mode's constraints at one corner with the port budgets and core period resolved and nothing sourced."""
 import argparse
 import re
 import sys
@@ -12,7 +12,12 @@ EDGE_FORMS = [
     re.compile(r'^-clock (\S+) -reference_pin \{(.+)\}$'),
     re.compile(r'^-clock (\S+) -reference_pin (\S+)$'),
 ]
-LEFTOVERS = ['at_mean_arrival', 'mean_clock_arrival', 'clock_tree_built', 'source ']
+PERIOD_DEFAULT = re.compile(r'^[ \t]*if \{!\[info exists ::core_period\]\} \{\s*set ::core_period (\S+)\s*\}[ \t]*\n*', re.M)
+PERIOD_SETTING = re.compile(r'^set\s+::core_period\s+(.*?)\s*$')
+PERIOD_SHARE = re.compile(r'^set\s+(\w+)\s+\[expr \{\s*([\d.]+)\s*\*\s*\$::core_period\s*\}\]\s*$')
+PERIOD_USE = re.compile(r'\$::core_period(?!\w)')
+NUMBER = re.compile(r'^\d+(\.\d+)?$')
+LEFTOVERS = ['at_mean_arrival', 'mean_clock_arrival', 'clock_tree_built', 'source ', 'core_period', 'core_scan_budget']
 
 
 def fail(message):
@@ -60,25 +65,66 @@ def check_signoff(path, edges):
             fail(f'{variable}: the sign-off run counted {clock} budgets from {", ".join(sorted(found))}, this session from {pin}')
 
 
-def resolve(path, edges):
+def number(value):
+    text = f'{value:.6f}'.rstrip('0')
+    return text + '0' if text.endswith('.') else text
+
+
+def drop_comments(lines):
+    """A dropped period setting takes the comment lines just above it along."""
+    while lines and lines[-1].lstrip().startswith('#'):
+        lines.pop()
+
+
+def resolve(path, edges, values):
+    """One file's constraints with edges and period resolved; values carries the period to later files."""
     text = open(path).read()
     text = TREE_DEFAULT.sub('', text)
     text = TREE_PROPAGATED.sub(r'\1', text)
+    parts = PERIOD_DEFAULT.split(text)
     lines = []
-    for line in text.split('\n'):
-        if HELPER_SOURCE.match(line):
+    for index, part in enumerate(parts):
+        if index % 2:
+            if not NUMBER.match(part):
+                fail(f'{path}: the default core period "{part}" is not a plain number')
+            values.setdefault('::core_period', part)
+            drop_comments(lines)
             continue
-        setting = EDGE_SETTING.match(line)
-        if setting:
-            variable, clock = setting.groups()
-            if variable not in edges:
-                fail(f'{path}: {variable} is set from at_mean_arrival but the session gave no edge for it')
-            if edges[variable][0] != clock:
-                fail(f'{path}: {variable} is on {clock} but the session resolved it on {edges[variable][0]}')
-            continue
-        for variable, (clock, form) in edges.items():
-            line = line.replace('{*}$' + variable, form)
-        lines.append(line)
+        part_lines = part.split('\n')
+        if part.endswith('\n'):
+            part_lines.pop()
+        for line in part_lines:
+            if HELPER_SOURCE.match(line):
+                continue
+            setting = EDGE_SETTING.match(line)
+            if setting:
+                variable, clock = setting.groups()
+                if variable not in edges:
+                    fail(f'{path}: {variable} is set from at_mean_arrival but the session gave no edge for it')
+                if edges[variable][0] != clock:
+                    fail(f'{path}: {variable} is on {clock} but the session resolved it on {edges[variable][0]}')
+                continue
+            period = PERIOD_SETTING.match(line)
+            if period:
+                if not NUMBER.match(period.group(1)):
+                    fail(f'{path}: the core period is set to "{period.group(1)}", which is not a plain number')
+                values['::core_period'] = period.group(1)
+                drop_comments(lines)
+                continue
+            if PERIOD_USE.search(line) or PERIOD_SHARE.match(line):
+                if '::core_period' not in values:
+                    fail(f'{path}: the core period is read before it is set: "{line.strip()}"')
+                share = PERIOD_SHARE.match(line)
+                if share:
+                    values[share.group(1)] = number(float(share.group(2)) * float(values['::core_period']))
+                    continue
+                line = PERIOD_USE.sub(values['::core_period'], line)
+            for variable, value in values.items():
+                if not variable.startswith('::'):
+                    line = re.sub(r'\$' + variable + r'(?!\w)', value, line)
+            for variable, (clock, form) in edges.items():
+                line = line.replace('{*}$' + variable, form)
+            lines.append(line)
     return '\n'.join(lines).rstrip('\n') + '\n'
 
 
@@ -93,7 +139,8 @@ def main():
     edges = read_edges(args.edges)
     if args.signoff_sdc:
         check_signoff(args.signoff_sdc, edges)
-    body = '\n'.join(resolve(path, edges) for path in args.sdc)
+    values = {}
+    body = '\n'.join(resolve(path, edges, values) for path in args.sdc)
     for word in LEFTOVERS:
         if word in body:
             fail(f'"{word.strip()}" is still in the resolved constraints')
