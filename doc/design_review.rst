@@ -509,9 +509,9 @@ is wrong but has room, and low when only a figure or its wording is wrong.
        revision D's layout sets its own figure, and the integration notes
        said the reset pins need nothing from the top.
      - low
-     - The integration notes say that the top bounds its part, with a share
-       that comes from revd-02's layout.
-     - revd-02
+     - The integration notes say that the top bounds its part, 4.82 ns of
+       the 6.25 ns, because revd-02's block part takes at most 1.42 ns.
+     - revd-02, revision D's hand-off timing
    * - DR12
      - The interface gave five wait states for d of 1.25 ns or less, leaving
        out the acknowledge flop's clock-to-output (0.374 ns on route-10), its

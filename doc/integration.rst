@@ -317,8 +317,9 @@ The raw resets ``rst_core_n`` and ``rst_fabric_n`` are bounded by 6.25 ns in
 all, from the top's reset source through the pin to the reset synchronizers.
 As for the released revisions (*Care-area decompressor: hand-off*, "Timing
 views", 5.49 ns of 7.0 ns), the top must bound its own part of that path
-itself. Its share for revision D is what the block's part in revd-02's layout
-leaves, and it is not given yet.
+itself. In revd-02's layout the block's part takes at most 1.42 ns
+(``rst_fabric_n``, slow corner, 4.83 ns of slack on the 6.25 ns bound in
+revision D's hand-off timing), so the top bounds its part by 4.82 ns.
 
 The source must allow for the lower input rate at 160 MHz, 80
 words per lane and row on average at full output rate, and software for five

@@ -919,8 +919,8 @@ Crossings, resets and clock tree
 Every crossing and both raw reset pins keep ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``, now at 6.25 ns, for the
 reasons given under `Clocks, resets and crossings`_. The raw resets' bound is
-shared with the top, whose share comes from revd-02's layout and is given in
-the integration notes. On ``clk_core`` the skew limit holds over the register
+shared with the top, which gets 4.82 ns of it in revd-02's layout (the
+integration notes). On ``clk_core`` the skew limit holds over the register
 sinks, and the SRAM clock pins are tapped early on purpose by the lead.
 
 Rate at 6.25 ns
@@ -962,8 +962,8 @@ Budgets of revision D
      - 3.54 ns to the flops, about 2.7 ns to the clock gates
      - +0.282 ns placed to ``flushing`` (revd-01)
    * - Crossings and raw resets
-     - 6.25 ns, the top's share from revd-02
-     - revd-02
+     - 6.25 ns, 4.82 ns of it to the top for the raw resets
+     - met (revd-02 sign-off); resets use 1.42 ns inside (revd-02)
    * - ``clk_core`` insertion, every sink
      - 3.0 ns
      - 2.117 ns (release-1.0), 2.252 ns (revd-01)

@@ -163,6 +163,14 @@ clock's period, as ``signoff/pending`` records. Mutant 24 was set aside by the
 command's rule, as in revision C1's run, and survivors 9, 10 and 25 are the
 same as revision C1's.
 
+Revision D's hand-off (``make handoff-d``) passed every check on this layout
+and sign-off run: port budgets 0.0 ps from the project's SDC, worst slacks
+within 1 ps of sign-off's, 5,412 view port checks with no failure, and the
+functional views at 6.25 ns. Its port timing gives the raw resets 4.95 ns
+(``rst_core_n``) and 4.83 ns (``rst_fabric_n``) of slack on the 6.25-ns bound
+at the slow corner, so the block takes at most 1.42 ns and the top bounds its
+part by 4.82 ns.
+
 The release run of commit 6865967 built the same DEF from an empty build
 folder (``runs/release-1.3.rst``).
 
@@ -170,8 +178,6 @@ Not checked
 ===========
 
 * No ATPG run was made, as for the other revisions.
-* The raw resets' share of the 6.25-ns bound for the top was not derived
-  from this layout.
 * Setup slack is +0.048 ns, within one ECO round of the flow's own reading
   (+0.026 ns). The flow's extraction reads lower than sign-off's here, as it
   did for the released revisions.
