@@ -18,12 +18,12 @@ missing (runs/revd-01.rst):
   extraction, sizing and buffering in place, with the clock nets frozen and
   only new and resized cells legalized.
 
-The DEF's sha256 is ``341e2fa21855a8cd...``.
+The DEF's sha256 is ``341e2fa21855a8cd...``. The figures below come from the
+build of commit cf92d0a and from sign-off of that layout at the same commit.
 
 .. image:: ../doc/images/revision_d.png
    :width: 420
-   :alt: Revision D's routed layout, as make revision-d-picture draws it The figures below come from the
-build of commit cf92d0a and from sign-off of that layout at the same commit.
+   :alt: Revision D's routed layout, as make revision-d-picture draws it
 
 Flow
 ====
