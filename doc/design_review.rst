@@ -528,3 +528,8 @@ estimate of 43.8 mW, the rate of 5.104 Gpixel/s and the SRAMs' clock limits
 (0.4 ns minimum pulse width, no period limit) were found correct. The rows
 whose fix rests on revd-01 close with revd-02, which adds the copied pins, the
 spare cells and the ECO stage, and with sign-off of revision D.
+
+Revision D keeps revision C1's RTL, so the reset hazards SC1, CR1 and CR2
+apply to it exactly as to revision C1. They stay open, with the same fix and
+reason, and revision D's own testbench runs the same reset cases at 6.25 /
+10.0 ns.
