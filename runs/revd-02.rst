@@ -18,6 +18,12 @@ missing (runs/revd-01.rst):
   extraction, sizing and buffering in place, with the clock nets frozen and
   only new and resized cells legalized.
 
+Macro places, the output stage's place by the east edge, the register file
+and remap group and the SRAMs' clock taps stay as in revision A, because no
+path that failed in revd-01 ran through them: the SRAM captures met once the
+taps came early, and the misses after routing were cell sizes on short
+wires.
+
 The DEF's sha256 is ``341e2fa21855a8cd...``. The figures below come from the
 build of commit cf92d0a and from sign-off of that layout at the same commit.
 
