@@ -14,7 +14,10 @@ metal and via layers alone with 9 of revision C's spare cells (see Revision
 C1 below). All four have the same outline, pins, pin order and macros, so the
 top places any of them in the same spot. Revision C keeps revision B's clock
 cells and adds 68 sinks to its ungated ``clk_core`` leaves, and revision C1
-keeps revision C's clock tree and base layers as they are.
+keeps revision C's clock tree and base layers as they are. Revision D, the
+160 MHz speed grade, has revision C1's RTL with ``clk_core`` at 6.25 ns and is
+a layout of its own with the same pins, pin order and outline (see Revision D
+below).
 
 .. image:: images/revision_c_change.png
    :width: 480
@@ -25,8 +28,8 @@ revision B grey, macros dark grey, added cells orange, spare cells blue and
 the 68 new registers red.
 
 ``make handoff`` writes one folder of views and reports for each revision,
-``build/handoff/a``, ``build/handoff/b``, ``build/handoff/c`` and
-``build/handoff/c1``. This note says what is in them,
+``build/handoff/a``, ``build/handoff/b``, ``build/handoff/c``,
+``build/handoff/c1`` and ``build/handoff/d``. This note says what is in them,
 how each file is made and what the top must provide around the block. The
 ports, clocks and resets themselves are described in *Care-area decompressor:
 integration notes*. Since release 1.0.1 every view stands on its own: the
@@ -829,6 +832,31 @@ the netlist. One buffer, ``load_slew30736``, lost both its loads to the
 change and now drives nothing, so the structure report counts one unobserved
 cell outside the SRAM inputs, whose faults the top's ATPG cannot detect
 (run record *Hand-off reports of revision C1*).
+Revision D
+==========
+
+Revision D is revision C1's function at a 6.25-ns core clock, laid out
+afresh (runs revd-01 and revd-02, release 1.3, DEF sha256
+``341e2fa21855a8cd...``). Its ports, pin shapes, pin order and outline are
+revision A's, and its LEF's pins equal revision A's, so the top places it in
+the same spot. Everything inside differs: placement, clock tree, hold and
+repair buffers, and 589 spare cells of its own in revision C's 19 clusters.
+The top must therefore take revision D's own views and clock figures, not
+revision C1's.
+
+``make handoff-d`` writes ``build/handoff/d`` from
+``build/revision_d/eco/final`` and the sign-off run in
+``build/signoff/revision_d``. Each mode's SDC reads
+``constraints/revision_d.sdc`` first, so the standalone SDC files carry 6.25
+ns for ``clk_core``, 1.5625 ns for the core scan ports in functional mode and
+6.25 ns for the crossing and raw-reset bounds, with ``revision_b.sdc``'s limits
+after them. Besides revision C's set of reports, the folder has
+``reports/spares.txt`` and ``reports/view_constraints.txt``, which checks that
+every functional Liberty view and its SDC carry sign-off's clock periods and
+constraints. The raw resets use at most 1.42 ns of their 6.25-ns bound inside
+the block, so the top bounds its part by 4.82 ns (*Care-area decompressor:
+integration notes*, "Revision D").
+
 
 Known limitations
 =================

@@ -234,3 +234,14 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,595,970
      - `revd-02 <revd-02.rst>`_
+   * - release-1.3
+     - route-10, eco-02, revc-02, revc1-01 and revd-02 from a clean checkout of 6865967
+     - whole sign-off of the five revisions, DEFs bit for bit, hand-off passed; SIGNOFF PASS for A, B, C and C1, and for D once its record row was in (43f448a); revision C's sink check fails as before, so A, B, C1 and D are signed off and C is not
+     - 43,698 (A, B), 44,056 (C), 44,123 (C1), 46,122 (D)
+     - +0.249 (A, B), +0.039 (C, C1), +0.048 (D)
+     - 0
+     - +0.031 (A), +0.024 (B, C, C1), +0.019 (D)
+     - 0 edges over adjusted capacity (A), 1 track on 1 edge (D)
+     - 0; sign-off drc passed
+     - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1), 1,595,970 (D)
+     - `release-1.3 <release-1.3.rst>`_
