@@ -38,6 +38,21 @@ estimate_parasitics -placement
 with_output_to_variable setup_report {
     check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks -no_output_delay
 }
+# Spare flops have their clock pins tied low, so they are left out of the
+# unclocked pins, and a warning whose list they alone made up goes with them.
+set kept {}
+foreach line [split $setup_report "\n"] {
+    if {[regexp {^\s+spare_\S+/CLK$} $line]} continue
+    if {[regexp {^\s+\S} $line] || [llength $kept] == 0 || ![regexp {unclocked register} [lindex $kept end]]} {
+        lappend kept $line
+    } else {
+        lset kept end $line
+    }
+}
+if {[llength $kept] && [regexp {unclocked register} [lindex $kept end]]} {
+    set kept [lrange $kept 0 end-1]
+}
+set setup_report [join $kept "\n"]
 if {[string trim $setup_report] ne ""} {
     lappend faults "timing setup:\n$setup_report"
 }

@@ -252,6 +252,66 @@ foreach label [lsort [array names groups]] {
     puts "region $label: [llength [$groups($label) getInsts]] cells"
 }
 
+# Region table
+# Cell area with flops as their scan twins, against each box's area less the
+# macros with their halos and 70% of the capped channels
+proc overlap {box other} {
+    lassign $box left bottom right top
+    lassign $other other_left other_bottom other_right other_top
+    set width [expr {min($right, $other_right) - max($left, $other_left)}]
+    set height [expr {min($top, $other_top) - max($bottom, $other_bottom)}]
+    expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
+}
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts 1.0 [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}]]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        set box [$blockage getBBox]
+        lappend keepouts [expr {1.0 - [$blockage getMaxDensity] / 100.0}] [list [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+proc placeable {box} {
+    global keepouts
+    set area [overlap $box $box]
+    foreach {weight keepout} $keepouts {
+        set area [expr {$area - $weight * [overlap $box $keepout]}]
+    }
+    return $area
+}
+foreach label {remap lane_0 lane_1 lane_2 lane_3 free} {
+    set region_area($label) 0.0
+    set region_cells($label) 0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set label [expr {[dict exists $region_of [$inst getName]] ? [dict get $region_of [$inst getName]] : "free"}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set region_area($label) [expr {$region_area($label) + [master_area $master]}]
+    incr region_cells($label)
+}
+set regions_free [placeable [list $die_margin_x $die_margin_y $core_x $core_y]]
+set table [format "%-8s %7s %10s %22s %11s %8s" region cells "area um2" "box um" "free um2" density]
+dict for {name box} $region_boxes {
+    set label [expr {$name eq "remap_logic" ? "remap" : $name}]
+    set free [placeable $box]
+    set regions_free [expr {$regions_free - $free}]
+    lassign $box left bottom right top
+    append table "\n" [format "%-8s %7d %10.0f %22s %11.0f %8.3f" $label $region_cells($label) $region_area($label) \
+        [format "%.1f x %.1f" [expr {$right - $left}] [expr {$top - $bottom}]] $free [expr {$region_area($label) / $free}]]
+}
+append table "\n" [format "%-8s %7d %10.0f %22s %11.0f %8.3f" free $region_cells(free) $region_area(free) "rest of core" \
+    $regions_free [expr {$region_area(free) / $regions_free}]]
+puts $table
+
 # Pins
 proc bus_bits {name first last} {
     set bits {}
@@ -266,6 +326,8 @@ set central_channel_middle [expr {$die_margin_x + $west_column + $code_buffer_wi
 
 if {[info exists released_pins_def]} {
     source flow/released_pins.tcl
+} elseif {[info exists interface_pins_script]} {
+    source $interface_pins_script
 } else {
     set north_pins [concat [bus_bits s_axis_tdata 0 63] [bus_bits s_axis_tdest 0 1] s_axis_tvalid s_axis_tready \
         ahb_hsel [bus_bits ahb_haddr 0 11] [bus_bits ahb_htrans 0 1] ahb_hwrite [bus_bits ahb_hsize 0 2] \
@@ -329,6 +391,9 @@ file mkdir $build/floorplan
 report_design_area > $build/floorplan/area.txt
 set report [open $build/floorplan/outline.txt w]
 puts $report $outline
+close $report
+set report [open $build/floorplan/regions.txt w]
+puts $report $table
 close $report
 write_db $build/floorplan/$design.odb
 write_def $build/floorplan/$design.def

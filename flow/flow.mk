@@ -15,6 +15,10 @@ FLOW_SHIFT_SDC ?= constraints/shift.sdc
 # Spare cells, where a revision places them, stay off the scan chains.
 SPARE_OPTIONS ?=
 FLOORPLAN_INPUTS ?=
+FLOORPLAN_CHECK_OPTIONS ?=
+UTILIZATION_TARGET ?= 0.53
+UTILIZATION_BAD_TARGET ?= 0.60
+CONGESTION_OPTIONS ?=
 export FLOW_REVISION_SETTINGS
 FLOW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_REVISION_SETTINGS)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -74,15 +78,15 @@ $(BUILD)/scan_stitch/checks.pass: $(BUILD)/scan_stitch_check/inputs.sha
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/scan_stitch/checks.log | head -60; exit 1; }
 	CHECK_STAGE=scan_stitch CHECK_SDC="$(FLOW_SHIFT_SDC)" $(PNR) flow/check_design.tcl > $(BUILD)/scan_stitch/checks_shift.log 2>&1 \
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/scan_stitch/checks_shift.log | head -60; exit 1; }
-	python3 scripts/check_floorplan.py --def $(BUILD)/scan_stitch/$(DESIGN).def --settings flow/settings.tcl \
-		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def
+	python3 scripts/check_floorplan.py --def $(BUILD)/scan_stitch/$(DESIGN).def --settings flow/settings.tcl $(if $(FLOW_REVISION_SETTINGS),--settings $(FLOW_REVISION_SETTINGS)) \
+		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def $(FLOORPLAN_CHECK_OPTIONS)
 	touch $@
 $(BUILD)/detail_place/checks.pass: $(BUILD)/detail_place_check/inputs.sha
 	rm -f $@
 	CHECK_STAGE=detail_place CHECK_LEGAL=1 $(PNR) flow/check_design.tcl > $(BUILD)/detail_place/checks.log 2>&1 \
 		|| { grep -A3 'FAULT\|Error' $(BUILD)/detail_place/checks.log | head -60; exit 1; }
-	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place/$(DESIGN).def --settings flow/settings.tcl \
-		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --legal $(SPARE_OPTIONS)
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place/$(DESIGN).def --settings flow/settings.tcl $(if $(FLOW_REVISION_SETTINGS),--settings $(FLOW_REVISION_SETTINGS)) \
+		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --legal $(SPARE_OPTIONS) $(FLOORPLAN_CHECK_OPTIONS)
 	touch $@
 
 # Global route estimate, band crossings in the west column
@@ -91,7 +95,7 @@ $(BUILD)/route_estimate/crossings.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/
 	$(PNR) flow/route_estimate.tcl > $(BUILD)/route_estimate/route_estimate.log 2>&1 \
 		|| { tail -30 $(BUILD)/route_estimate/route_estimate.log; exit 1; }
 	python3 scripts/band_crossings.py --guide $(BUILD)/route_estimate/$(DESIGN).guide \
-		--def $(BUILD)/detail_place/$(DESIGN).def --settings flow/settings.tcl > $@
+		--def $(BUILD)/detail_place/$(DESIGN).def --settings flow/settings.tcl $(if $(FLOW_REVISION_SETTINGS),--settings $(FLOW_REVISION_SETTINGS)) > $@
 	cat $@
 
 # Cell density of the west column with the gcells over capacity after the last
@@ -100,7 +104,7 @@ $(BUILD)/route_estimate/crossings.txt: $(BUILD)/detail_place/$(DESIGN).odb flow/
 congestion-picture: $(BUILD)/global_route/congestion.png
 $(BUILD)/global_route/congestion.png: $(BUILD)/global_route/$(DESIGN).odb scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py $(BUILD)/global_route/$(DESIGN).def \
-		$(BUILD)/global_route/congestion_antenna.rpt $@
+		$(BUILD)/global_route/congestion_antenna.rpt $@ $(CONGESTION_OPTIONS)
 
 # Picture of the placed layout
 $(BUILD)/detail_place/$(DESIGN).png: $(BUILD)/detail_place/$(DESIGN).odb flow/picture.tcl
@@ -121,7 +125,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 floorplan-check-tests: $(BUILD)/scan_stitch/checks.pass
 	mkdir -p $(BUILD)/tests
 	python3 tests/cases/macro_turned/make_case.py $(BUILD)/scan_stitch/$(DESIGN).def $(BUILD)/tests/macro_turned.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/tests/macro_turned.def --settings flow/settings.tcl \
+	! python3 scripts/check_floorplan.py --def $(BUILD)/tests/macro_turned.def --settings flow/settings.tcl $(if $(FLOW_REVISION_SETTINGS),--settings $(FLOW_REVISION_SETTINGS)) \
 		--sdc constraints/func.sdc --floorplan-def $(BUILD)/floorplan/$(DESIGN).def > $(BUILD)/tests/macro_turned.log
 	grep 'do not face north' $(BUILD)/tests/macro_turned.log
 	python3 tests/cases/unmatched_constraint/make_case.py constraints/func.sdc $(BUILD)/tests/unmatched_constraint.sdc
@@ -193,7 +197,7 @@ layout-checks: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 	python3 scripts/clock_report.py $(BUILD)/final/clock_sinks.tsv \
 		> $(BUILD)/final/clock_report.txt || { cat $(BUILD)/final/clock_report.txt; exit 1; }
 	cat $(BUILD)/final/clock_report.txt
-	python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target 0.53
+	python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target $(UTILIZATION_TARGET)
 	python3 scripts/utilization.py $(BUILD)/final/$(DESIGN).def > $(BUILD)/final/utilization.txt \
 		|| { cat $(BUILD)/final/utilization.txt; exit 1; }
 	cat $(BUILD)/final/utilization.txt
@@ -215,7 +219,7 @@ layout-check-tests: $(BUILD)/final/$(DESIGN).def $(SCAN_DIR)/cells.v
 	python3 tests/cases/clock_skew/make_case.py $(BUILD)/final/clock_sinks.tsv $(BUILD)/tests/clock_skew.tsv
 	! python3 scripts/clock_report.py $(BUILD)/tests/clock_skew.tsv > $(BUILD)/tests/clock_skew.log
 	grep 'FAIL, skew' $(BUILD)/tests/clock_skew.log
-	! python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target 0.60 > $(BUILD)/tests/utilization.log
+	! python3 scripts/utilization.py $(BUILD)/floorplan/$(DESIGN).def --scan-twins --target $(UTILIZATION_BAD_TARGET) > $(BUILD)/tests/utilization.log
 	grep 'FAIL' $(BUILD)/tests/utilization.log
 	python3 tests/cases/hold_area/make_case.py $(BUILD)/final/$(DESIGN).def $(BUILD)/tests/hold_area.def
 	! python3 scripts/hold_buffers.py $(BUILD)/tests/hold_area.def > $(BUILD)/tests/hold_area.log

@@ -60,7 +60,7 @@ REVISION_D_ECO_RUN = FLOW_REVISION_SETTINGS=flow/revision_d_settings.tcl BUILD_D
 	ECO_BASE=$(REVISION_D)/final ECO_BUILD=$(REVISION_D_ECO) ECO_NAME="revision D" $(PNR)
 
 $(eval $(call content_stamp,revision_d/eco/repair,$(REVISION_D)/final/$(DESIGN).def $(REVISION_D_SDC) \
-	eco/d_repair.tcl eco/d_settings.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(REVISION_D_SCRIPTS)))
+	eco/routed_repair.tcl eco/d_settings.tcl tools/eco_hold_hook.tcl tools/eco_setup_hook.tcl $(REVISION_D_SCRIPTS)))
 $(eval $(call content_stamp,revision_d/eco/route,$(REVISION_D_ECO)/repair/$(DESIGN).odb $(REVISION_D_SDC) \
 	eco/route.tcl $(REVISION_D_SCRIPTS)))
 $(eval $(call content_stamp,revision_d/eco/final,$(REVISION_D_ECO)/route/$(DESIGN).odb $(REVISION_D_SDC) \
@@ -69,7 +69,7 @@ $(eval $(call content_stamp,revision_d/eco/final,$(REVISION_D_ECO)/route/$(DESIG
 $(REVISION_D)/final/$(DESIGN).def: revision-d-layout
 $(REVISION_D_ECO)/repair/$(DESIGN).odb: $(REVISION_D_ECO)/repair/inputs.sha
 	rm -f $@
-	$(REVISION_D_ECO_RUN) eco/d_repair.tcl > $(REVISION_D_ECO)/repair/repair.log 2>&1 \
+	ECO_REPAIR_SETTINGS=eco/d_settings.tcl $(REVISION_D_ECO_RUN) eco/routed_repair.tcl > $(REVISION_D_ECO)/repair/repair.log 2>&1 \
 		|| { tail -30 $(REVISION_D_ECO)/repair/repair.log; exit 1; }
 	head -2 $(REVISION_D_ECO)/repair/changes.txt
 	cat $(REVISION_D_ECO)/repair/timing_before.txt $(REVISION_D_ECO)/repair/timing_after.txt | grep 'worst slack'

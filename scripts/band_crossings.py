@@ -8,9 +8,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--guide', required=True)
     parser.add_argument('--def', dest='layout', required=True)
-    parser.add_argument('--settings', required=True, help='the flow settings, for the die margin')
+    parser.add_argument('--settings', required=True, action='append',
+                        help='the flow settings, for the die margin; a later file overrides an earlier one')
     arguments = parser.parse_args()
-    settings = dict(re.findall(r'^set (\w+) (\S+)$', open(arguments.settings).read(), re.M))
+    settings = {}
+    for path in arguments.settings:
+        settings.update(re.findall(r'^set (\w+) (\S+)$', open(path).read(), re.M))
     margin_x = float(settings['die_margin_x'])
 
     text = open(arguments.layout).read()

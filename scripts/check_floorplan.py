@@ -114,14 +114,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='layout', required=True, help='placed layout')
     parser.add_argument('--floorplan-def', required=True, help='layout of the floorplan stage, before scan')
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', required=True, action='append',
+                        help='settings file; a later one overrides an earlier one')
     parser.add_argument('--sdc', required=True)
     parser.add_argument('--legal', action='store_true', help='the cells are legalized')
     parser.add_argument('--spares', help='name prefix of spare scan flops, which stay off the chains')
+    parser.add_argument('--aspect', nargs=2, type=float, metavar=('LOW', 'HIGH'),
+                        help='bounds of the die\'s width over its height')
+    parser.add_argument('--pin-order', action='store_true',
+                        help='pins stand in the interface\'s order: pixel bits in order within their band, '
+                             'handshake and offset at mid-height, north pins in interface groups')
     arguments = parser.parse_args()
 
     faults = []
-    settings = tcl_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(tcl_settings(path))
     kit = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.ref')
     platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2')
     run_list_master = settings['run_list_master']
@@ -237,6 +245,12 @@ def main():
                 faults.append('clk_core does not enter under the central channel')
         if pin['layer'] and pin['layer'] not in ('Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5'):
             faults.append(f'signal pin {name} on {pin["layer"]}')
+    if arguments.aspect:
+        aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
+        if not arguments.aspect[0] - 1e-4 <= aspect <= arguments.aspect[1] + 1e-4:
+            faults.append(f'die aspect {aspect:.4f}, outside {arguments.aspect[0]:.4f} to {arguments.aspect[1]:.4f}')
+    if arguments.pin_order:
+        faults += check_pin_order(layout['pins'], settings, middle, units, die_x0)
     for name, pin in layout['pins'].items():
         if pin['use'] in ('POWER', 'GROUND') and pin['layer'] not in (None, 'TopMetal1'):
             faults.append(f'supply pin {name} on {pin["layer"]}, not TopMetal1')
@@ -262,6 +276,40 @@ def main():
         print(f'check_floorplan: {len(faults)} faults in {arguments.layout}')
         sys.exit(1)
     print(f'check_floorplan: passed, utilization {utilization:.3f} at the floorplan')
+
+
+def check_pin_order(pins, settings, middle, units, west_edge):
+    """Pins placed from the interface: order within groups and places by edge."""
+    faults = []
+    placed = {name: pin['location'] for name, pin in pins.items() if pin['location'] is not None}
+
+    def bits(bus, first, last):
+        return [f'{bus}[{bit}]' for bit in range(first, last + 1)]
+
+    for lane in range(4):
+        names = bits('pix_data', 64 * lane, 64 * lane + 63)
+        heights = [placed[name][1] for name in names if name in placed]
+        if len(heights) != 64 or any(low >= high for low, high in zip(heights, heights[1:])):
+            faults.append(f'lane {lane} pixel bits do not rise in bit order along the east edge')
+    for name in ('pix_valid', 'pix_last', 'pix_ready'):
+        if name not in placed or abs(placed[name][1] - middle) > 20 * units:
+            faults.append(f'{name} is not within 20 um of mid-height')
+    span = float(settings['west_pin_span']) * units
+    for name in bits('offset_data', 0, 15) + ['offset_valid', 'offset_ready']:
+        if name not in placed or abs(placed[name][1] - middle) > span / 2:
+            faults.append(f'{name} is not within the west edge\'s span at mid-height')
+    north_span = float(settings['north_pin_span']) * units
+    groups = {'stream': 's_axis_', 'register': 'ahb_'}
+    extents = {}
+    for group, prefix in groups.items():
+        xs = [location[0] for name, location in placed.items() if name.startswith(prefix)]
+        extents[group] = (min(xs), max(xs)) if xs else None
+        if xs and max(xs) > west_edge + float(settings['die_margin_x']) * units + north_span:
+            faults.append(f'{group} pins reach beyond the north span')
+    if None in extents.values() or not (extents['stream'][1] < extents['register'][0]
+                                        or extents['register'][1] < extents['stream'][0]):
+        faults.append('the stream and register pins on the north edge are interleaved')
+    return faults
 
 
 def check_chains(layout, lef, settings, sdc_path, twins, spares=None):

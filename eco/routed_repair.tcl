@@ -1,10 +1,10 @@
-# Revision D repair on its own routed database: the last setup, hold and limit misses
+# Repair of a revision's own routed database: the last setup, hold and limit misses
 
 source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/corner_views.tcl
 source eco/settings.tcl
-source eco/d_settings.tcl
+source $::env(ECO_REPAIR_SETTINGS)
 read_db $base/$design.odb
 set block [ord::get_db_block]
 
