@@ -246,3 +246,56 @@ care_area_decompressor_d,setup_slack_ns,0.048387
 care_area_decompressor_d,synth_cells,46110
 care_area_decompressor_d,timed_endpoints,45198
 care_area_decompressor_d,wire_length_um,3.80135e+06
+care_area_decompressor_e,bench_ahb_core_wait_states,6
+care_area_decompressor_e,bench_beat_cycles,8192
+care_area_decompressor_e,bench_beats,8192
+care_area_decompressor_e,bench_cycles,8516
+care_area_decompressor_e,bench_drained_samples,5
+care_area_decompressor_e,bench_error_count_0,7
+care_area_decompressor_e,bench_error_count_1,4
+care_area_decompressor_e,bench_error_count_2,6
+care_area_decompressor_e,bench_error_count_3,1
+care_area_decompressor_e,bench_first_access_after_reset_error,1
+care_area_decompressor_e,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_e,bench_flushed_beats,0
+care_area_decompressor_e,bench_latency_max,6
+care_area_decompressor_e,bench_latency_row0,6
+care_area_decompressor_e,bench_latency_row1,6
+care_area_decompressor_e,bench_latency_row2,6
+care_area_decompressor_e,bench_latency_row3,6
+care_area_decompressor_e,bench_latency_row4,6
+care_area_decompressor_e,bench_latency_row5,6
+care_area_decompressor_e,bench_latency_row6,6
+care_area_decompressor_e,bench_overlong_discards,44
+care_area_decompressor_e,bench_pixels_per_cycle,32
+care_area_decompressor_e,bench_resume_beat,1877
+care_area_decompressor_e,bench_resume_row,18
+care_area_decompressor_e,bench_row1_cycles,256
+care_area_decompressor_e,bench_row3_cycles,256
+care_area_decompressor_e,bench_row6_cycles,256
+care_area_decompressor_e,bench_row8_cycles,257
+care_area_decompressor_e,bench_stall_count_0,42
+care_area_decompressor_e,bench_stall_count_1,44
+care_area_decompressor_e,bench_stall_count_2,7
+care_area_decompressor_e,bench_stall_count_3,9
+care_area_decompressor_e,bench_stall_lane_trials,5
+care_area_decompressor_e,bench_stall_polls,721
+care_area_decompressor_e,bench_stall_read_wait_states,6
+care_area_decompressor_e,bench_stall_saturation_offset,7
+care_area_decompressor_e,bench_stall_saturation_rows,1773
+care_area_decompressor_e,bench_stall_sweep_offset,7
+care_area_decompressor_e,bench_stripe_major_beats,988
+care_area_decompressor_e,bench_stripe_major_beats_taken,160
+care_area_decompressor_e,cell_area_um2,1.12801e+06
+care_area_decompressor_e,core_area_um2,2.65111e+06
+care_area_decompressor_e,die_area_um2,2.7816e+06
+care_area_decompressor_e,excepted_endpoints,612
+care_area_decompressor_e,exceptions,34
+care_area_decompressor_e,hold_slack_ns,0.039152
+care_area_decompressor_e,max_delays_ns,7
+care_area_decompressor_e,period_ns,7
+care_area_decompressor_e,power_mw,39.2892
+care_area_decompressor_e,setup_slack_ns,0.202157
+care_area_decompressor_e,synth_cells,44123
+care_area_decompressor_e,timed_endpoints,45198
+care_area_decompressor_e,wire_length_um,3.72693e+06
