@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_REVISIONS = a b c c1 d
+HANDOFF_REVISIONS = a b c c1 d e
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_EXCERPTS ?= runs
@@ -36,11 +36,17 @@ HANDOFF_EXTRA_SDC_d ?= constraints/revision_b.sdc
 HANDOFF_CONFIG_d ?= signoff/$(DESIGN)_d.toml
 HANDOFF_SIGNOFF_d ?= $(BUILD)/signoff/revision_d
 HANDOFF_POWER_d ?= $(HANDOFF_SIGNOFF_d)/power/instances.tsv
+HANDOFF_LAYOUT_e ?= $(BUILD)/revision_e/eco/final/$(DESIGN)
+HANDOFF_EXTRA_SDC_e ?= constraints/revision_b.sdc
+HANDOFF_CONFIG_e ?= signoff/$(DESIGN)_e.toml
+HANDOFF_SIGNOFF_e ?= $(BUILD)/signoff/revision_e
+HANDOFF_POWER_e ?= $(HANDOFF_SIGNOFF_e)/power/instances.tsv
 HANDOFF_RUN_a ?= route-10
 HANDOFF_RUN_b ?= eco-02
 HANDOFF_RUN_c ?= revc-02
 HANDOFF_RUN_c1 ?= revc1-01
 HANDOFF_RUN_d ?= revd-02
+HANDOFF_RUN_e ?= reve-02
 
 # Constraints read before each mode's own SDC
 # Revision D's speed grade sets the core period that both modes' SDC files
@@ -51,6 +57,7 @@ HANDOFF_PRE_SDC_b ?=
 HANDOFF_PRE_SDC_c ?=
 HANDOFF_PRE_SDC_c1 ?=
 HANDOFF_PRE_SDC_d ?= constraints/revision_d.sdc
+HANDOFF_PRE_SDC_e ?=
 HANDOFF_SETTINGS_d ?= flow/revision_d_settings.tcl
 handoff_mode_sdc = $(if $(HANDOFF_PRE_SDC_$(1)),$(HANDOFF_PRE_SDC_$(1)) )constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))
 
@@ -69,6 +76,8 @@ HANDOFF_RELEASE_DEF_c1 = ed48aef0f5ab4bcff150162e382d4b1167ed947fa0c32929848e054
 # Revision D's layout of run revd-02, as its ECO stage wrote it. D is not
 # released yet, so the value will be replaced by the released layout's then.
 HANDOFF_RELEASE_DEF_d = 341e2fa21855a8cd5edc5d30221d96e08cca9f445c25ec4b15363ab7ee4a15f8
+# Revision E's layout of run reve-02, as its ECO stage wrote it
+HANDOFF_RELEASE_DEF_e = 14b80894826dd78c78f09f4cd0aee46eb6bd94d4512744775df5e70f6fe59a8d
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
@@ -173,7 +182,7 @@ $(HANDOFF)/$(1)/work/power.tsv: $(HANDOFF_POWER_$(1)) $(HANDOFF)/$(1)/work/sourc
 	cp $$< $$@
 endef
 
-uppercase = $(subst a,A,$(subst b,B,$(subst c,C,$(subst d,D,$(1)))))
+uppercase = $(subst a,A,$(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(1))))))
 
 # One mode at one corner: $(1) revision, $(2) mode, $(3) corner
 # The project's constraints are read first, in a session that also gives the
@@ -262,9 +271,10 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_clock,$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_mode_corner,$(revision),$(mode),$(corner))))))
 
-# Spare cells of revisions C and D, by cluster and one by one with their places
-handoff-c handoff-d: handoff-%: $(HANDOFF)/%/reports/spares.txt
-$(HANDOFF)/c/reports/spares.txt $(HANDOFF)/d/reports/spares.txt: $(HANDOFF)/%/reports/spares.txt: $(HANDOFF)/%/$(DESIGN).def \
+# Spare cells of revisions C, D and E, by cluster and one by one with their places
+handoff-c handoff-d handoff-e: handoff-%: $(HANDOFF)/%/reports/spares.txt
+$(HANDOFF)/c/reports/spares.txt $(HANDOFF)/d/reports/spares.txt $(HANDOFF)/e/reports/spares.txt: $(HANDOFF)/%/reports/spares.txt: \
+		$(HANDOFF)/%/$(DESIGN).def \
 		scripts/spare_list.py
 	mkdir -p $(@D)
 	python3 scripts/spare_list.py $< > $@.next || { cat $@.next; exit 1; }

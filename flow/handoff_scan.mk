@@ -1,7 +1,7 @@
 # Scan description of each revision, beside its hand-off views
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SCAN_REVISIONS ?= a b c c1 d
+HANDOFF_SCAN_REVISIONS ?= a b c c1 d e
 SCAN_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SCAN_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -42,6 +42,12 @@ SCAN_LAYOUT_d ?= $(or $(HANDOFF_LAYOUT_d),$(BUILD)/revision_d/eco/final/$(DESIGN
 SCAN_ORDER_d ?= $(BUILD)/revision_d/scan_stitch/$(DESIGN).v
 SCAN_STITCH_LOG_d ?= $(BUILD)/revision_d/scan_stitch/scan_stitch.log
 SCAN_SPARES_d ?= spare_
+# Revision E, like D, gives its own order and log, with the spare flops off
+# the chains.
+SCAN_LAYOUT_e ?= $(or $(HANDOFF_LAYOUT_e),$(BUILD)/revision_e/eco/final/$(DESIGN))
+SCAN_ORDER_e ?= $(BUILD)/revision_e/scan_stitch/$(DESIGN).v
+SCAN_STITCH_LOG_e ?= $(BUILD)/revision_e/scan_stitch/scan_stitch.log
+SCAN_SPARES_e ?= spare_
 
 .PHONY: handoff-scan $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%) handoff-scan-tests handoff-scan-force
 handoff-scan-force:
