@@ -533,3 +533,141 @@ Revision D keeps revision C1's RTL, so the reset hazards SC1, CR1 and CR2
 apply to it exactly as to revision C1. They stay open, with the same fix and
 reason, and revision D's own testbench runs the same reset cases at 6.25 /
 10.0 ns.
+
+Revision E
+==========
+
+Revision E's section of the plan was reviewed before its outline was fixed,
+against the requirements, revision E's limits, the floorplan script and
+settings, the released runs, the kit's macro LEFs and the first trial layout
+of reve-01 (T1), whose figures the review measured where the plan only
+estimated. E-1 to E-4 are the cases known before the review, and ER1 to ER8
+are the faults it found. Severity is graded as for revision D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Every released limits file holds a die-area goal of 3.371 mm2, and
+       C1's and D's a frozen table of outline and pins, so a configuration
+       that included one of them fails every run of a 2.78 mm2 outline.
+     - high
+     - Revision E's configuration includes its own locked limits (C1's
+       timing, electrical and rate limits, a die-area goal of 2.69 to 2.87
+       mm2, no frozen table) and no released revision's.
+     - sign-off of revision E with ``--record`` (reve-02)
+   * - E-2
+     - At 4:3 the west column is about 213 um, 886 tracks on Metal2 and
+       Metal4, so the 717 nets that place-12 counted across the lane 1 / lane
+       2 boundary would take 81% of them, and the remap group would need
+       about 820 um of height, across two band boundaries.
+     - high
+     - Trials start at 3:2, and every trial stayed there (a 326 um column).
+       4:3 stays open only with a new band order, which no trial needed.
+     - reve-01, crossings and congestion of each trial
+   * - E-3
+     - Halos (141,690 um2) and capped channels do not shrink with the
+       outline, so the standard cells fill about 67% of what can be placed,
+       unevenly: each lane region loses 25% of its area at 3:2.
+     - medium
+     - The outline is derived by region from the floorplan's own table
+       before the first trial, and the plan gives that table.
+     - region table of the floorplan (reve-01)
+   * - E-4
+     - The logic strip over a code buffer is 195 um at 4:3 and 175 um at
+       3:2, ``pix_ready`` reaches lanes 0 and 3 over about 530 or 500 um, and
+       the horizontal paths do not get shorter.
+     - low
+     - The plan gives the corrected figures.
+     - the plan
+   * - ER1
+     - The remap group is 123,122 um2 at synthesis, not 103,000, and repair
+       adds about 21%, so the 640 um box of T1 ends 75% full, and the lanes
+       end at 71 to 76% against about 57% in revision A. T1's global route
+       overflowed by one track inside the box.
+     - medium
+     - The box takes 660 um, the most that two bands give without crossing
+       a third boundary (T2, 0.590 at the floorplan). Moving the register
+       file's counters out of the group (T5) raised the crossings and left 22
+       tracks of overflow, so the counters stay in it.
+     - reve-01 (T1, T2, T5)
+   * - ER2
+     - T1 counted 583, 800 and 424 nets across the band boundaries in the
+       column, not the plan's 378, 717 and 411, so 800 nets use about 76% of
+       the column's usable tracks.
+     - medium
+     - The taller remap box of T2 cut them to 553, 759 and 430, and its
+       global route after the clock tree had no overflow. The outline is
+       fixed there.
+     - reve-01 (T2), congestion picture of T2
+   * - ER3
+     - The pin script put ``rst_fabric_n`` at x 917 um and ``clk_fabric`` at
+       424 um, east of the column, and the fabric reset synchronizer was
+       placed at the column's south end, so the block's part of the 7.0 ns
+       raw-reset bound grows from 1.51 ns (revision A) to 3.38 ns.
+     - medium
+     - Three trials moved the fabric pins over the column (T3, T4, T6). They
+       cut the block's part to 1.77 to 2.22 ns, but the synchronizers stayed
+       by ``rst_core_n`` and ``test_mode`` at the south end and the global
+       route overflowed by 3 to 10 tracks. Revision E keeps T2's pins and
+       gives the top its part of the bound in the integration notes. It is
+       an integration figure, not a limit, and the bound is met with room.
+     - reve-01, revision E's hand-off timing
+   * - ER4
+     - Neither ``make ci`` nor ``make signoff`` ran revision E.
+     - medium
+     - CI runs E's lock and design and its flow through global placement
+       with the early check and the floorplan check, and ``make signoff``
+       builds and signs off six revisions.
+     - CI, release-1.4
+   * - ER5
+     - The margins differ (40.32 and 37.80 um), so the plan's 4:3 core gives
+       a die of aspect 1.3264, outside the top's range.
+     - low
+     - The plan states the range for the die. The floorplan check holds the
+       die's aspect between 4:3 and 3:2 and is seen to fail on a 4:3 bound
+       (1.4856 read against at most 1.3333).
+     - ``make revision-e-check-tests``
+   * - ER6
+     - The configuration had an empty ``[power]`` table, so sign-off would
+       feed every TopMetal1 pin, and the integration notes carried the
+       released die, pin places, feed points and reset share.
+     - low
+     - E's feed points are written into its configuration from its own DEF
+       (434 VDD and 409 VSS crossings), and the make target fails when they
+       differ. The integration notes have a section for revision E.
+     - ``make revision-e-checks``, sign-off's ir check (reve-02)
+   * - ER7
+     - The plan expected about 0.75 ns more setup margin at 7.0 ns than in
+       revd-01. T1's worst path after routing kept +0.120 ns, from lane 2's
+       ``read_bank`` to an output-stage byte clock gate, whose clock leads
+       the launch flop by 0.64 ns, as in revision A (+0.157 to +0.375 ns).
+     - low
+     - The plan names this class from the trials and counts on the ECO stage
+       on the routed database for the last misses, as in revision D.
+     - reve-02 and its ECO stage
+   * - ER8
+     - Revision E's work edits flow files that revisions A to D read (the
+       floorplan, the design check, the routed-database repair script and
+       the make files), so their content stamps change.
+     - low
+     - The edits land in their own commit, and the release run rebuilds A to
+       D from a clean checkout and compares their DEFs with release 1.3's.
+     - release-1.4
+
+Also found correct: the outline (die 2,032.80 x 1,368.36 um, 2.782 mm2,
+aspect 1.4856, starting utilization 0.6471), the limits' area band against
+65%, the macro sizes and halos, the remap box inside bands 1 and 2 with its
+east edge clear of the code buffers' halo, the pin pitches on every edge
+(5.43 um on the north edge, 4.89 um on the east edge) with ``clk_core`` inside
+the central channel, the 589 spare cells placed legally near their units, and
+the clock, IR and hold-buffer margins.
+
+Revision E keeps revision C1's RTL, so SC1, CR1 and CR2 apply to it exactly as
+to revision C1 and stay open with the same fix and reason.

@@ -2,7 +2,7 @@
 Care-area decompressor: hand-off
 =================================
 
-``care_area_decompressor`` goes to chip integration as a hard block in four
+``care_area_decompressor`` goes to chip integration as a hard block in six
 revisions. Revision A is the base design and ships in the A stepping.
 Revision B is an ECO on revision A's routed database for the B stepping, with
 60 ps of hold uncertainty and a 0.9 ns transition limit on every net.
@@ -17,6 +17,8 @@ cells and adds 68 sinks to its ungated ``clk_core`` leaves, and revision C1
 keeps revision C's clock tree and base layers as they are. Revision D, the
 160 MHz speed grade, has revision C1's RTL with ``clk_core`` at 6.25 ns and is
 a layout of its own with the same pins, pin order and outline (see Revision D
+below). Revision E has revision C1's RTL and clocks in a smaller outline with
+pins at new places on the same edges, for a second chip (see Revision E
 below).
 
 .. image:: images/revision_c_change.png
@@ -856,6 +858,24 @@ every functional Liberty view and its SDC carry sign-off's clock periods and
 constraints. The raw resets use at most 1.42 ns of their 6.25-ns bound inside
 the block, so the top bounds its part by 4.82 ns (*Care-area decompressor:
 integration notes*, "Revision D").
+
+Revision E
+==========
+
+Revision E is revision C1's function and clocks in a smaller outline for a
+second chip, laid out afresh (runs reve-01 and reve-02, release 1.4, DEF
+sha256 ``14b80894826dd78c...``). Its die is 2,032.80 x 1,368.36 um, its 453
+pins keep their edges but not their places, and its macros, grid, placement,
+clock tree and 589 spare cells in revision C's 19 clusters are its own. The
+top takes its own LEF, views and clock figures.
+
+``make handoff-e`` writes ``build/handoff/e`` from
+``build/revision_e/eco/final`` and the sign-off run in
+``build/signoff/revision_e``. The SDC files are revision C1's constraints at
+7.0 ns with ``revision_b.sdc``'s limits after them. Besides revision C's set of
+reports, the folder has ``reports/spares.txt``. The top's part of the raw
+resets' bound is given in *Care-area decompressor: integration notes*,
+"Revision E".
 
 
 Known limitations

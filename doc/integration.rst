@@ -220,9 +220,9 @@ Revision D
 
 Revision D is the 160 MHz speed grade of revision C1, for a top that places
 it where the released revisions go. It has revision C1's ports, registers and
-behaviour, and it is signed off as ``care_area_decompressor_d``. No layout of
-revision D has been signed off yet, so the figures below are the
-specification's limits, derived budgets or estimates marked as such.
+behaviour, and it is signed off as ``care_area_decompressor_d`` on layout
+revd-02 (release 1.3). Figures without a run are the specification's limits,
+derived budgets or estimates marked as such.
 
 Footprint
 ---------
@@ -325,3 +325,91 @@ The source must allow for the lower input rate at 160 MHz, 80
 words per lane and row on average at full output rate, and software for five
 or six wait states on a core-register access, both given in *Care-area
 decompressor: interface*, section "Revision D at 160 MHz".
+
+Revision E
+==========
+
+Revision E is revision C1's function and clocks in a smaller block, for a
+second inspector chip with less room. It has revision C1's ports, registers
+and behaviour, and it is signed off as ``care_area_decompressor_e`` on layout
+reve-02. Nothing inside it is shared with the released revisions: outline,
+pins, macro places, grid, placement and clock tree are its own, so the top
+takes revision E's own LEF, GDS, netlist, SPEF and Liberty.
+
+Footprint
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision E
+   * - Outline
+     - Die 2,032.80 x 1,368.36 um (2.782 mm2, aspect 1.4856), core 1,992.48 x
+       1,330.56 um
+   * - Signal pins
+     - The same 453 pins on the same edges as released, at new places, 0.2 x
+       0.72 um on Metal2 (north, south) and Metal3 (east, west)
+   * - Supply
+     - VDD and VSS on vertical TopMetal1 straps, 8 um wide at a 60 um pitch,
+       and no TopMetal2
+   * - Routing
+     - Metal1 to Metal5, and TopMetal1 for the grid
+   * - Obstructions
+     - Metal1 to Metal5 and TopMetal1 over the whole block
+
+Pins by edge, with places along the edge from the die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - North
+     - ``s_axis_*`` from x = 32.9 um, ``clk_fabric`` at 423.8 um, then
+       ``ahb_*`` and ``rst_fabric_n`` up to 917.3 um, at a 5.43 um pitch
+   * - West
+     - ``offset_data[15:0]``, ``offset_valid`` and ``offset_ready`` within 100
+       um of mid-height (684.18 um)
+   * - East
+     - ``pix_data[64k+63:64k]`` within band k (each band 332.64 um high, lane 0
+       in the south), in bit order upward at a 4.89 um pitch; ``pix_valid``,
+       ``pix_ready`` and ``pix_last`` at 679.98, 684.18 and 688.38 um
+   * - South
+     - ``rst_core_n``, ``test_mode``, ``scan_en`` and the chains' ``scan_in``
+       and ``scan_out`` in pairs from x = 57.5 um at a 54.7 um pitch, and
+       ``clk_core`` at 1,079.52 um, under the central channel
+
+The LEF in the hand-off gives every pin's exact place.
+
+Clocks and budgets
+------------------
+
+The clocks are revision C1's: ``clk_core`` at 7.0 ns with 0.21 ns of setup
+uncertainty, ``clk_fabric`` at 10.0 ns with 0.3 ns, 60 ps of hold uncertainty
+on both, and 40 ns for both in shift mode. The port budgets and what they
+leave inside the block are those of `Ports and budgets`_. On ``clk_core`` the
+tree's insertion delay is at most 3.0 ns over every sink and its skew at most
+0.6 ns over the register sinks (reve-02: 2.142 ns and 0.531 ns at the slow
+corner, on the flow's extraction). The tree is new, so the top balances to
+revision E's own clock report and Liberty. Transition is held to 0.9 ns on
+every net, as in the B stepping.
+
+The raw resets keep their 7.0 ns bound from the top's reset source through the
+pin to the reset synchronizers. In revision E the fabric reset synchronizers
+sit at the west column's south end, so the block's part of ``rst_fabric_n``'s
+bound is larger than in revision A: 3.68 ns on reve-02's flow extraction, so
+the top bounds its part by 3.3 ns. Revision E's hand-off timing gives the
+figure at every corner.
+
+Grid assumed at the top
+-----------------------
+
+The top is assumed to cross the block's TopMetal1 straps with TopMetal2 straps
+every 100 um, as for the released revisions, which gives 434 VDD and 409 VSS
+feed points on revision E's straps. The static drop of the block's own grid,
+with those feed points, is 0.128% on VDD and 0.151% on VSS (1.81 mV) at 39.3
+mW (reve-02 sign-off), within the 2% per supply. The top's own drop comes on
+top of it.

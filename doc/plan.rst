@@ -16,7 +16,8 @@ revision A's routed database that tightens the hold and transition limits.
 Revision C adds a stall counter for each lane, to go into revision B's routed
 database by a functional ECO, and revision C1 makes those counters clear on
 read by a metal-only ECO. Revision D is revision C1's function at 160 MHz,
-laid out afresh in the released footprint.
+laid out afresh in the released footprint, and revision E is revision C1's
+function at 143 MHz, laid out afresh in an outline about 18% smaller.
 
 Everything that can be seen at the ports and in the registers, including the
 code format, the malformed cases and the effect of each reset, is specified in
@@ -989,3 +990,174 @@ Budgets of revision D
    * - Output rate, ``workload`` run
      - 31.9 pixels a cycle, 5.1 Gpixel/s
      - revision D's testbench
+
+Revision E
+==========
+
+Revision E is the block for a second inspector chip with less room. It has
+revision C1's RTL, byte for byte, with ``clk_core`` at 7.0 ns and
+``clk_fabric`` at 10.0 ns, the B stepping's 60 ps hold uncertainty and 0.9 ns
+transition, and it is laid out afresh in an outline about 18% smaller than the
+released one. Being a new mask set, everything inside the block is new:
+outline, pins, macro places, grid, placement and clock tree. Every pin stays on
+its released edge, the top takes any rectangle between 4:3 and 3:2 (width over
+height, for the die), and the die area must lie between 2.69 and 2.87 mm2. It
+is signed off as ``care_area_decompressor_e`` against its own limits, which
+hold no released die area and no frozen table. The locked testbench with
+revision C1's patch runs on it unchanged, since its 10:7 fabric clock is exact
+at 7.0 ns. Revisions A to D stay as released.
+
+Outline by region
+-----------------
+
+The floorplan of revision E's netlist (synthesis at 7.0 ns, 44,135 cells)
+counts 934,565 um2 of standard cells with every flop taken as its scan twin,
+and 780,974 um2 of macros. At 65% starting utilization that asks for a core of
+2.64 mm2. The macro row east of the west column keeps its 1,666.11 um, so the
+column is whatever width the core leaves, and the four bands share the height.
+
+The halos and capped channels do not shrink with the core, so we judge the
+outline by region, each group of cells against the area of its box that
+placement can use (macros with their halos taken off, and 70% of the channels
+capped at 30%). The floorplan writes this table for every layout. At the
+chosen outline it reads:
+
+======  =====  ==========  ================  ===========  =======
+Region  Cells  Area (um2)  Box (um)          Usable (um2)  Density
+======  =====  ==========  ================  ===========  =======
+remap   6,258  123,122     316.4 x 660.0     208,804      0.590
+lane 0  8,680  186,134     1,606.1 x 332.6   299,865      0.621
+lane 1  8,691  186,105     1,606.1 x 332.6   299,865      0.621
+lane 2  8,721  186,390     1,606.1 x 332.6   299,865      0.622
+lane 3  8,781  186,802     1,606.1 x 332.6   315,521      0.592
+free    2,992  66,013      rest of the core  271,686      0.243
+======  =====  ==========  ================  ===========  =======
+
+Revision A's lanes stood at about 0.48, so the lanes lose a quarter of their
+room and the placement density goes from 0.62 to 0.68 to give the repairs
+(about 21% more area after the tree) somewhere to go. The remap group is
+123,122 um2, not the 103,000 um2 that the first estimate took.
+
+At 4:3 (a die of about 1,925 x 1,444 um) the column would be about 219 um wide,
+and the remap group would need about 1,000 um of height at the same density.
+That is more than the 703 um of two bands, so the register file's table would
+straddle two band boundaries and its read wires would cross the macro rows.
+At 3:2 the column is 326.37 um, the remap box 316.4 um wide, and 660 um of
+height fits between the lane 0 / lane 1 and lane 2 / lane 3 boundaries, which
+the box clears by 2.6 um at each end. We therefore chose 3:2. The lanes would
+be less crowded at 4:3 (0.56), but no trial at 3:2 overflowed in the lanes,
+while the column is where route-09 and revision E's first trial did.
+
+The outline is then core 1,992.48 x 1,330.56 um (4,151 sites by 352 rows, 88
+rows a band) and die 2,032.80 x 1,368.36 um: 2.782 mm2, aspect 1.4856,
+starting utilization 0.6471. The logic strip above a code buffer is about 175
+um high once the halos are taken off (revision A: 232 um).
+
+Trials
+------
+
+The outline was fixed from placement and global-route trials (reve-01). Each
+trial's record gives the region table, the nets across each band boundary in
+the west column, the overflow, the congestion picture and placed WNS. The
+first (T1) had the remap box at 640 um and overflowed by one track inside it.
+The second (T2) gave the box the 660 um that two bands allow, and its global
+route after the clock tree had no overflow and placed timing with +0.191 ns to
+spare, so the outline was fixed there. Four later trials tried the review's
+other suggestions and are kept as reasons for what stayed. With the fabric
+pins over the column (T3, T4, T6) the fabric reset synchronizers still sat by
+``rst_core_n`` and ``test_mode`` at the column's south end and the global route
+overflowed by 3 to 10 tracks. With the register file's counters out of the
+remap group (T5) the crossings rose and it overflowed by 22 tracks.
+
+Pins
+----
+
+A script places every pin from the interface's port list and the band
+geometry (``flow/interface_pins.tcl``), so a change of the netlist moves no pin.
+The pin placer is not used, because for revision C1's netlist it moved 418 of
+revision A's 453 pins. Pins are 0.2 x 0.72 um, on Metal2 on the north and south
+edges and Metal3 on the east and west edges, centred on routing tracks.
+
+======  =====================================================================
+Edge    Pins
+======  =====================================================================
+North   ``s_axis_*`` (68), a gap, ``clk_fabric``, a gap, then ``ahb_*`` and
+        ``rst_fabric_n`` (87), at 5.43 um pitch from x = 32.9 to 917.3 um
+West    ``offset_data[0]`` to ``offset_data[15]``, ``offset_valid`` and
+        ``offset_ready`` in 200 um about mid-height (684.18 um)
+East    lane k's ``pix_data`` bits in bit order upward within band k, 10 um
+        in from its edges, at 4.89 um pitch; ``pix_valid``, ``pix_ready`` and
+        ``pix_last`` at mid-height, in the gap at the lane 1 / lane 2 boundary
+South   ``clk_core`` under the central channel (x = 1,079.52 um), and
+        ``rst_core_n``, ``test_mode``, ``scan_en`` and the chains' ``scan_in``
+        and ``scan_out`` in pairs west of it, at 54.7 um pitch
+======  =====================================================================
+
+``pix_ready`` now reaches lanes 0 and 3 over about 500 um, against 584 um
+released. The horizontal paths keep their length, since the macro row does.
+
+Timing of revision E
+--------------------
+
+The first trial's worst setup path after routing, on the flow's extraction,
+kept +0.120 ns. It runs from lane 2's ``read_bank`` to an output-stage byte
+clock gate, whose clock leads the launching flop by about 0.64 ns, the same
+class that revision A read at +0.157 to +0.375 ns. Revision D's 0.75 ns more
+at 7.0 ns than at 6.25 ns did not appear, because the denser lanes take it in
+detours. As for revision D, an ECO stage on the routed database repairs the
+last setup, hold and limit misses, with 0.15 ns of setup margin on the flow's
+extraction (``eco/routed_repair.tcl`` with ``eco/e_settings.tcl``). No RTL
+change was needed, so revision E's RTL stays revision C1's, which make checks
+by diff.
+
+The raw resets keep their 7.0 ns bound. Revision E's pins put the fabric reset
+synchronizers at the column's south end, so the block's part of
+``rst_fabric_n``'s bound is larger than in revision A, and the integration
+notes give the top its part.
+
+Budgets of revision E
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Budget
+     - Measured
+   * - Die area, aspect
+     - 2.69 to 2.87 mm2, 4:3 to 3:2
+     - 2.782 mm2, 1.4856 (reve-02)
+   * - Starting utilization
+     - About 65%
+     - 64.71% (reve-02)
+   * - Placed timing before routing work
+     - Within about 5% of 7.0 ns, no overflow at global route
+     - +0.191 ns, no overflow (reve-01, T2)
+   * - Setup and hold, sign-off
+     - 0.21 ns setup and 0.06 ns hold uncertainty, 5% OCV
+     - +0.202 / +0.039 ns (reve-02)
+   * - Offset sample to first beat
+     - 6 cycles
+     - 6 in every row (reve-02 sign-off bench)
+   * - ``clk_core`` insertion, every sink
+     - 3.0 ns
+     - 2.142 ns (reve-02, flow's extraction)
+   * - ``clk_core`` skew over the register sinks
+     - 0.6 ns
+     - 0.531 ns (reve-02, flow's extraction)
+   * - Macro clock lead
+     - 0.30 ns, within 50 ps
+     - 0.264 to 0.369 ns (reve-02)
+   * - Transition
+     - 0.9 ns on every net, 0.35 ns at SRAM pins
+     - 0.757 ns worst, electrical check passed (reve-02)
+   * - Static IR drop
+     - 2% per supply (24 mV)
+     - 0.128% / 0.151% at 39.3 mW (reve-02)
+   * - Hold buffers
+     - Under 8% of standard-cell area
+     - 0.75% (reve-02)
+   * - Output rate, ``workload`` run
+     - 31.9 pixels a cycle
+     - 32.0 (reve-02)

@@ -2,6 +2,99 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.4
+===========
+
+Release 1.4 adds revision E, revision C1's function and clocks in an outline
+about 18% smaller, for a second inspector chip with less room. Revisions A to
+D are the layouts of release 1.3, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What it is for
+     - Layout run
+     - DEF sha256
+   * - A
+     - the base revision, 40 ps of hold uncertainty, 1.2 ns on data nets
+     - route-10
+     - ``11f2deb3ce0bfab8...``
+   * - B
+     - the B stepping: 60 ps of hold uncertainty, 0.9 ns on every net
+     - eco-02
+     - ``d4ada9eeffeb8ea2...``
+   * - C
+     - the C stepping, with a stall counter for each lane and spare cells
+     - revc-02
+     - ``ea2bca7083a03546...``
+   * - C1
+     - revision C with stall counters that clear on read, metal layers only
+     - revc1-01
+     - ``ed48aef0f5ab4bcf...``
+   * - D
+     - the 160 MHz speed grade of revision C1, in revision A's footprint
+     - revd-02
+     - ``341e2fa21855a8cd...``
+   * - E
+     - revision C1 at 143 MHz in a 2.78 mm2 outline, with B's limits and its
+       own pins, macro places, grid, tree and spare cells
+     - reve-02
+     - ``14b80894826dd78c...``
+
+Changes since release 1.3
+-------------------------
+
+Revision E is new. Its outline, a 3:2 die of 2,032.80 x 1,368.36 um at 64.7%
+starting utilization, was derived by region from revision C1's netlist and
+fixed from six placement and global-route trials (reve-01): 3:2 leaves the
+west column wide enough for the remap group within two bands, and the remap
+box of 660 um gave a global route without overflow. Every pin stays on its
+released edge at a place that a script derives from the interface's port list
+and the bands (``flow/interface_pins.tcl``). The RTL is revision C1's, byte
+for byte, and an ECO stage on the routed database repairs the last setup
+misses, as for revision D. It is signed off as ``care_area_decompressor_e``
+against its own limits: setup +0.202 ns, hold +0.039 ns, IR drop 0.151%, 39.3
+mW, 32.0 pixels a cycle (reve-02).
+
+The plan's "Revision E" gives the outline by region, the trials and the pins,
+the integration notes give the footprint, pin places, clocks, the top's part of
+the raw reset bound and the assumed grid, and the design review has a section
+"Revision E".
+
+The other changes:
+
+* The floorplan writes a region table (cells, area and usable area of each
+  placement region) for every layout.
+* The floorplan check takes a revision's settings over the base ones, and can
+  hold the die's aspect and the pins' order to the interface.
+* The routed-database repair script of revision D serves revision E too
+  (``eco/routed_repair.tcl``, with each revision's settings).
+* CI also runs revision E's lock and design and its flow through scan
+  stitching with its early check, floorplan check and equivalence.
+* ``make signoff`` builds and signs off six revisions, and ``make handoff``
+  also gives revision E's views, with its spare list.
+* The README keeps one target table; figures that only earlier releases
+  needed stay below, under each release.
+
+Targets of the earlier revisions
+--------------------------------
+
+These figures stood in the README up to release 1.3 and are unchanged. The
+figures of revisions A and B come from the sign-off runs of commit c4ebd9c,
+which release 1.0.1 gave again within 2%. Revision B added or moved 0.00% of
+its instances, revision C 2.38% (1,399 of 58,735, the 589 spare cells apart)
+against the 3% ECO budget, and revision C1 added, moved or resized no cell.
+Revision B froze ports, logic, clock tree, pins and outline, revision C
+ports, clock tree, pins and outline, revision C1 also the base layers (its
+mask list changes Metal1 to Metal5 and Via1 to Via4 only), and revision D
+ports, pins, pin order and outline against revision A. Revision C's sink
+check misses on 666, 341 and 251 sinks at the slow, typical and fast corners;
+revision C1 keeps revision C's sinks within 0.6, 0.4 and 0.2 ps. Revisions A
+and B have no spare cells, revision C1 leaves 580 of revision C's 589, and
+revisions D and E have 589 each.
+
+
 Release 1.3
 ===========
 

@@ -245,3 +245,25 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1), 1,595,970 (D)
      - `release-1.3 <release-1.3.rst>`_
+   * - reve-01
+     - revision E trials: revision C1's RTL at 7.0 ns in a 3:2 outline of 2.782 mm2, six floorplans (remap box, fabric pins, remap group, south pins)
+     - routed database and ECO stage of each trial; chosen at global route
+     - 44,135
+     - +0.125 to +0.409 (placed); T2 +0.191
+     - 0 (T2)
+     - +0.024 or more (flow extraction, after the ECO stage)
+     - 0 (T2), 2 to 22 tracks in the others
+     - 0 router markers
+     - 1,576,049
+     - `reve-01 <reve-01.rst>`_
+   * - reve-02
+     - revision E: T2's outline, pins from the interface's list, spare cells, ECO stage with 0.15 ns margin
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 44,135
+     - +0.191 (placed), +0.173 (flow extraction), +0.202 (sign-off)
+     - 0
+     - +0.048 (flow extraction), +0.039 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc passed
+     - 1,576,049
+     - `reve-02 <reve-02.rst>`_
