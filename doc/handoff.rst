@@ -875,7 +875,13 @@ top takes its own LEF, views and clock figures.
 7.0 ns with ``revision_b.sdc``'s limits after them. Besides revision C's set of
 reports, the folder has ``reports/spares.txt``. The top's part of the raw
 resets' bound is given in *Care-area decompressor: integration notes*,
-"Revision E".
+"Revision E". On reve-02 every report passed except the view check, which
+misses on ``scan_in[5]`` (see Known limitations): the DEF is the released
+layout, the hand-off timing equals sign-off's within 1 ps at every mode and
+corner, the port groups equal the project constraints' (0.0 ps), the clock
+report passed at three corners, the static drop is 0.128% / 0.151% with the
+assumed grid and 0.129% / 0.153% with TopMetal2 at twice the pitch
+(estimate), and the scan description checks 9,592 flops on 8 chains.
 
 
 Known limitations
@@ -888,6 +894,16 @@ Known limitations
   Its own clock report is the one to balance to. That check of the project's
   own fails, so revision C is not signed off; the miss stands in
   ``signoff/pending`` with its figure and cause.
+* Revision E's Liberty views miss the view check on one port, ``scan_in[5]``:
+  12 of 5,412 port checks (setup and hold, both modes, three corners) read 11
+  to 16 ps off flat timing, against a 10 ps tolerance, with no listed cause,
+  so ``make handoff-e`` stops with that failure and writes no
+  ``SHA256SUMS``. The port's net runs about 870 um to its input buffer by
+  chain 5's first flop in the remap group (130 fF on the slow corner's
+  extraction), because the pin script keeps the scan pins in chain order on
+  the south edge. The view reads later capture for setup and hold alike, so
+  its hold slack is up to 14 ps optimistic on a port with 1.13 ns of hold
+  slack. The cause was not proved, and no cause was added to the list.
 * The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
   (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.

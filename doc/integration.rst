@@ -400,9 +400,10 @@ every net, as in the B stepping.
 The raw resets keep their 7.0 ns bound from the top's reset source through the
 pin to the reset synchronizers. In revision E the fabric reset synchronizers
 sit at the west column's south end, so the block's part of ``rst_fabric_n``'s
-bound is larger than in revision A: 3.68 ns on reve-02's flow extraction, so
-the top bounds its part by 3.3 ns. Revision E's hand-off timing gives the
-figure at every corner.
+bound is larger than in revision A: at most 3.66 ns, at the slow corner
+(3.34 ns of slack on the 7.0 ns bound in revision E's hand-off timing, 0.76 ns
+of it a delay cell that hold repair put on the pin's net), so the
+top bounds its part by 3.34 ns.
 
 Grid assumed at the top
 -----------------------

@@ -147,3 +147,28 @@ Not run
 
 No ATPG was run. The spare cells' inputs are tied low and their use in an ECO
 was not tried on this layout.
+
+Hand-off
+========
+
+``make -k handoff-e`` on this layout wrote every view and report of
+``build/handoff/e``, and every check passed except the view check::
+
+    handoff_def_check: PASS, the DEF is the released layout
+    handoff_signoff_match: PASS
+    port_slack_compare: PASS
+    clock_corners: passed at 3 corners
+    scan_check: passed, 9592 flops on 8 chains
+    Spare cells of build/handoff/e/care_area_decompressor.def: 589 in 19 clusters, tie cells included
+    handoff_view_check: 5412 port checks: 1560 within 10 ps, 3624 within it after the reference pin's CRPR, 12 with a listed cause, 24 held by case analysis, 180 on unread inputs, 12 failures
+    handoff_view_check: FAIL func slow_1p08V_125C scan_in[5] hold: outside 10 ps, and no listed cause, view 1.1465 ns against flat 1.1323 ns
+    handoff_view_check: FAIL func slow_1p08V_125C scan_in[5] setup: outside 10 ps, and no listed cause, view 3.1638 ns against flat 3.1798 ns
+
+The twelve failures are ``scan_in[5]`` in both modes at three corners, 11 to
+16 ps off. The port's net runs about 870 um from the south edge to its input
+buffer beside chain 5's first flop in the remap group (130 fF), where the
+other scan inputs but one stay under 100 fF. It stays a listed miss (the
+hand-off note). The excerpt cutter stops on a view check with failures, so no
+``runs/handoff-e.rst`` was cut, and the lines above were copied by hand.
+``rst_fabric_n`` keeps 3.34 ns of slack on its 7.0 ns bound at the slow
+corner (the integration notes).
