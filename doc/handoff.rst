@@ -898,12 +898,14 @@ Known limitations
   12 of 5,412 port checks (setup and hold, both modes, three corners) read 11
   to 16 ps off flat timing, against a 10 ps tolerance, with no listed cause,
   so ``make handoff-e`` stops with that failure and writes no
-  ``SHA256SUMS``. The port's net runs about 870 um to its input buffer by
-  chain 5's first flop in the remap group (130 fF on the slow corner's
-  extraction), because the pin script keeps the scan pins in chain order on
-  the south edge. The view reads later capture for setup and hold alike, so
-  its hold slack is up to 14 ps optimistic on a port with 1.13 ns of hold
-  slack. The cause was not proved, and no cause was added to the list.
+  ``SHA256SUMS``. The pin lies under band 0's code buffer, so its net runs
+  round the macro to its input buffer above the macro row (130 fF on the
+  slow corner's extraction). The view reads later capture for setup and hold
+  alike, so its hold slack is up to 14 ps optimistic on a port with 1.13 ns
+  of hold slack. The cause was not proved, and no cause was added to the
+  list. Trial T8 of reve-01, with the south pins under the west column, put
+  the buffer at its pin but overflowed at global route, so the layout was not
+  changed.
 * The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
   (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.

@@ -1062,12 +1062,15 @@ the west column, the overflow, the congestion picture and placed WNS. The
 first (T1) had the remap box at 640 um and overflowed by one track inside it.
 The second (T2) gave the box the 660 um that two bands allow, and its global
 route after the clock tree had no overflow and placed timing with +0.191 ns to
-spare, so the outline was fixed there. Four later trials tried the review's
+spare, so the outline was fixed there. Later trials tried the review's
 other suggestions and are kept as reasons for what stayed. With the fabric
 pins over the column (T3, T4, T6) the fabric reset synchronizers still sat by
 ``rst_core_n`` and ``test_mode`` at the column's south end and the global route
 overflowed by 3 to 10 tracks. With the register file's counters out of the
-remap group (T5) the crossings rose and it overflowed by 22 tracks.
+remap group (T5) the crossings rose and it overflowed by 22 tracks. With the
+reset, test and scan pins under the west column instead of under band 0's
+macro row (T8), placed timing gained 0.39 ns but the route overflowed by 22
+tracks and the fabric reset took 4.76 ns of its bound.
 
 Pins
 ----

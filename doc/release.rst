@@ -47,7 +47,7 @@ Changes since release 1.3
 
 Revision E is new. Its outline, a 3:2 die of 2,032.80 x 1,368.36 um at 64.7%
 starting utilization, was derived by region from revision C1's netlist and
-fixed from six placement and global-route trials (reve-01): 3:2 leaves the
+fixed from placement and global-route trials (reve-01, T1 to T8): 3:2 leaves the
 west column wide enough for the remap group within two bands, and the remap
 box of 660 um gave a global route without overflow. Every pin stays on its
 released edge at a place that a script derives from the interface's port list

@@ -56,6 +56,9 @@ T5    T3, register file's counters out of the remap   +0.310 ns    22        672
       group
 T6    T3, ``test_mode`` and ``rst_core_n`` beside     +0.409 ns    4         565 / 776 / 424  +0.151 ns       2.62 ns
       ``clk_core``
+T7    T2, scan port buffers put at their pins         +0.191 ns    0         553 / 759 / 430  +0.173 ns       not read
+T8    T2, reset, test and scan pins under the west    +0.580 ns    22        553 / 825 / 350  +0.161 ns       4.76 ns
+      column
 ====  ==============================================  ===========  ========  ===============  ==============  =========
 
 Every trial routed with no router marker, and every ECO stage ended with hold
@@ -86,6 +89,19 @@ crossings, and it overflowed by 22 tracks at the box's east edge and beside
 lane 1's code buffer. T2's pins and groups stay, and the integration notes
 give the top its part of the reset bound.
 
+T7 and T8 came after reve-02's hand-off, whose view check missed on
+``scan_in[5]``. That pin lies under band 0's code buffer, as do 12 other
+south pins of T2, so its net runs round the macro to its input buffer above
+the macro row (130 fF on sign-off's extraction). T7 put the scan ports'
+buffers at their pins before legalization, and the legalizer moved each back
+above the macro row, since no row lies under it: the layout came out as T2's.
+T8 put the reset, test and scan pins under the west column. The buffer of
+``scan_in[5]`` then stood at its pin and placed timing gained 0.39 ns, but
+the global route overflowed by 22 tracks in the column's south half and
+beside lane 1's code buffer, and with ``rst_core_n`` and ``test_mode`` in the
+column's south-west corner the fabric reset took 4.76 ns of its bound. T2
+stays, and the view check's miss stands (the hand-off note).
+
 .. image:: ../doc/images/revision_e_congestion.png
    :width: 420
    :alt: T2's cell density with the gcells at full capacity, after global route
@@ -97,5 +113,5 @@ Not run
 =======
 
 No 4:3 trial was made, because the column's remap group would not fit in two
-bands there (the plan). T3 to T6 were not signed off, and T5's reset part was
-not read.
+bands there (the plan). T3 to T8 were not signed off, and the reset part of
+T5 and T7 was not read.

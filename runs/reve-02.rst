@@ -165,10 +165,10 @@ Hand-off
     handoff_view_check: FAIL func slow_1p08V_125C scan_in[5] setup: outside 10 ps, and no listed cause, view 3.1638 ns against flat 3.1798 ns
 
 The twelve failures are ``scan_in[5]`` in both modes at three corners, 11 to
-16 ps off. The port's net runs about 870 um from the south edge to its input
-buffer beside chain 5's first flop in the remap group (130 fF), where the
-other scan inputs but one stay under 100 fF. It stays a listed miss (the
-hand-off note). The excerpt cutter stops on a view check with failures, so no
+16 ps off. The pin lies under band 0's code buffer, and its net runs round
+the macro to its input buffer above the macro row (130 fF), where the other
+scan inputs but one stay under 100 fF. It stays a listed miss (the hand-off
+note), for the reasons of trials T7 and T8 (reve-01). The excerpt cutter stops on a view check with failures, so no
 ``runs/handoff-e.rst`` was cut, and the lines above were copied by hand.
 ``rst_fabric_n`` keeps 3.34 ns of slack on its 7.0 ns bound at the slow
 corner (the integration notes).

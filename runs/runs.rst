@@ -246,13 +246,13 @@ scan swap.
      - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1), 1,595,970 (D)
      - `release-1.3 <release-1.3.rst>`_
    * - reve-01
-     - revision E trials: revision C1's RTL at 7.0 ns in a 3:2 outline of 2.782 mm2, six floorplans (remap box, fabric pins, remap group, south pins)
+     - revision E trials: revision C1's RTL at 7.0 ns in a 3:2 outline of 2.782 mm2, eight floorplans (remap box, fabric pins, remap group, scan buffers, south pins)
      - routed database and ECO stage of each trial; chosen at global route
      - 44,135
-     - +0.125 to +0.409 (placed); T2 +0.191
+     - +0.125 to +0.580 (placed); T2 +0.191
      - 0 (T2)
      - +0.024 or more (flow extraction, after the ECO stage)
-     - 0 (T2), 2 to 22 tracks in the others
+     - 0 (T2, T7), 2 to 22 tracks in the others
      - 0 router markers
      - 1,576,049
      - `reve-01 <reve-01.rst>`_
