@@ -157,6 +157,10 @@ revision-e-check-tests: revision-e-checks
 		--settings flow/revision_e_settings.tcl --sdc constraints/func.sdc --floorplan-def $(REVISION_E)/floorplan/$(DESIGN).def \
 		--aspect 1.0 1.3333 > $(REVISION_E)/tests/aspect.log
 	grep 'die aspect' $(REVISION_E)/tests/aspect.log
+	python3 tests/cases/reset_value_unknown/make_case.py $(REVISION_E_SOURCE)/rtl $(REVISION_E)/tests/reset_value_unknown
+	! $(MAKE) --no-print-directory xcheck BUILD=$(REVISION_E)/tests/reset_value_unknown XCHECK_DEFINES=STALL_COUNTERS \
+		RTL_FILES="$$(echo $(REVISION_E)/tests/reset_value_unknown/*.v)" > $(REVISION_E)/tests/reset_value_unknown.log 2>&1
+	grep 'XCHECK FAIL' $(REVISION_E)/tests/reset_value_unknown/xcheck/xcheck.log
 
 signoff-e: revision-e-checks revision-e-check-tests
 	signoff run $(REVISION_E_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_E_ARGS) --out $(REVISION_E_SIGNOFF)

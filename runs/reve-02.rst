@@ -72,7 +72,10 @@ within its band, the handshake and offset pins at mid-height, the north
 groups apart). Each check also failed on its bad case: a clock sink moved, a
 target utilization of 0.53, hold buffers over 8%, a scan input cut, a macro
 turned, an unmatched constraint, two pixel bits of lane 1 swapped
-(``tests/cases/pin_order``) and an aspect bound of 4:3.
+(``tests/cases/pin_order``), an aspect bound of 4:3, and, for the four-state
+reset check, a copy of the RTL whose ``pix_valid`` resets to an unknown value
+(``tests/cases/reset_value_unknown``, 15 unknown samples). The last case was
+added after this layout's sign-off and ran on the same build.
 
 The SRAM clock pins lead their bands' registers by 0.264 to 0.369 ns, so four
 of the twelve taps are up to 19 ps past the plan's 0.30 ns +/- 50 ps (revd-01
