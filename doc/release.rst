@@ -77,6 +77,15 @@ The other changes:
 * The README keeps one target table; figures that only earlier releases
   needed stay below, under each release.
 
+The release run (``runs/release-1.4.rst``) started from a clean checkout of
+7aec6b1 and took 122 minutes for ``make -j3 signoff``. It rebuilt all six DEFs
+bit for bit and gave SIGNOFF PASS for A, B, C, C1, D and E, with the record
+matching for each. The clock comparisons of B with A and of C1 with C passed,
+and revision C's own sink check failed as before. ``make handoff`` passed for
+A to D. For revision E every report passed but the view check, which misses on
+``scan_in[5]`` (12 of 5,412 port checks, 11 to 16 ps against 10 ps), as the
+hand-off note says.
+
 Targets of the earlier revisions
 --------------------------------
 

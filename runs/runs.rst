@@ -267,3 +267,14 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,576,049
      - `reve-02 <reve-02.rst>`_
+   * - release-1.4
+     - route-10, eco-02, revc-02, revc1-01, revd-02 and reve-02 from a clean checkout of 7aec6b1
+     - whole sign-off of the six revisions, SIGNOFF PASS for each, DEFs bit for bit; hand-off passed for A to D, and for E except its view check on ``scan_in[5]``; revision C's sink check fails as before, so A, B, C1, D and E are signed off and C is not
+     - 43,698 (A, B), 44,056 (C), 44,123 (C1), 46,122 (D), 44,135 (E)
+     - +0.249 (A, B), +0.039 (C, C1), +0.048 (D), +0.202 (E)
+     - 0
+     - +0.031 (A), +0.024 (B, C, C1), +0.019 (D), +0.039 (E)
+     - 0 edges over adjusted capacity (A), 1 track on 1 edge (D), 0 (E)
+     - 0; sign-off drc passed
+     - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1, E), 1,595,970 (D)
+     - `release-1.4 <release-1.4.rst>`_
