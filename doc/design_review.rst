@@ -671,3 +671,161 @@ the clock, IR and hold-buffer margins.
 
 Revision E keeps revision C1's RTL, so SC1, CR1 and CR2 apply to it exactly as
 to revision C1 and stay open with the same fix and reason.
+
+Steppings B1, C2, D1 and E1
+===========================
+
+The steppings' section of the plan was reviewed twice before any layout
+change. The first reading, against the requirements, the released RTL of the
+register file, AHB slave, reset synchronizers and stream steering, revision
+C1's patch, the interface's "Resets" and the released runs, found X-1 to X-4.
+The second review was made without any part in the logic, from the
+requirements and the plan's section alone. It broke the handshake with cases
+(each reset at each phase of an access, the shortest pulse, both
+synchronizers' resolutions, scan and test mode) on small cycle models of its
+own, and found R1 to R9. Severity is graded as for revision D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X-1
+     - Moving ``access`` alone onto the core reset leaves ``request_new`` and
+       the copy gate's enable on the fabric reset. A fabric reset just before
+       the copy edge lets ``access`` take 1 while the copy gate latches 0, so
+       the previous access (a read of ``STALL_COUNT_0``) is carried out again
+       and the new write is lost, and a reset of an idle handshake with both
+       toggles at 1 can pulse ``request_new`` and repeat the last access.
+     - high
+     - The whole core end is on the core reset, and the fabric reset enters
+       through the synchronous flush, which masks ``request_new`` for both
+       ``access`` and the copy gate. The request synchronizer has one stage
+       more than the flush path, and ``flush_delay`` holds the mask one cycle
+       longer for the shortest pulse.
+     - reset-phase bench run, ``handshake_resolutions``, gate-level reset
+       run, structural check
+   * - X-2
+     - Moving the fabric end onto the fabric reset as a pin move lets the
+       core's cleared ``acknowledge`` arrive in the same fabric edge as
+       ``core_in_reset``, and the slave checks ``acknowledged`` first, so a
+       core-register read straddling a core reset ends with OKAY and stale
+       data. The stream steering's ``align_total`` and ``over_total`` add a
+       sum formed from ``stream_rst_n`` flops.
+     - high
+     - The fabric end is on the fabric reset alone, with a third
+       acknowledge stage, the core reset enters through
+       ``core_in_reset_held``, which takes priority over ``acknowledged``. The
+       discard totals stay open, with their outcome in the interface.
+     - reset-phase bench run, ``handshake_resolutions``, structural check
+       (open member listed)
+   * - X-3
+     - A check that flags "a combined-reset register feeding a core-reset
+       register" fails the fixed handshake too, and a gate-level run through
+       one write's access cycle sees only a repeat of the same write.
+     - medium
+     - The structural check works on sets of resets against a written list of
+       accepted members and fails on each start's netlist. The gate-level
+       run steps the fall through the copy cycle, the access cycle and an
+       idle handshake after an access that changes state when repeated.
+     - ``runs/reset-crossings.rst``, gate-level reset run
+   * - X-4
+     - The thinnest paths were put next to the moved pins, but B's, D's and
+       E's worst paths lie elsewhere.
+     - low
+     - Each start's worst paths come from its own sign-off report, with the
+       run editors' remap paths beside the register file added.
+     - before-and-after table of each stepping's run record
+   * - R1
+     - The first access after a short fabric reset could be masked, and the
+       bus would then wait for an acknowledge that never comes. With a second
+       delay flop in the mask (an earlier draft) the first request from the
+       fabric cleared the mask by about 1 ns.
+     - medium
+     - One delay flop on each side. The first request leaves the fabric 30
+       ns or more after the pin rises, one core edge after the mask has ended
+       when dF is under 2 ns. The plan derives the margin.
+     - the plan, reset-phase bench run (access in the first cycle after
+       release), gate-level reset run (dF measured)
+   * - R2
+     - The core can copy a request for up to three core cycles after a
+       fabric reset falls, where the released core stopped at once. If the
+       held address or data changed in that time, the copy would take a
+       mix.
+     - medium
+     - The held address, direction and data have no reset and load only on
+       a new transfer. The interface states that the master starts no
+       core-register transfer while ``rst_fabric_n`` is low, as AHB-Lite
+       masters drive IDLE in reset.
+     - the interface, structural check (held registers unreset)
+   * - R3
+     - A read whose acknowledge is already on its way when ``rst_core_n``
+       falls can end with OKAY, against the interface's ERROR.
+     - medium
+     - The read data register has no reset, so such a read returns the
+       value read before the reset, whole. The interface gives the case and
+       its window.
+     - the interface, reset-phase bench run
+   * - R4
+     - A runt pulse on a raw reset pin, shorter than the synchronizers'
+       flops need, can clear one domain's synchronizer and not the other's,
+       which repeats or invents an access.
+     - medium
+     - Not changed by a metal-only stepping, since each raw pin feeds a
+       synchronizer in each domain. The interface and the integration notes
+       require each pulse to last at least the flops' minimum pulse width.
+     - the interface, the integration notes
+   * - R5
+     - The timing argument depends on the flush chain and on when a first
+       stage can resolve late, and a bench with transport delays cannot show
+       a first stage resolving late with its input far from the edge.
+     - low
+     - The plan gives the chain and the model: a capture comes one edge late
+       only when its input changes inside the aperture, which the bench's
+       swept delays reach at every edge.
+     - the plan, ``handshake_resolutions``
+   * - R6
+     - The argument assumes dF at most dR and dR under a core period, which
+       no timing report gives.
+     - low
+     - The gate-level run of each stepping measures both delays on the
+       slow-corner delays of its layout.
+     - gate-level reset run
+   * - R7
+     - Spare flops are left out of the scan chains, and scan leaves the
+       toggles in any state.
+     - low
+     - The plan says so, the chains keep their lengths and the shift check
+       runs through every chain, and the integration notes require both
+       resets after test mode.
+     - scan shift check of each stepping, the integration notes
+   * - R8
+     - The interface must give the new outcomes: an access cut by a fabric
+       reset may still be carried out, the core counts as in reset for one
+       more fabric cycle, and each direction takes one cycle more.
+     - low
+     - The interface has a section for the steppings.
+     - the interface
+   * - R9
+     - The cell count of the mask and the equivalence method were not
+       stated.
+     - low
+     - The plan lists the cells of each side, and each stepping's netlist is
+       proved equal to its patched RTL (``eco/b1.patch``, ``eco/c2.patch``).
+     - equivalence of each stepping
+
+Also found correct: the fault analysis of the released design, an access that
+the core copied is carried out whole under a fabric reset, the reset sets of
+every moved flop, both resets alone at every phase of an access (idle with
+both toggles at 1 and at 0, the copy cycle, the access cycle, the
+acknowledge, the wait state) for pulses of 0.1 to 50 ns, both resets together
+in either order, back-to-back accesses, long pulses, and the counts of new
+flops and moved reset pins.
+
+SC1 is fixed in B1, C2, D1 and E1 and stays open in A to E. CR1 stays in
+every revision with stall counters, since the core cannot know whether the
+master took the data.

@@ -905,7 +905,12 @@ Known limitations
   of hold slack. The cause was not proved, and no cause was added to the
   list. Trial T8 of reve-01, with the south pins under the west column, put
   the buffer at its pin but overflowed at global route, so the layout was not
-  changed.
+  changed. The cause of the long net is the pin script
+  (``flow/interface_pins.tcl``): it spreads 13 south pins, ``scan_in[5]``
+  among them, along the stretch of the south edge under band 0's code buffer,
+  which abuts that edge, so each of them runs round the macro. A base-layer
+  stepping of revision E could move those pins to the stretch under the west
+  column and the central channel, within reach of their logic.
 * The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
   (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.

@@ -1022,16 +1022,16 @@ placement can use (macros with their halos taken off, and 70% of the channels
 capped at 30%). The floorplan writes this table for every layout. At the
 chosen outline it reads:
 
-======  =====  ==========  ================  ===========  =======
+======  =====  ==========  ================  ============  =======
 Region  Cells  Area (um2)  Box (um)          Usable (um2)  Density
-======  =====  ==========  ================  ===========  =======
-remap   6,258  123,122     316.4 x 660.0     208,804      0.590
-lane 0  8,680  186,134     1,606.1 x 332.6   299,865      0.621
-lane 1  8,691  186,105     1,606.1 x 332.6   299,865      0.621
-lane 2  8,721  186,390     1,606.1 x 332.6   299,865      0.622
-lane 3  8,781  186,802     1,606.1 x 332.6   315,521      0.592
-free    2,992  66,013      rest of the core  271,686      0.243
-======  =====  ==========  ================  ===========  =======
+======  =====  ==========  ================  ============  =======
+remap   6,258  123,122     316.4 x 660.0     208,804       0.590
+lane 0  8,680  186,134     1,606.1 x 332.6   299,865       0.621
+lane 1  8,691  186,105     1,606.1 x 332.6   299,865       0.621
+lane 2  8,721  186,390     1,606.1 x 332.6   299,865       0.622
+lane 3  8,781  186,802     1,606.1 x 332.6   315,521       0.592
+free    2,992  66,013      rest of the core  271,686       0.243
+======  =====  ==========  ================  ============  =======
 
 Revision A's lanes stood at about 0.48, so the lanes lose a quarter of their
 room and the placement density goes from 0.62 to 0.68 to give the repairs
@@ -1164,3 +1164,223 @@ Budgets of revision E
    * - Output rate, ``workload`` run
      - 31.9 pixels a cycle
      - 32.0 (reve-02)
+
+Steppings B1, C2, D1 and E1
+===========================
+
+The steppings fix a reset-domain crossing in the register handshake (SC1 in
+the design review) in every chip line: B1 on revision B, C2 on revision C1,
+D1 on revision D and E1 on revision E. Each keeps its start's ports, pins,
+outline, clock tree and limits. B1 adds a few cells to B's routed database,
+as B did to A, because B has no spare cells. C2, D1 and E1 change only the
+metal layers and use revision C's spare cells. Revisions A to E stay as
+released.
+
+The fault
+---------
+
+In every released revision the core end of the handshake (the request
+synchronizer, ``request_seen``, ``access`` and ``acknowledge``) is cleared by
+``core_handshake_rst_n``, the AND of the core reset and the fabric reset seen
+in the core. That reset asserts at any time in a ``clk_core`` cycle, while the
+core registers that ``access`` writes keep their clock and are cleared by the
+core reset alone. A fabric reset that falls within about 1 ns before the edge
+that carries out an access reaches some bits of the written register in time
+and not others, so a write (and in C1, D and E a read of ``STALL_COUNT_k``,
+which clears it) can leave a value that is neither old nor new, for example
+0x0110 left as 0x0010. The fabric end has the same fault the other way: the
+acknowledge synchronizer and ``acknowledge_seen`` are cleared by
+``stream_rst_n``, which holds the core reset, at different instants, so
+``acknowledged`` can pulse and end a read with OKAY and stale data.
+
+The rule
+--------
+
+We check every revision against one rule, on sets of resets. A register's
+set is the raw resets that can clear it asynchronously, through any reset
+synchronizer. A register may feed only registers whose set holds its own,
+where clock-gate enables and unreset registers count as registers with an
+empty set. The exceptions are the first stage of a synchronizer and a macro
+whose contents every reset of the set declares lost. So the other domain's
+reset reaches a handshake only synchronously. The structural check
+(``scripts/reset_crossings.py``) applies the rule to a netlist and prints
+every flagged edge against the list of accepted members in
+``constraints/reset_members.tsv``, each with its class and reason.
+
+Moving ``access`` alone onto the core reset is not enough (X-1). Its input
+``request_new`` and the copy gate's enable come from the request synchronizer
+and ``request_seen``, which the fabric reset would still clear at any time.
+
+The new handshake
+-----------------
+
+Core end (register file):
+
+* The request synchronizer gets a third stage. The three stages,
+  ``request_seen`` and ``access`` are cleared by the core reset alone.
+* The fabric reset reaches them through the core's synchronous ``flush``,
+  which one flop delays (``flush_delay``). The mask is
+  ``flush | flush_delay``.
+* While the mask is high, ``request_new`` is masked for both ``access`` and
+  the copy gate, ``acknowledge`` is cleared, and ``request_seen`` follows the
+  synchronizer, so that the toggle that the fabric reset clears is absorbed.
+  An access that the core copied before the mask is carried out whole in the
+  next cycle.
+* ``acknowledge`` stays on ``core_handshake_rst_n``. It feeds only itself and
+  the first stage of the fabric's synchronizer, so the rule holds, and a
+  fabric reset clears it at once, before the fabric side can leave reset and
+  sample it.
+
+Fabric end (AHB slave):
+
+* The acknowledge synchronizer gets a third stage. The three stages and
+  ``acknowledge_seen`` are cleared by the fabric reset alone.
+* The core reset enters through ``core_in_reset``, which one flop delays
+  (``core_in_reset_delay``). Their OR, ``core_in_reset_held``, replaces
+  ``core_in_reset`` in the slave: in the address decode, in
+  ``FABRIC_STATUS`` and in the wait state.
+* ``core_in_reset_held`` takes priority over ``acknowledged``, so an access
+  still waiting when the core reset is seen ends with ERROR.
+* ``request_flag`` and ``core_started`` stay on ``stream_rst_n``. The core
+  reset must clear the request toggle together with the core's
+  ``request_seen``, or the core would invent an access after its reset, and
+  they feed only themselves and the first stage of the core's synchronizer.
+
+The third stages cost one cycle each way, so a core-register access takes
+one or two more fabric cycles (the interface gives the counts).
+
+Why the mask leads the toggle
+-----------------------------
+
+Take a fabric reset whose pin falls at t0 and rises at tr, and number the core
+edges. A first stage resolves to the old or the new value only when its input
+changes within its aperture before the edge, so a capture comes one edge late
+only then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Event
+     - Core edge
+   * - ``flush`` first stage captures the fall (a)
+     - first edge after t0 + dF, or one later
+   * - core reset synchronizer captures the release (b)
+     - first edge after tr + dF, or one later
+   * - mask high
+     - after edge a + 1 through edge b + 3
+   * - request first stage captures the cleared toggle (c)
+     - first edge after t0 + dR, or one later
+   * - ``request_new`` shows the cleared toggle
+     - after edge c + 2, sampled at edge c + 3
+
+dF is the delay from the pin to the flush synchronizer's input and to the
+core's reset synchronizer, and dR the delay to the request synchronizer's
+input, through the fabric reset tree and ``request_flag``. ``request_new`` is
+sampled against the mask of the edge before, so the toggle is absorbed when
+a + 2 <= c + 3 <= b + 4.
+
+* a <= c + 1 holds when dF is at most dR. dR holds the fabric reset tree and
+  a flop's clock-to-output on top of dF's path, and the gate-level run of
+  each stepping measures both.
+* c <= b + 1 holds for a pulse of any length when dR is shorter than a core
+  period less the aperture, since c is then at most the first edge after t0
+  plus one, and b at least the first edge after t0.
+
+The first request that the fabric can send after its own release leaves
+``request_flag`` at the fourth fabric edge after the pin rises, 30 ns or more
+after tr. With dF under 2 ns that is at least four core edges after the
+release reaches the core, one edge more than the mask needs to have ended
+(margin about one core period at 7.0 ns and at 6.25 ns). A second delay flop
+would shorten that margin by a period and gain nothing, since a late capture
+needs an input change inside the aperture.
+
+The fabric side is the same with fabric edges, ``core_in_reset`` for the
+flush and the acknowledge toggle, cleared by the core reset, for the request
+toggle. There the danger after the held window is a new access, which can
+take the cleared toggle for its own acknowledge. The new access is taken at
+the fourth fabric edge after b' at the earliest, and the cleared toggle is
+sampled by edge c' + 3 <= b' + 4, so it is absorbed first.
+
+The bench case ``handshake_resolutions`` runs the register path's RTL with
+both clocks, both resets and transport delays on the asynchronous paths, and
+sweeps the fall, the pulse length and the skews, so that every first stage is
+seen to capture a change both at an edge and one edge later. Its figures are
+in the steppings' run records.
+
+Assumptions
+-----------
+
+These hold outside the block and are stated in the interface and the
+integration notes:
+
+* The master starts no core-register transfer while ``rst_fabric_n`` is low,
+  as AHB-Lite masters drive IDLE in reset. A request already sent may still be
+  copied for up to three core cycles after the fall, from the held address,
+  direction and data, which have no reset and load only on a new transfer.
+* Each raw reset pulse is at least as long as the reset synchronizers' flops
+  need to clear (their minimum pulse width), so that both domains see it. A
+  shorter runt pulse can reach one domain's synchronizer and not the other's.
+* After test mode, both resets are applied before functional use, because
+  scan leaves the two toggles in any state.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Side
+     - Cells
+     - Connections
+   * - Core
+     - 2 flops, 1 NOR2, 2 AND2
+     - third request stage, ``flush_delay``, the mask, the masked
+       ``request_new`` (to ``access`` and the copy gate) and the cleared
+       ``acknowledge``
+   * - Fabric
+     - 2 flops, 1 NOR2, 1 inverter, 1 AND2
+     - third acknowledge stage, ``core_in_reset_delay``,
+       ``core_in_reset_held`` and its complement, the masked
+       ``acknowledged``
+   * - Reset pins
+     - none
+     - seven flops move from a combined reset net to their own domain's
+       reset net
+
+B1 adds these cells next to their pins and legalizes them with every start
+cell locked. C2, D1 and E1 take the nearest spares of revision C's clusters
+(``registers`` and ``steering`` and their neighbours in the west column),
+each chosen by its distance to its pins in the start database. The spare
+flops are scan flops left out of the chains, with their scan inputs tied, so
+the chains keep their lengths. The four new flops join ``clk_core`` or
+``clk_fabric``, so each is listed among the frozen exceptions, and each joins
+the leaf that moves the start's sinks least.
+
+Budgets
+-------
+
+Only the handshake's cells and the reset nets change. Each start's worst
+setup path stays where it was (B +0.249 ns, C1 +0.039 ns, D +0.048 ns, E
++0.202 ns in lane 3's run editor). The new paths are a flop and one or two
+gates inside the west column, with several ns of slack. The run editors'
+remap paths beside the register file are compared before and after, with the
+changed nets routed and every other net held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Every stepping
+   * - Setup, hold, transition
+     - the start's limits: 7.0 ns (D1 6.25 ns), 60 ps hold uncertainty, 0.9 ns
+   * - Start clock sinks
+     - each within 1 ps of its start arrival
+   * - Instances added or moved
+     - at most 3% (B1), none added or moved (C2, D1, E1)
+   * - Hold buffers
+     - under 8% of cell area
+   * - Recovery and removal of the moved reset pins
+     - timed from their own reset synchronizer
