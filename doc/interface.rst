@@ -642,8 +642,8 @@ every counter in both revisions, so the counts are lost then anyway.
 In revision C a fabric reset in a read's wait states changes no counter, and
 a core reset clears them as above.
 
-A second hazard holds in every revision with core registers that an access
-changes. ``rst_fabric_n`` clears the core's access strobe at once, while the
+A second hazard holds in revisions A to E, in every core register that an
+access changes. ``rst_fabric_n`` clears the core's access strobe at once, while the
 registers keep their clock, so a fabric reset that falls within about 1 ns
 before the core edge that carries out an access can reach some bits of the
 register in time and not others. A write, or in revision C1 a read of
@@ -653,6 +653,76 @@ case and a metal fix (the strobe cleared by the core reset alone), which is
 not made because it would change what a fabric reset does to every core
 register. Software must rewrite any register it was writing when a fabric
 reset came, and in revision C1 take the stall counts of such a read as lost.
+
+Steppings B1, C2, D1 and E1
+---------------------------
+
+The steppings take each domain's reset into the other's end of the register
+handshake only synchronously, and so remove the second hazard above. Every
+other rule of this section holds, with these outcomes for a core-register
+access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during a core-register access
+     - The master sees
+     - The register afterwards
+   * - ``rst_fabric_n`` falls before the core has copied the request
+     - OKAY at the first rising edge of ``clk_fabric`` after the fall, with
+       the earlier ``HRDATA``
+     - unchanged
+   * - ``rst_fabric_n`` falls after the core has copied the request, or with
+       the request toggle already in the second stage of the core's
+       synchronizer
+     - as above
+     - the access carried out whole: a write takes effect, a read of
+       ``STALL_COUNT_k`` clears the counter, whose count is lost
+   * - ``rst_core_n`` falls while the acknowledge has not yet reached the
+       slave's synchronizer
+     - ERROR
+     - 0, as every core register
+   * - ``rst_core_n`` falls within two fabric cycles before the slave would
+       take the acknowledge
+     - ERROR, or OKAY with the value that the core read before the reset,
+       whole
+     - 0, as every core register
+   * - The address phase comes while the fabric side counts the core as in
+       reset
+     - ERROR, nothing carried out
+     - 0, as every core register
+
+A fabric reset never leaves a register neither old nor new, and never
+repeats or invents an access, at any phase and for any pulse length. The
+core takes no new request for one core cycle after the flush ends, which is
+over well before the first request that the fabric can send after its own
+release reaches it.
+
+The fabric side counts the core as in reset one fabric cycle longer than in
+A to E, so ``FABRIC_STATUS.CORE_IN_RESET`` falls one cycle later, and a
+core-register access whose address phase comes before it has fallen still
+ends with ERROR. Each synchronizer of the handshake has a third stage, so a
+core-register access has 7 or 8 wait states at 7.0 ns and at 6.25 ns, by the
+phase of the clocks.
+
+Three conditions hold outside the block:
+
+* The master starts no core-register transfer while ``rst_fabric_n`` is low,
+  as AHB-Lite masters drive IDLE in reset. A request already sent can still
+  be copied for up to three core cycles after the fall, from the address and
+  data that the slave holds.
+* Each reset pulse lasts at least as long as the reset synchronizers' flops
+  need to clear. A shorter runt pulse can reach one domain and not the other.
+* After test mode both resets are applied before functional use, because
+  scan leaves the handshake's toggles in any state.
+
+One reset-domain crossing stays in every revision, steppings included. A
+core reset that falls within about 1 ns before a ``clk_fabric`` edge at which
+the stream steering counts discarded words can leave ``ALIGN_DISCARDS`` or
+``OVERLONG_DISCARDS`` at a count that is neither the old one nor the old one
+plus the discards. The stream and the pixels are not affected. Software must
+take the discard counts read after a core reset as approximate, or clear them
+after the core reset.
 
 Revision D at 160 MHz
 =====================
@@ -716,6 +786,14 @@ has six:
      - 6.25 ns
      - 5 or 6, by the phase of the clocks
      - 7 or 8 fabric cycles
+   * - B1, C2, E1
+     - 7.0 ns
+     - 7 or 8, by the phase of the clocks
+     - 9 or 10 fabric cycles
+   * - D1
+     - 6.25 ns
+     - 7 or 8, by the phase of the clocks
+     - 9 or 10 fabric cycles
 
 The core period is 5/8 of the fabric period, so the phase of the two clocks
 repeats every 50 ns where the clocks keep their nominal periods. The clocks
