@@ -27,6 +27,7 @@ include flow/revision_e.mk
 include eco/d_bench.mk
 include flow/reset_crossings.mk
 include eco/b1_source.mk
+include eco/b1.mk
 include eco/c2_source.mk
 include tools/reset_phases.mk
 
