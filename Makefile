@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-e ci-early signoff signoff-a signoff-b signoff-c signoff-d clean
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-e ci-steppings ci-early signoff signoff-a signoff-b signoff-c signoff-d signoff-b1 signoff-c2 signoff-d1 signoff-e1 stepping-sinks clean
 
 all: place
 
@@ -29,7 +29,9 @@ include flow/reset_crossings.mk
 include eco/b1_source.mk
 include eco/b1.mk
 include eco/c2_source.mk
+include eco/steppings.mk
 include tools/reset_phases.mk
+include tools/handshake_resolutions.mk
 
 # Test inputs
 cases:
@@ -43,7 +45,7 @@ bench:
 	signoff run $(LIMITS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # What CI runs on every landing
-ci: model-test ci-signoff ci-c ci-d ci-e ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv
+ci: model-test ci-signoff ci-c ci-d ci-e ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv ci-steppings
 
 # Revision D: lock, design and its bench at 6.25 / 10.0 ns, the locked bench
 # unchanged, and its flow through global placement with the early check
@@ -57,6 +59,13 @@ ci-e: $(REVISION_E_SOURCE)/applied
 	signoff run signoff/$(DESIGN)_e.toml --only lock,design --out $(BUILD)/signoff/ci_e
 	$(MAKE) revision-e-ci-flow
 	signoff run signoff/$(DESIGN)_e.toml --early $(REVISION_E)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_e
+
+# Steppings B1, C2, D1 and E1: lock, design and each testbench with its
+# reset_phases run, and the reset-crossing check on netlists that CI makes,
+# revision A's failing on its handshake ends and B1's passing
+ci-steppings: ci-flow
+	$(MAKE) bench-b1 bench-c2 bench-d1 bench-e1
+	$(MAKE) reset-crossings-ci reset-crossings-tests reset-crossings-stepping-ci
 
 ci-signoff:
 	signoff run $(LIMITS) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
@@ -73,10 +82,31 @@ ci-early: ci-flow
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 REVISION_A_SIGNOFF = $(BUILD)/signoff/revision_a
-signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d signoff-e
+signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d signoff-e signoff-b1 signoff-c2 signoff-d1 signoff-e1
 	$(MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
 	$(MAKE) sink-compare-c1 sink-compare-c1-tests
-	$(MAKE) sink-compare sink-compare-tests
+	$(MAKE) reset-crossings-released reset-crossings-steppings reset-crossings-tests
+	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests
+
+# Steppings B1, C2, D1 and E1: each layout from its start's routed database,
+# its own checks with their failing cases, equivalence with its patched RTL,
+# and the sign-off command. The clock sinks of each start are compared with
+# the stepping's on sign-off's extraction afterwards, within 1 ps, a target
+# that every stepping misses (signoff/pending).
+signoff-b1: revision-b1-layout revision-b1-checks revision-b1-check-tests revision-b1-equiv revision-b1-equiv-test \
+		revision-b1-sink-test bench-b1-start
+	signoff run $(REVISION_B1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/revision_b1
+define stepping_signoff
+signoff-$(1): revision-$(1)-layout revision-$(1)-checks revision-$(1)-check-tests revision-$(1)-equiv revision-$(1)-equiv-test
+	signoff run signoff/$(DESIGN)_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/revision_$(1)
+endef
+$(foreach stepping,c2 d1 e1,$(eval $(call stepping_signoff,$(stepping))))
+signoff-c2: bench-c2-start
+signoff-d1: bench-d1-start
+
+stepping-sinks:
+	$(MAKE) revision-b1-sinks REVISION_B1_SIGNOFF_PARTIAL=$(BUILD)/signoff/revision_b1
+	$(MAKE) revision-c2-sinks-signoff revision-d1-sinks-signoff revision-e1-sinks-signoff STEPPING_SINK_SIGNOFF=signoff
 
 signoff-a: layout layout-check-tests floorplan-check-tests xcheck equiv
 	while IFS= read -r line; do grep -qxF -- "$$line" $(LIMITS) \

@@ -746,9 +746,9 @@ own, and found R1 to R9. Severity is graded as for revision D.
        delay flop in the mask (an earlier draft) the first request from the
        fabric cleared the mask by about 1 ns.
      - medium
-     - One delay flop on each side. The first request leaves the fabric 30
-       ns or more after the pin rises, one core edge after the mask has ended
-       when dF is under 2 ns. The plan derives the margin.
+     - One delay flop on each side. The first request's toggle shows in the
+       core 44 ns or more after the pin rises, and the mask has ended by 35 ns
+       plus dF (31.25 ns plus dF in D1). The plan derives the margin.
      - the plan, reset-phase bench run (access in the first cycle after
        release), gate-level reset run (dF measured)
    * - R2

@@ -1253,60 +1253,111 @@ Why the mask leads the toggle
 -----------------------------
 
 Take a fabric reset whose pin falls at t0 and rises at tr, and number the core
-edges. A first stage resolves to the old or the new value only when its input
-changes within its aperture before the edge, so a capture comes one edge late
-only then.
+edges. The pin reaches the flush synchronizer and ``u_fabric_reset_in_core``
+after a delay dF. It reaches the request synchronizer after dR, through the
+fabric reset tree, the clear of ``request_flag`` and the toggle's wire. A first
+stage takes a change at the first edge after it. When the change comes inside
+the flop's resolution window it may take it one edge later, which is the same
+as a change a few picoseconds later, so the edges below are "first edge after"
+a time that is known to within that window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 55 45
 
    * - Event
      - Core edge
-   * - ``flush`` first stage captures the fall (a)
-     - first edge after t0 + dF, or one later
-   * - core reset synchronizer captures the release (b)
-     - first edge after tr + dF, or one later
-   * - mask high
-     - after edge a + 1 through edge b + 3
-   * - request first stage captures the cleared toggle (c)
-     - first edge after t0 + dR, or one later
+   * - the flush synchronizer captures the fall (a)
+     - first edge after t0 + dF
+   * - ``u_fabric_reset_in_core`` captures the release (b)
+     - first edge after tr + dF, so b is a or later
+   * - ``flush`` high
+     - from edge a + 1 to edge b + 3
+   * - mask (``flush | flush_delay``) high
+     - in the cycles after edges a + 1 to b + 3
+   * - the request synchronizer captures the cleared toggle (c)
+     - first edge after t0 + dR
    * - ``request_new`` shows the cleared toggle
-     - after edge c + 2, sampled at edge c + 3
+     - in the cycle after edge c + 2
 
-dF is the delay from the pin to the flush synchronizer's input and to the
-core's reset synchronizer, and dR the delay to the request synchronizer's
-input, through the fabric reset tree and ``request_flag``. ``request_new`` is
-sampled against the mask of the edge before, so the toggle is absorbed when
-a + 2 <= c + 3 <= b + 4.
+The mask must be high in that cycle, so a + 1 <= c + 2 <= b + 3, which is
+a - 1 <= c <= b + 1. While dR and dF differ by less than a core period, c is
+a - 1, a or a + 1, and b is never earlier than a, so both bounds hold for every
+resolution and every pulse length. They hold with no cycle to spare at either
+end. A toggle path shorter than the flush path (c = a - 1) shows in the mask's
+first cycle. The shortest pulse, released before the edge that captures its
+fall (b = a), with the toggle one edge late (c = a + 1), shows in the mask's
+last cycle. Without the third request stage the first case shows one cycle
+before the mask, and without ``flush_delay`` the second shows one cycle after
+it. The window only fails when dR exceeds dF by more than a core period plus
+the pulse. In the bench's margin sweep B1 first fails with the toggle path
+1.25 periods longer than the flush path (8.75 ns, and 12.5 ns for the
+acknowledge on the fabric side), while a second delay flop on each side holds
+up to two periods and fails at 2.5.
 
-* a <= c + 1 holds when dF is at most dR. dR holds the fabric reset tree and
-  a flop's clock-to-output on top of dF's path, and the gate-level run of
-  each stepping measures both.
-* c <= b + 1 holds for a pulse of any length when dR is shorter than a core
-  period less the aperture, since c is then at most the first edge after t0
-  plus one, and b at least the first edge after t0.
+The fabric side is the same on fabric edges. ``core_in_reset`` takes the place
+of ``flush``, ``core_in_reset_held`` that of the mask, and the acknowledge
+toggle, which the core reset clears through ``core_handshake_rst_n``, that of
+the request toggle.
 
-The first request that the fabric can send after its own release leaves
-``request_flag`` at the fourth fabric edge after the pin rises, 30 ns or more
-after tr. With dF under 2 ns that is at least four core edges after the
-release reaches the core, one edge more than the mask needs to have ended
-(margin about one core period at 7.0 ns and at 6.25 ns). A second delay flop
-would shorten that margin by a period and gain nothing, since a late capture
-needs an input change inside the aperture.
-
-The fabric side is the same with fabric edges, ``core_in_reset`` for the
-flush and the acknowledge toggle, cleared by the core reset, for the request
-toggle. There the danger after the held window is a new access, which can
-take the cleared toggle for its own acknowledge. The new access is taken at
-the fourth fabric edge after b' at the earliest, and the cleared toggle is
-sampled by edge c' + 3 <= b' + 4, so it is absorbed first.
+A request sent after a fabric reset is never masked by mistake. The slave
+takes the first access at the first edge after its own release and toggles
+the request at the edge after that, at least 30 ns after the pin rises. The
+toggle therefore shows in the core at least 44 ns after the rise (42.5 ns in
+D1), while the mask has ended within five core edges of tr + dF (35 ns + dF,
+or 31.25 ns + dF in D1).
 
 The bench case ``handshake_resolutions`` runs the register path's RTL with
-both clocks, both resets and transport delays on the asynchronous paths, and
-sweeps the fall, the pulse length and the skews, so that every first stage is
-seen to capture a change both at an edge and one edge later. Its figures are
-in the steppings' run records.
+both clocks and delays on every asynchronous path. It sweeps the fall across a
+whole access (idle with both toggles at 1, the request crossing, the copy
+cycle, the access cycle and the acknowledge) in 50 ps steps with points on
+both sides of every edge crossing, pulse lengths from 0.1 ns to 40 ns, four
+clock phases and each path delay across a whole period. Every case compares
+the core registers and both handshake ends with a model, and makes an access
+in the first cycle after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 14 14 26
+
+   * - RTL and core period
+     - Cases
+     - Faulty
+     - c - a
+     - b - a
+     - Cycles to spare
+   * - B1, 7.0 ns
+     - 3,945,707
+     - 0
+     - -1 to 1
+     - 0 to 6
+     - 0 (c = a - 1, and c = a + 1 with b = a)
+   * - C2 and E1, 7.0 ns
+     - 3,945,707
+     - 0
+     - -1 to 1
+     - 0 to 6
+     - 0, as in B1
+   * - D1, 6.25 ns
+     - 3,976,092
+     - 0
+     - -1 to 1
+     - 0 to 7
+     - 0, as in B1
+   * - A and C1 as released (5% sample)
+     - 197,286 each
+     - 4,316 each
+     -
+     -
+     - half-done access after a fabric reset, OKAY with stale data after a
+       core reset
+   * - B1 without ``flush_delay`` and ``core_in_reset_delay`` (5% sample)
+     - 197,286
+     - 8,526
+     -
+     -
+     - the toggle shows one cycle after the mask, with invented and repeated
+       accesses
 
 Assumptions
 -----------

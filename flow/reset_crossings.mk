@@ -10,7 +10,7 @@ RESET_CROSSINGS_CHECK = python3 $(RESET_CROSSINGS_SCRIPT) \
 	--reset rst_core_n=core --reset rst_fabric_n=fabric --constant test_mode=0 --constant scan_en=0 \
 	--members $(RESET_MEMBERS)
 
-.PHONY: reset-crossings reset-crossings-released reset-crossings-ci reset-crossings-tests
+.PHONY: reset-crossings reset-crossings-released reset-crossings-ci reset-crossings-tests reset-crossings-steppings reset-crossings-stepping-ci
 
 # Any netlist: make reset-crossings RESET_NETLIST=FILE passes only if every
 # flagged edge is an accepted member. RESET_EXPECT=$(RESET_HANDSHAKE_ENDS)
@@ -86,3 +86,21 @@ reset-crossings-tests: $(RESET_CROSSINGS_INPUTS)
 	! $(RESET_CROSSINGS_CHECK) $(RESET_CASES)/combined_reset.v --expect-failure $(RESET_HANDSHAKE_ENDS) \
 		> $(RESET_TESTS)/combined_reset_expected.log
 	grep 'MISSING: no unaccepted edge matches u_ahb_slave.acknowledge_seen' $(RESET_TESTS)/combined_reset_expected.log
+
+# Steppings: each final netlist must pass, every flagged edge an accepted member
+RESET_STEPPINGS = b1 c2 d1 e1
+reset-crossings-steppings: $(RESET_CROSSINGS_INPUTS)
+	mkdir -p $(RESET_CROSSINGS)
+	for name in $(RESET_STEPPINGS); do \
+		netlist=$(BUILD)/revision_$$name/final/$(DESIGN).v; report=$(RESET_CROSSINGS)/stepping_$$name; \
+		test -f $$netlist || { echo "stepping $$name: $$netlist is missing"; exit 1; }; \
+		$(RESET_CROSSINGS_CHECK) $$netlist --edges $$report.tsv > $$report.txt || { cat $$report.txt; exit 1; }; \
+		echo "stepping $$name: $$(tail -1 $$report.txt)"; \
+	done
+
+# CI: the synthesis of stepping B1's RTL, which must pass where A's fails
+reset-crossings-stepping-ci: $(BUILD)/revision_b1/synth/$(DESIGN).v $(RESET_CROSSINGS_INPUTS)
+	mkdir -p $(RESET_CROSSINGS)
+	$(RESET_CROSSINGS_CHECK) $< --edges $(RESET_CROSSINGS)/ci_b1.tsv > $(RESET_CROSSINGS)/ci_b1.txt \
+		|| { cat $(RESET_CROSSINGS)/ci_b1.txt; exit 1; }
+	echo "stepping B1, synthesized: $$(tail -1 $(RESET_CROSSINGS)/ci_b1.txt)"
