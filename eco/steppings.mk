@@ -201,7 +201,7 @@ revision-$(1)-sinks-signoff:
 	rm -rf $(BUILD)/revision_$(1)/sinks_signoff
 	mkdir -p $(BUILD)/revision_$(1)/sinks_signoff
 	$(call stepping_clock_report,$(1),$(BUILD)/revision_$(1)/sinks_signoff/start,$(STEPPING_START_$(1))/$(DESIGN),$(STEPPING_SIGNOFF_START_$(1)))
-	$(call stepping_clock_report,$(1),$(BUILD)/revision_$(1)/sinks_signoff/final,$(BUILD)/revision_$(1)/final/$(DESIGN),$(BUILD)/revision_$(1)/signoff_partial)
+	$(call stepping_clock_report,$(1),$(BUILD)/revision_$(1)/sinks_signoff/final,$(BUILD)/revision_$(1)/final/$(DESIGN),$$(if $$(filter signoff,$$(STEPPING_SINK_SIGNOFF)),$(BUILD)/signoff/revision_$(1),$(BUILD)/revision_$(1)/signoff_partial))
 	python3 scripts/sink_compare.py $(BUILD)/revision_$(1)/sinks_signoff/start $(BUILD)/revision_$(1)/sinks_signoff/final \
 		--tolerance $(STEPPING_SINK_TOLERANCE) > $(BUILD)/revision_$(1)/sinks_signoff/sink_compare.txt \
 		|| { grep -v '^FAIL, ' $(BUILD)/revision_$(1)/sinks_signoff/sink_compare.txt; exit 1; }
