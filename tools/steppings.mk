@@ -19,9 +19,8 @@ endef
 
 define stepping_equiv
 # Synthesis of the patched RTL by the start revision's script, defines and
-# constraints. The patched copy is read and never named as a prerequisite,
-# so that no target here sets off the rules that make it.
-$(BUILD)/revision_$(1)/synth/$(DESIGN).v: $(wildcard $(STEPPING_SOURCE)/rtl/*.v) tools/synth.tcl tools/steppings.mk
+# constraints
+$(BUILD)/revision_$(1)/synth/$(DESIGN).v: $(STEPPING_SOURCE)/applied tools/synth.tcl tools/steppings.mk
 	test -f $(STEPPING_SOURCE)/applied || { echo "no patched RTL in $(STEPPING_SOURCE)"; exit 1; }
 	rm -rf $$(@D)/stages $$(@D)/rtl
 	mkdir -p $$(@D)/rtl
