@@ -62,7 +62,8 @@ define stepping_rules
 revision-$(1)-layout: $(BUILD)/revision_$(1)/final/$(DESIGN).gds $(BUILD)/revision_$(1)/final/timing.pass
 
 # Clock nets that each spare flop can join, with the estimated arrival change
-$(BUILD)/revision_$(1)/clock/leaf_choice.tsv: flow/clock_leaves.tcl scripts/leaf_choice.py scripts/leaf_budget.py
+$(BUILD)/revision_$(1)/clock/leaf_choice.tsv: $(STEPPING_START_$(1))/$(DESIGN).def $(STEPPING_START_$(1))/$(DESIGN).gds \
+		flow/clock_leaves.tcl scripts/leaf_choice.py scripts/leaf_budget.py
 	$(call stepping_start_check,$(1))
 	mkdir -p $$(@D)
 	LEAVES_DB=$(STEPPING_START_$(1))/$(DESIGN).odb LEAVES_OUT=$$(@D)/leaves.tsv $(PNR) flow/clock_leaves.tcl \
