@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-e ci-steppings ci-early signoff signoff-a signoff-b signoff-c signoff-d signoff-b1 signoff-c2 signoff-d1 signoff-e1 stepping-sinks clean
+.PHONY: all cases model-test bench xcheck ci ci-signoff ci-d ci-e ci-steppings ci-early signoff signoff-a signoff-b signoff-c signoff-d signoff-b1 signoff-c2 signoff-d1 signoff-e1 stepping-sinks stepping-sinks-b1 clean
 
 all: place
 
@@ -94,7 +94,7 @@ signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d signoff-e signoff-b1
 # the stepping's on sign-off's extraction afterwards, within 1 ps, a target
 # that every stepping misses (signoff/pending).
 signoff-b1: revision-b1-layout revision-b1-checks revision-b1-check-tests revision-b1-equiv revision-b1-equiv-test \
-		revision-b1-sink-test bench-b1-start
+		bench-b1-start
 	signoff run $(REVISION_B1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/revision_b1
 define stepping_signoff
 signoff-$(1): revision-$(1)-layout revision-$(1)-checks revision-$(1)-check-tests revision-$(1)-equiv revision-$(1)-equiv-test
@@ -104,9 +104,15 @@ $(foreach stepping,c2 d1 e1,$(eval $(call stepping_signoff,$(stepping))))
 signoff-c2: bench-c2-start
 signoff-d1: bench-d1-start
 
-stepping-sinks:
-	$(MAKE) revision-b1-sinks REVISION_B1_SIGNOFF_PARTIAL=$(BUILD)/signoff/revision_b1
-	$(MAKE) revision-c2-sinks-signoff revision-d1-sinks-signoff revision-e1-sinks-signoff STEPPING_SINK_SIGNOFF=signoff
+# Each comparison runs, and the failing case of B1's after it, even where
+# the comparison misses
+stepping-sinks: stepping-sinks-b1 stepping-sinks-c2 stepping-sinks-d1 stepping-sinks-e1
+stepping-sinks-b1:
+	$(MAKE) revision-b1-sinks REVISION_B1_SIGNOFF_PARTIAL=$(BUILD)/signoff/revision_b1 \
+		|| { $(MAKE) revision-b1-sink-test; exit 1; }
+	$(MAKE) revision-b1-sink-test
+stepping-sinks-%:
+	$(MAKE) revision-$*-sinks-signoff STEPPING_SINK_SIGNOFF=signoff
 
 signoff-a: layout layout-check-tests floorplan-check-tests xcheck equiv
 	while IFS= read -r line; do grep -qxF -- "$$line" $(LIMITS) \
