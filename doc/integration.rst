@@ -414,3 +414,34 @@ feed points on revision E's straps. The static drop of the block's own grid,
 with those feed points, is 0.128% on VDD and 0.151% on VSS (1.81 mV) at 39.3
 mW (reve-02 sign-off), within the 2% per supply. The top's own drop comes on
 top of it.
+
+Steppings B1, C2, D1 and E1
+===========================
+
+Each stepping takes its start's place unchanged: B1 that of revision B, C2
+that of C1, D1 that of D and E1 that of E. The outline, pins, pin order,
+ports, grid, feed points and clock tree of the start stay, and so do its
+clocks and port budgets, so the top needs no change of floorplan or
+constraints. The steppings differ from their starts only inside the
+register handshake (the plan, "Steppings B1, C2, D1 and E1"):
+
+* Each synchronizer of the handshake has a third stage, so a core-register
+  access has 7 or 8 wait states at both core clocks (the interface,
+  "Register access"). A master that waits on ``HREADYOUT``, as AHB-Lite
+  requires, needs no change.
+* ``FABRIC_STATUS.CORE_IN_RESET`` stays high one fabric cycle longer after a
+  core reset.
+* Four new flops join the clock tree, two on ``clk_core`` and two on
+  ``clk_fabric`` (in B1 each pair through a tap and a buffer of its own).
+  They move some sinks of the start's tree by more than the
+  1 ps that the steppings aimed at, as each run record gives, so the top
+  balances to the stepping's own clock report.
+
+The top must keep three conditions that the handshake relies on:
+
+* The AHB master starts no core-register transfer while ``rst_fabric_n`` is
+  low. AHB-Lite masters drive IDLE in reset, so a master on the same reset
+  keeps it.
+* Each raw reset pulse lasts at least the minimum pulse width of the reset
+  synchronizers' flops, so that both domains see it.
+* Both resets are applied after test mode, before functional use.
