@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include tools/xcheck.mk
+include flow/reset_timing.mk
 include flow/flow.mk
 include flow/signoff_reports.mk
 include flow/handoff.mk
