@@ -85,6 +85,67 @@ care_area_decompressor_b,setup_slack_ns,0.248567
 care_area_decompressor_b,synth_cells,43698
 care_area_decompressor_b,timed_endpoints,44790
 care_area_decompressor_b,wire_length_um,3.76489e+06
+care_area_decompressor_b1,bench_ahb_core_wait_states,8
+care_area_decompressor_b1,bench_beat_cycles,8192
+care_area_decompressor_b1,bench_beats,8192
+care_area_decompressor_b1,bench_cycles,8441
+care_area_decompressor_b1,bench_drained_samples,5
+care_area_decompressor_b1,bench_error_count_0,7
+care_area_decompressor_b1,bench_error_count_1,4
+care_area_decompressor_b1,bench_error_count_2,6
+care_area_decompressor_b1,bench_error_count_3,1
+care_area_decompressor_b1,bench_first_access_after_reset_error,1
+care_area_decompressor_b1,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_b1,bench_flushed_beats,0
+care_area_decompressor_b1,bench_latency_max,6
+care_area_decompressor_b1,bench_latency_row0,6
+care_area_decompressor_b1,bench_latency_row1,6
+care_area_decompressor_b1,bench_latency_row2,6
+care_area_decompressor_b1,bench_latency_row3,6
+care_area_decompressor_b1,bench_latency_row4,6
+care_area_decompressor_b1,bench_latency_row5,6
+care_area_decompressor_b1,bench_latency_row6,6
+care_area_decompressor_b1,bench_overlong_discards,44
+care_area_decompressor_b1,bench_pixels_per_cycle,32
+care_area_decompressor_b1,bench_reset_phases_access_ns,90
+care_area_decompressor_b1,bench_reset_phases_copy_cycle_ns,29.8
+care_area_decompressor_b1,bench_reset_phases_core_access,4
+care_area_decompressor_b1,bench_reset_phases_core_acknowledge,22
+care_area_decompressor_b1,bench_reset_phases_core_copy,4
+care_area_decompressor_b1,bench_reset_phases_core_idle,8
+care_area_decompressor_b1,bench_reset_phases_core_okay_after_acknowledge,14
+care_area_decompressor_b1,bench_reset_phases_core_request,14
+care_area_decompressor_b1,bench_reset_phases_fabric_access,4
+care_area_decompressor_b1,bench_reset_phases_fabric_acknowledge,22
+care_area_decompressor_b1,bench_reset_phases_fabric_carried_out,26
+care_area_decompressor_b1,bench_reset_phases_fabric_copy,4
+care_area_decompressor_b1,bench_reset_phases_fabric_idle,8
+care_area_decompressor_b1,bench_reset_phases_fabric_not_carried_out,10
+care_area_decompressor_b1,bench_reset_phases_fabric_request,14
+care_area_decompressor_b1,bench_reset_phases_first_access_error,40
+care_area_decompressor_b1,bench_reset_phases_trials,104
+care_area_decompressor_b1,bench_reset_phases_wait_states,8
+care_area_decompressor_b1,bench_resume_beat,1877
+care_area_decompressor_b1,bench_resume_row,18
+care_area_decompressor_b1,bench_row1_cycles,256
+care_area_decompressor_b1,bench_row3_cycles,256
+care_area_decompressor_b1,bench_row6_cycles,256
+care_area_decompressor_b1,bench_row8_cycles,257
+care_area_decompressor_b1,bench_stripe_major_beats,988
+care_area_decompressor_b1,bench_stripe_major_beats_taken,160
+care_area_decompressor_b1,cell_area_um2,1.11129e+06
+care_area_decompressor_b1,core_area_um2,3.22859e+06
+care_area_decompressor_b1,die_area_um2,3.37127e+06
+care_area_decompressor_b1,excepted_endpoints,612
+care_area_decompressor_b1,exceptions,34
+care_area_decompressor_b1,hold_slack_ns,0.024116
+care_area_decompressor_b1,max_delays_ns,7
+care_area_decompressor_b1,period_ns,7
+care_area_decompressor_b1,power_mw,39.1367
+care_area_decompressor_b1,setup_slack_ns,0.248567
+care_area_decompressor_b1,synth_cells,43777
+care_area_decompressor_b1,timed_endpoints,44806
+care_area_decompressor_b1,wire_length_um,3.76743e+06
 care_area_decompressor_c,bench_ahb_core_wait_states,6
 care_area_decompressor_c,bench_beat_cycles,8192
 care_area_decompressor_c,bench_beats,8192
@@ -246,6 +307,83 @@ care_area_decompressor_d,setup_slack_ns,0.048387
 care_area_decompressor_d,synth_cells,46110
 care_area_decompressor_d,timed_endpoints,45198
 care_area_decompressor_d,wire_length_um,3.80135e+06
+care_area_decompressor_d1,bench_ahb_core_wait_states,8
+care_area_decompressor_d1,bench_beat_cycles,8192
+care_area_decompressor_d1,bench_beats,8192
+care_area_decompressor_d1,bench_cycles,8601
+care_area_decompressor_d1,bench_drained_samples,5
+care_area_decompressor_d1,bench_error_count_0,7
+care_area_decompressor_d1,bench_error_count_1,4
+care_area_decompressor_d1,bench_error_count_2,6
+care_area_decompressor_d1,bench_error_count_3,1
+care_area_decompressor_d1,bench_first_access_after_reset_error,1
+care_area_decompressor_d1,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_d1,bench_flushed_beats,0
+care_area_decompressor_d1,bench_latency_max,6
+care_area_decompressor_d1,bench_latency_row0,6
+care_area_decompressor_d1,bench_latency_row1,6
+care_area_decompressor_d1,bench_latency_row2,6
+care_area_decompressor_d1,bench_latency_row3,6
+care_area_decompressor_d1,bench_latency_row4,6
+care_area_decompressor_d1,bench_latency_row5,6
+care_area_decompressor_d1,bench_latency_row6,6
+care_area_decompressor_d1,bench_overlong_discards,44
+care_area_decompressor_d1,bench_pixels_per_cycle,32
+care_area_decompressor_d1,bench_reset_phases_access_ns,80
+care_area_decompressor_d1,bench_reset_phases_copy_cycle_ns,25.675
+care_area_decompressor_d1,bench_reset_phases_core_access,2
+care_area_decompressor_d1,bench_reset_phases_core_acknowledge,22
+care_area_decompressor_d1,bench_reset_phases_core_copy,4
+care_area_decompressor_d1,bench_reset_phases_core_idle,8
+care_area_decompressor_d1,bench_reset_phases_core_okay_after_acknowledge,16
+care_area_decompressor_d1,bench_reset_phases_core_request,14
+care_area_decompressor_d1,bench_reset_phases_fabric_access,2
+care_area_decompressor_d1,bench_reset_phases_fabric_acknowledge,22
+care_area_decompressor_d1,bench_reset_phases_fabric_carried_out,26
+care_area_decompressor_d1,bench_reset_phases_fabric_copy,4
+care_area_decompressor_d1,bench_reset_phases_fabric_idle,8
+care_area_decompressor_d1,bench_reset_phases_fabric_not_carried_out,9
+care_area_decompressor_d1,bench_reset_phases_fabric_request,14
+care_area_decompressor_d1,bench_reset_phases_first_access_error,39
+care_area_decompressor_d1,bench_reset_phases_trials,100
+care_area_decompressor_d1,bench_reset_phases_wait_states,7
+care_area_decompressor_d1,bench_resume_beat,1465
+care_area_decompressor_d1,bench_resume_row,12
+care_area_decompressor_d1,bench_row1_cycles,256
+care_area_decompressor_d1,bench_row3_cycles,256
+care_area_decompressor_d1,bench_row6_cycles,256
+care_area_decompressor_d1,bench_row8_cycles,257
+care_area_decompressor_d1,bench_stall_count_0,42
+care_area_decompressor_d1,bench_stall_count_1,44
+care_area_decompressor_d1,bench_stall_count_2,7
+care_area_decompressor_d1,bench_stall_count_3,9
+care_area_decompressor_d1,bench_stall_lane_trials,5
+care_area_decompressor_d1,bench_stall_polls,515
+care_area_decompressor_d1,bench_stall_read_wait_states,7
+care_area_decompressor_d1,bench_stall_saturation_offset,9
+care_area_decompressor_d1,bench_stall_saturation_rows,1773
+care_area_decompressor_d1,bench_stall_sweep_offset,9
+care_area_decompressor_d1,bench_stripe_major_beats,988
+care_area_decompressor_d1,bench_stripe_major_beats_taken,160
+care_area_decompressor_d1,bench_words80_cycles,3328
+care_area_decompressor_d1,bench_words80_pixels_per_cycle,32
+care_area_decompressor_d1,bench_words96_cycles,3993
+care_area_decompressor_d1,bench_words96_pixels_per_cycle,26.671
+care_area_decompressor_d1,bench_words_bound,80
+care_area_decompressor_d1,cell_area_um2,1.14107e+06
+care_area_decompressor_d1,core_area_um2,3.22859e+06
+care_area_decompressor_d1,die_area_um2,3.37127e+06
+care_area_decompressor_d1,excepted_endpoints,612
+care_area_decompressor_d1,exceptions,34
+care_area_decompressor_d1,hold_slack_ns,0.018655
+care_area_decompressor_d1,max_delays_ns,6.25
+care_area_decompressor_d1,output_gpixel_per_s,5.12
+care_area_decompressor_d1,period_ns,6.25
+care_area_decompressor_d1,power_mw,42.6126
+care_area_decompressor_d1,setup_slack_ns,0.045879
+care_area_decompressor_d1,synth_cells,45836
+care_area_decompressor_d1,timed_endpoints,45214
+care_area_decompressor_d1,wire_length_um,3.80559e+06
 care_area_decompressor_e,bench_ahb_core_wait_states,6
 care_area_decompressor_e,bench_beat_cycles,8192
 care_area_decompressor_e,bench_beats,8192
