@@ -116,7 +116,7 @@ Sign-off
 ========
 
 The whole sign-off command with ``--record`` on this layout, from the
-working build at commit 02bb7dd (the layout scripts as committed in 07a220a),
+working build at commit 07a220a,
 took 50 minutes at four jobs::
 
     PASS  equiv        6 of 6 items passed, 211 s
