@@ -62,11 +62,13 @@ ci-e: $(REVISION_E_SOURCE)/applied
 	signoff run signoff/$(DESIGN)_e.toml --early $(REVISION_E)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_e
 
 # Steppings B1, C2, D1 and E1: lock, design and each testbench with its
-# reset_phases run, and the reset-crossing check on netlists that CI makes,
-# revision A's failing on its handshake ends and B1's passing
+# reset_phases run, the reset-crossing check on netlists that CI makes
+# (revision A's failing on its handshake ends, B1's passing), and the failing
+# cases of the resolution bench and of the gate-level run's summary
 ci-steppings: ci-flow
 	$(MAKE) bench-b1 bench-c2 bench-d1 bench-e1
 	$(MAKE) reset-crossings-ci reset-crossings-tests reset-crossings-stepping-ci
+	$(MAKE) handshake-resolutions-test reset-timing-tests
 
 ci-signoff:
 	signoff run $(LIMITS) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
