@@ -241,61 +241,66 @@ reset synchronizers.
 Steppings
 =========
 
-The steppings' final netlists do not exist yet, and their results will be
-added here when their layouts do. Each one is checked with ``make
-reset-crossings RESET_NETLIST=FILE``, which must pass. Three rows of the
-member list match nothing on the released netlists and are there for them:
-the request and acknowledge toggles, which keep the combined reset, into the
-synchronizers that the steppings put on one reset, and the copy gate's enable
-from core-reset registers. ``tests/cases/reset_crossings/stepping_fix.v``
-holds both fixed ends with the design's reset network, and the check passes on
-it.
+``make reset-crossings-steppings`` runs the check on the four steppings'
+final netlists, and each passes, with every flagged edge an accepted member
+(commit e47897b, on the layouts of revb1-01, revc2-01, revd1-01 and
+reve1-01)::
 
-As a first look we synthesized the steppings' RTL with the flow's synthesis
-script on one thread, into ``build/reset_crossings``: revision A's RTL with
-``eco/b1.patch`` and revision C1's with ``eco/c2.patch`` (``STALL_COUNTERS``
-defined), as those patches stood in the working tree. The check passed on
-both, with every flagged edge accepted and each of the three rows in use:
+    stepping b1: PASS: every flagged edge is an accepted member
+    stepping e1: PASS: every flagged edge is an accepted member
+
+Three rows of the member list match nothing on the released netlists and are
+there for the steppings: the request and acknowledge toggles, which keep the
+combined reset, into the synchronizers that the steppings put on one reset,
+and the copy gate's enable from core-reset registers.
+``tests/cases/reset_crossings/stepping_fix.v`` holds both fixed ends with the
+design's reset network, and the check passes on it. CI synthesizes B1's RTL
+and the check passes on that netlist too (``make reset-crossings-stepping-ci``).
 
 .. list-table::
    :header-rows: 1
 
    * - Netlist
-     - Registers
      - ``{core}``
      - ``{fabric}``
      - ``{core,fabric}``
      - Data edges
      - Flagged
-     - First stage
-     - Macro
-     - Unreset
-     - Open
      - Not accepted
-   * - B1 RTL, synthesized
-     - 9,847
+   * - B1, final
      - 1,870
      - 50
      - 272
-     - 790,744
+     - 790,550
      - 130,313
-     - 40
-     - 40
-     - 125,337
-     - 4,896
      - 0
-   * - C2 RTL, synthesized
-     - 9,915
+   * - C2, final
      - 1,938
      - 50
      - 272
-     - 794,812
+     - 794,710
      - 130,377
-     - 40
-     - 40
-     - 125,401
-     - 4,896
      - 0
+   * - D1, final
+     - 1,938
+     - 50
+     - 272
+     - 795,018
+     - 130,377
+     - 0
+   * - E1, final
+     - 1,938
+     - 50
+     - 272
+     - 794,906
+     - 130,377
+     - 0
+
+Against the starts, seven registers leave ``{core,fabric}``: the request
+synchronizer, ``request_seen`` and ``access`` for ``{core}``, and the
+acknowledge synchronizer and ``acknowledge_seen`` for ``{fabric}``, and the
+four new flops join their own domain's set. The stream steering's totals stay
+open with the same 4,896 edges.
 
 What was not checked
 ====================
