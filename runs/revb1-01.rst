@@ -112,6 +112,21 @@ leaf) adds about 1 ps of coupling from a net that had to be routed again
 because its Metal2 ran through a moved ``RESET_B`` pin. The core tap stays
 under 1 ps. The miss stands in ``signoff/pending``.
 
+Bench
+=====
+
+The stepping's testbench copy (``eco/b1.patch``) adds the ``reset_phases``
+run after ``resets``. It asserts each reset alone at each phase of an access
+(idle with both toggles at 1, the request, the copy cycle, the access cycle
+and the acknowledge) after an access that changes state when repeated, then
+makes an access in the first cycle after the release, and compares every
+core register and the response with the expected outcome. In sign-off's
+bench it ran 104 trials (8 idle, 14 request, 4 copy, 4 access and 22
+acknowledge trials for each reset), with 8 wait states a core access. The
+same run on revision B's RTL (``make bench-b1-start``) fails, for example::
+
+    trial 11, rst_fabric_n held at 29.980 ns (copy): ERROR_COUNT_1 clear not carried out, though the reset fell after the core took the request
+
 Sign-off
 ========
 

@@ -265,3 +265,23 @@ shift through all 8 chains. Each check was seen to fail on its case
 
 The same script and route make steppings D1 (``runs/revd1-01.rst``) and E1
 (``runs/reve1-01.rst``).
+Bench
+=====
+
+The stepping's testbench copy (``eco/c2.patch``) adds the ``reset_phases``
+run after ``resets``. It asserts each reset alone at each phase of an access
+(idle with both toggles at 1, the request, the copy cycle, the access cycle
+and the acknowledge) after an access that changes state when repeated (a
+``STATUS`` write-1, an ``ERROR_COUNT_k`` clear, a ``STALL_COUNT_k`` read),
+then makes an access in the first cycle after the release, and compares
+every core register and the response with the expected outcome. In sign-off's
+bench it ran 104 trials. The simulator's run with the probes of both
+handshake ends (``make reset-phases-probes``) passed on C2's, B1's and D1's
+RTL. The same run on revision C1's RTL (``make bench-c2-start``) fails, for
+example::
+
+    trial 11, rst_fabric_n held at 29.980 ns (copy): REMAP_11 write not carried out, though the reset fell after the core took the request
+    trial 32, rst_fabric_n pulse at 29.820 ns (copy): STALL_COUNT_2 read not carried out, though the reset fell after the core took the request
+
+E1 runs the same bench as C2.
+

@@ -91,6 +91,17 @@ on the clock tree alone, on the four spare flops. ``revision-d1-checks``
 passed.
 
 
+Bench
+=====
+
+D1's testbench is revision D's own (``eco/d_bench.patch``) with the
+``reset_phases`` run of C2 timed from D's 5:8 clock pattern
+(``eco/d1_bench.patch``). In sign-off's bench it ran 100 trials, with 7 or 8
+wait states a core access. The same run on revision D's RTL (``make
+bench-d1-start``) fails, for example::
+
+    trial 11, rst_fabric_n held at 29.980 ns (copy): REMAP_11 write not carried out, though the reset fell after the core took the request
+
 Sign-off
 ========
 
