@@ -167,3 +167,49 @@ read_slot sits on leaf 148, so its launch is 50 ps later and the path loses
 
 Not run: the whole sign-off of any stepping, and the check tests of D1 (the
 same targets as C2's).
+
+Sign-off
+========
+
+The whole sign-off command with ``--record`` on this layout, from the
+working build at commit 9e12a4c (the layout as committed in c045aee and
+02bb7dd), took 55 minutes at four jobs::
+
+    PASS  equiv        6 of 6 items passed, 323 s
+    PASS  frozen       7 of 7 items passed, 396 s
+    PASS  slack        42 of 42 items passed, 636 s
+    PASS  lvs          11 of 11 items passed, 1055 s
+    PASS  bench        16 of 16 items passed, 1118 s
+    PASS  drc          3 of 3 items passed, 2648 s
+    PASS  ir           2 of 2 items passed, 2738 s
+    PASS  mutants      2 of 2 items passed, 3303 s
+    SIGNOFF PASS care_area_decompressor_e1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E
+     - E1
+   * - Setup, slow corner (ns)
+     - +0.202
+     - +0.142
+   * - Hold, fast corner (ns)
+     - +0.039
+     - +0.039
+   * - Scan shift setup (ns)
+     - +5.011
+     - +5.011
+   * - IR drop (VSS)
+     - 0.151%
+     - 0.151%
+   * - Power (mW)
+     - 39.3
+     - 39.3
+   * - Mutants (control logic)
+     - 90.0% (100%)
+     - 86.7% (100%)
+
+On that run's extraction the start's sinks moved by up to 49.5, 31.4 and
+18.8 ps at the slow, typical and fast corners (64 sinks over 1 ps at each),
+the largest at the request synchronizer's leaf (``make stepping-sinks-e1``).
