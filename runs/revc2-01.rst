@@ -285,3 +285,52 @@ example::
 
 E1 runs the same bench as C2.
 
+
+Sign-off
+========
+
+The whole sign-off command with ``--record`` on this layout ran from the
+working build at commit 02bb7dd (two earlier runs were ended by the kernel
+for lack of memory, with three sign-off runs going at once) and took 52
+minutes at four jobs::
+
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  slack        42 of 42 items passed, 317 s
+    PASS  frozen       7 of 7 items passed, 329 s
+    PASS  bench        16 of 16 items passed, 373 s
+    PASS  lvs          11 of 11 items passed, 769 s
+    PASS  ir           2 of 2 items passed, 2362 s
+    PASS  drc          3 of 3 items passed, 2391 s
+    PASS  mutants      2 of 2 items passed, 3091 s
+    SIGNOFF PASS care_area_decompressor_c2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1
+     - C2
+   * - Setup, slow corner (ns)
+     - +0.039
+     - +0.007
+   * - Hold, fast corner (ns)
+     - +0.024
+     - +0.024
+   * - Scan shift setup (ns)
+     - +5.587
+     - +5.587
+   * - IR drop (VSS)
+     - 0.069%
+     - 0.069%
+   * - Power (mW)
+     - 39.6
+     - 39.5
+   * - Mutants (control logic)
+     - 90.0% (100%)
+     - 86.7% (100%)
+
+On that run's extraction the start's sinks moved by up to 137.8, 80.3 and
+49.5 ps at the slow, typical and fast corners (90, 88 and 83 sinks over 1
+ps), the largest at the stream steering's fabric leaf that took the two
+fabric flops over branches of 121 and 134 um (``make stepping-sinks-c2``).
+C2's setup slack of +0.007 ns is the thinnest of any signed-off layout.

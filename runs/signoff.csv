@@ -248,6 +248,77 @@ care_area_decompressor_c1,setup_slack_ns,0.038589
 care_area_decompressor_c1,synth_cells,44123
 care_area_decompressor_c1,timed_endpoints,45198
 care_area_decompressor_c1,wire_length_um,3.97151e+06
+care_area_decompressor_c2,bench_ahb_core_wait_states,7
+care_area_decompressor_c2,bench_beat_cycles,8192
+care_area_decompressor_c2,bench_beats,8192
+care_area_decompressor_c2,bench_cycles,8556
+care_area_decompressor_c2,bench_drained_samples,5
+care_area_decompressor_c2,bench_error_count_0,7
+care_area_decompressor_c2,bench_error_count_1,4
+care_area_decompressor_c2,bench_error_count_2,6
+care_area_decompressor_c2,bench_error_count_3,1
+care_area_decompressor_c2,bench_first_access_after_reset_error,1
+care_area_decompressor_c2,bench_first_access_after_reset_wait_states,1
+care_area_decompressor_c2,bench_flushed_beats,0
+care_area_decompressor_c2,bench_latency_max,6
+care_area_decompressor_c2,bench_latency_row0,6
+care_area_decompressor_c2,bench_latency_row1,6
+care_area_decompressor_c2,bench_latency_row2,6
+care_area_decompressor_c2,bench_latency_row3,6
+care_area_decompressor_c2,bench_latency_row4,6
+care_area_decompressor_c2,bench_latency_row5,6
+care_area_decompressor_c2,bench_latency_row6,6
+care_area_decompressor_c2,bench_overlong_discards,44
+care_area_decompressor_c2,bench_pixels_per_cycle,32
+care_area_decompressor_c2,bench_reset_phases_access_ns,90
+care_area_decompressor_c2,bench_reset_phases_copy_cycle_ns,29.8
+care_area_decompressor_c2,bench_reset_phases_core_access,4
+care_area_decompressor_c2,bench_reset_phases_core_acknowledge,22
+care_area_decompressor_c2,bench_reset_phases_core_copy,4
+care_area_decompressor_c2,bench_reset_phases_core_idle,8
+care_area_decompressor_c2,bench_reset_phases_core_okay_after_acknowledge,14
+care_area_decompressor_c2,bench_reset_phases_core_request,14
+care_area_decompressor_c2,bench_reset_phases_fabric_access,4
+care_area_decompressor_c2,bench_reset_phases_fabric_acknowledge,22
+care_area_decompressor_c2,bench_reset_phases_fabric_carried_out,27
+care_area_decompressor_c2,bench_reset_phases_fabric_copy,4
+care_area_decompressor_c2,bench_reset_phases_fabric_idle,8
+care_area_decompressor_c2,bench_reset_phases_fabric_not_carried_out,10
+care_area_decompressor_c2,bench_reset_phases_fabric_request,14
+care_area_decompressor_c2,bench_reset_phases_first_access_error,40
+care_area_decompressor_c2,bench_reset_phases_trials,104
+care_area_decompressor_c2,bench_reset_phases_wait_states,8
+care_area_decompressor_c2,bench_resume_beat,1877
+care_area_decompressor_c2,bench_resume_row,18
+care_area_decompressor_c2,bench_row1_cycles,256
+care_area_decompressor_c2,bench_row3_cycles,256
+care_area_decompressor_c2,bench_row6_cycles,256
+care_area_decompressor_c2,bench_row8_cycles,257
+care_area_decompressor_c2,bench_stall_count_0,42
+care_area_decompressor_c2,bench_stall_count_1,44
+care_area_decompressor_c2,bench_stall_count_2,7
+care_area_decompressor_c2,bench_stall_count_3,9
+care_area_decompressor_c2,bench_stall_lane_trials,5
+care_area_decompressor_c2,bench_stall_polls,618
+care_area_decompressor_c2,bench_stall_read_wait_states,8
+care_area_decompressor_c2,bench_stall_saturation_offset,8
+care_area_decompressor_c2,bench_stall_saturation_rows,1773
+care_area_decompressor_c2,bench_stall_sweep_offset,8
+care_area_decompressor_c2,bench_stripe_major_beats,988
+care_area_decompressor_c2,bench_stripe_major_beats_taken,160
+care_area_decompressor_c2,cell_area_um2,1.12875e+06
+care_area_decompressor_c2,core_area_um2,3.22859e+06
+care_area_decompressor_c2,die_area_um2,3.37127e+06
+care_area_decompressor_c2,excepted_endpoints,612
+care_area_decompressor_c2,exceptions,34
+care_area_decompressor_c2,hold_slack_ns,0.024093
+care_area_decompressor_c2,max_delays_ns,7
+care_area_decompressor_c2,period_ns,7
+care_area_decompressor_c2,power_mw,39.5364
+care_area_decompressor_c2,setup_slack_ns,0.007313
+care_area_decompressor_c2,synth_cells,44202
+care_area_decompressor_c2,timed_endpoints,45214
+care_area_decompressor_c2,wire_length_um,3.97511e+06
 care_area_decompressor_d,bench_ahb_core_wait_states,6
 care_area_decompressor_d,bench_beat_cycles,8192
 care_area_decompressor_d,bench_beats,8192
