@@ -290,7 +290,7 @@ Sign-off
 ========
 
 The whole sign-off command with ``--record`` on this layout ran from the
-working build at commit 02bb7dd (two earlier runs were ended by the kernel
+working build at commit c546081 (two earlier runs were ended by the kernel
 for lack of memory, with three sign-off runs going at once) and took 52
 minutes at four jobs::
 

@@ -106,7 +106,8 @@ Sign-off
 ========
 
 The whole sign-off command with ``--record`` on this layout, from the
-working build at commit 07a220a, took 66 minutes at four jobs::
+working build, with the configuration as committed in 9a64358, took 66
+minutes at four jobs::
 
     PASS  equiv        6 of 6 items passed, 238 s
     PASS  frozen       7 of 7 items passed, 368 s

@@ -172,7 +172,7 @@ Sign-off
 ========
 
 The whole sign-off command with ``--record`` on this layout, from the
-working build at commit 02bb7dd, took 55 minutes at four jobs::
+working build at commit 2c74724, took 55 minutes at four jobs::
 
     PASS  equiv        6 of 6 items passed, 323 s
     PASS  frozen       7 of 7 items passed, 396 s
