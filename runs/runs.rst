@@ -278,3 +278,67 @@ scan swap.
      - 0; sign-off drc passed
      - 1,569,562 (A, B), 1,575,380 (C), 1,576,049 (C1, E), 1,595,970 (D)
      - `release-1.4 <release-1.4.rst>`_
+   * - revb1-01
+     - stepping B1: the handshake takes the other domain's reset synchronously, 17 cells added on eco-02
+     - GDS, whole sign-off with --record, SIGNOFF PASS; sink target missed (2.2 ps)
+     - 43,777 (synthesis of B1's RTL)
+     - +0.157 (flow extraction), +0.249 (sign-off)
+     - 0
+     - +0.028 (flow extraction), +0.024 (sign-off)
+     - not applicable (held route of the changed nets)
+     - 0 router markers; sign-off drc passed
+     - 1,568,969
+     - `revb1-01 <revb1-01.rst>`_
+   * - revc2-01
+     - stepping C2: the same fix by 12 of revision C's spare cells, metal layers only, on revc1-01
+     - GDS, whole sign-off with --record, SIGNOFF PASS; sink target missed (137.8 ps)
+     - 44,123 (sign-off's count)
+     - +0.077 (flow extraction), +0.007 (sign-off)
+     - 0
+     - +0.028 (flow extraction), +0.024 (sign-off)
+     - not applicable (held route of the changed nets)
+     - 0 router markers; sign-off drc passed
+     - 1,576,049
+     - `revc2-01 <revc2-01.rst>`_
+   * - revd1-01
+     - stepping D1: the same fix by 12 spare cells, metal layers only, on revd-02 at 6.25 ns
+     - GDS, whole sign-off with --record, SIGNOFF PASS; sink target missed (132.0 ps)
+     - 46,122 (as D)
+     - +0.046 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - not applicable (held route of the changed nets)
+     - 0 router markers; sign-off drc passed
+     - 1,595,970
+     - `revd1-01 <revd1-01.rst>`_
+   * - reve1-01
+     - stepping E1: the same fix by 12 spare cells of run editors 3 and 0, metal layers only, on reve-02
+     - GDS, whole sign-off with --record, SIGNOFF PASS; sink target missed (49.5 ps)
+     - 44,135 (as E)
+     - +0.117 (flow extraction), +0.142 (sign-off)
+     - 0
+     - +0.048 (flow extraction), +0.039 (sign-off)
+     - not applicable (held route of the changed nets)
+     - 0 router markers; sign-off drc passed
+     - 1,576,049
+     - `reve1-01 <reve1-01.rst>`_
+
+Runs that check a change rather than lay it out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Result
+     - Record
+   * - reset-crossings
+     - reset sets and flagged edges of the released and stepping netlists
+     - every released netlist fails on its handshake ends alone, every
+       stepping passes
+     - `reset-crossings <reset-crossings.rst>`_
+   * - reset-timing-01
+     - ``rst_fabric_n`` stepped by 20 ps through a register access and an
+       idle handshake, slow-corner delays, on each start and stepping
+     - 86 to 121 half writes on B, C1, D and E; no fault on B1, C2, D1, E1
+     - `reset-timing-01 <reset-timing-01.rst>`_
