@@ -2,6 +2,88 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.5
+===========
+
+Release 1.5 adds a stepping to each chip line: B1 on revision B, C2 on C1, D1
+on D and E1 on E. Each takes the other domain's reset into the register
+handshake only synchronously, which removes the half-written register that a
+fabric reset could leave in every released revision. Revisions A to E are the
+layouts of release 1.4, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Start and change
+     - Layout run
+     - Setup / hold (ns)
+   * - B1
+     - revision B, 17 cells added and placed with every start cell locked
+     - revb1-01
+     - +0.249 / +0.024
+   * - C2
+     - revision C1, metal layers only, 12 of revision C's spare cells
+     - revc2-01
+     - +0.007 / +0.024
+   * - D1
+     - revision D at 6.25 ns, metal layers only, 12 spare cells
+     - revd1-01
+     - +0.046 / +0.019
+   * - E1
+     - revision E, metal layers only, 12 spare cells of run editors 3 and 0
+     - reve1-01
+     - +0.142 / +0.039
+
+Changes since release 1.4
+-------------------------
+
+The handshake's core end is cleared by the core reset alone, and the fabric
+reset reaches it through the core's flush, which masks a new request while it
+is high and for one cycle after. Its fabric end is cleared by the fabric reset
+alone, and the core reset reaches it through ``core_in_reset``, held one cycle
+longer and taking priority over the acknowledge. Each synchronizer of the
+handshake has a third stage, so a core-register access has 7 or 8 wait states.
+The plan and the design review have a section "Steppings B1, C2, D1 and E1",
+the interface gives each reset's outcome at every phase of an access, and the
+integration notes give the three conditions that the top keeps.
+
+The RTL change is one patch on revision A's RTL (``eco/b1.patch``) and one on
+revision C1's (``eco/c2.patch``, which D1 and E1 share), applied by make to
+copies, with the testbench copies' ``reset_phases`` run. Each stepping is one
+scripted ECO on its start's routed database with the changed nets routed and
+every other net held, proved equal to its patched RTL, and signed off against
+its own locked limits with a ``[frozen]`` table.
+
+The verification of the change:
+
+* The structural reset-crossing check (``scripts/reset_crossings.py``) fails
+  on all six released netlists, on their handshake ends alone, and passes on
+  the four steppings (``runs/reset-crossings.rst``).
+* The ``reset_phases`` bench run passes on each stepping and fails on each
+  start's RTL.
+* The resolution bench (``make handshake-resolutions``) ran 3.9 million cases
+  for each stepping's RTL with no fault, and finds faults on A, C1 and on a
+  copy without the delay flops.
+* The gate-level run with slow-corner delays (``runs/reset-timing-01.rst``)
+  finds 86 to 121 half writes on B, C1, D and E and no fault on the
+  steppings.
+
+Each stepping misses its own target of keeping every start clock sink within
+1 ps (``signoff/pending``), because each new flop's clock pin moves its
+leaf. Timing and the sign-off command pass on each.
+
+In C2, D1 and E1 the mutants that survive are revision C's four (9, 10, 24
+and 25), so they score 86.7% where C1, D and E scored 90.0%. Mutant 24 (the
+run FIFO's ``complete_next`` held at 0 while nothing is queued) survives
+every run there, as it did in revision C's, and no test has been written for
+it yet. B1 keeps A's three.
+
+The release run
+---------------
+
+RELEASE_RUN
+
 Release 1.4
 ===========
 
