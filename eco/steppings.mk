@@ -180,8 +180,15 @@ define stepping_clock_report
 endef
 
 define stepping_checks
-.PHONY: revision-$(1)-sinks revision-$(1)-sinks-signoff
-revision-$(1)-sinks: $(BUILD)/revision_$(1)/final/$(DESIGN).def
+.PHONY: revision-$(1)-sinks revision-$(1)-sink-reports revision-$(1)-sinks-signoff
+revision-$(1)-sinks: revision-$(1)-sink-reports
+	python3 scripts/sink_compare.py $(BUILD)/revision_$(1)/sinks/start $(BUILD)/revision_$(1)/sinks/final \
+		--tolerance $(STEPPING_SINK_TOLERANCE) > $(BUILD)/revision_$(1)/sinks/sink_compare.txt \
+		|| { grep -v '^FAIL, ' $(BUILD)/revision_$(1)/sinks/sink_compare.txt; grep -c '^FAIL, ' $(BUILD)/revision_$(1)/sinks/sink_compare.txt; exit 1; }
+	cat $(BUILD)/revision_$(1)/sinks/sink_compare.txt
+
+# The clock reports alone, which the failing case of the comparison reads
+revision-$(1)-sink-reports: $(BUILD)/revision_$(1)/final/$(DESIGN).def
 	$(call stepping_start_check,$(1))
 	rm -rf $(BUILD)/revision_$(1)/sinks
 	mkdir -p $(BUILD)/revision_$(1)/sinks/start_spef/parasitics $(BUILD)/revision_$(1)/sinks/final_spef/parasitics
@@ -193,10 +200,6 @@ revision-$(1)-sinks: $(BUILD)/revision_$(1)/final/$(DESIGN).def
 	done
 	$(call stepping_clock_report,$(1),$(BUILD)/revision_$(1)/sinks/start,$(STEPPING_START_$(1))/$(DESIGN),$(BUILD)/revision_$(1)/sinks/start_spef)
 	$(call stepping_clock_report,$(1),$(BUILD)/revision_$(1)/sinks/final,$(BUILD)/revision_$(1)/final/$(DESIGN),$(BUILD)/revision_$(1)/sinks/final_spef)
-	python3 scripts/sink_compare.py $(BUILD)/revision_$(1)/sinks/start $(BUILD)/revision_$(1)/sinks/final \
-		--tolerance $(STEPPING_SINK_TOLERANCE) > $(BUILD)/revision_$(1)/sinks/sink_compare.txt \
-		|| { grep -v '^FAIL, ' $(BUILD)/revision_$(1)/sinks/sink_compare.txt; grep -c '^FAIL, ' $(BUILD)/revision_$(1)/sinks/sink_compare.txt; exit 1; }
-	cat $(BUILD)/revision_$(1)/sinks/sink_compare.txt
 
 revision-$(1)-sinks-signoff:
 	rm -rf $(BUILD)/revision_$(1)/sinks_signoff
@@ -244,7 +247,8 @@ revision-$(1)-checks: $(BUILD)/revision_$(1)/final/$(DESIGN).gds $(BUILD)/revisi
 # files; the timing check reads a copy of the B stepping's constraints with
 # the transition limit cut, in a folder that links the scripts and layout.
 STEPPING_TESTS_$(1) = $(BUILD)/revision_$(1)/tests
-revision-$(1)-check-tests: $(BUILD)/revision_$(1)/final/$(DESIGN).gds $(BUILD)/revision_$(1)/final/timing.pass $(SCAN_DIR)/cells.v
+revision-$(1)-check-tests: $(BUILD)/revision_$(1)/final/$(DESIGN).gds $(BUILD)/revision_$(1)/final/timing.pass $(SCAN_DIR)/cells.v \
+		revision-$(1)-sink-reports
 	rm -rf $(BUILD)/revision_$(1)/tests
 	mkdir -p $(BUILD)/revision_$(1)/tests/slew_limit_cut/constraints $(BUILD)/revision_$(1)/tests/slew_limit_cut/final
 	ln -s $(abspath flow) $(abspath eco) $(BUILD)/revision_$(1)/tests/slew_limit_cut/
