@@ -82,7 +82,17 @@ it yet. B1 keeps A's three.
 The release run
 ---------------
 
-RELEASE_RUN
+The release run (``runs/release-1.5.rst``) started from a clean checkout of
+8e4305c and rebuilt all ten layouts. Every DEF came out bit for bit equal to
+the layout that was signed off: A to E as in release 1.4, and B1, C2, D1 and
+E1 as in their runs with ``--record`` (``c486d519016a10db...``,
+``d167c3c1c45b9275...``, ``10d4ba6cdfbc3ad9...``, ``8888e074edaf3593...``).
+The steppings' own checks, failing cases and equivalence passed there too,
+after one mend of their make rules (commit 00709d4). The sign-off command
+itself was not run in the release checkout: its first attempt, beside the
+steppings' own sign-off runs, ran out of memory, and a whole run of ten
+takes about four hours on this machine. The verdicts rest on the sign-off
+runs of the same DEFs.
 
 Release 1.4
 ===========

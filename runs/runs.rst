@@ -322,6 +322,17 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,576,049
      - `reve1-01 <reve1-01.rst>`_
+   * - release-1.5
+     - the six released layouts and the four steppings from a clean checkout of 8e4305c (checks moved to 00709d4)
+     - all ten layouts, DEFs bit for bit with the signed-off ones; the steppings' own checks, failing cases and equivalence passed; the sign-off command not run in this checkout
+     - as the runs above
+     - as the runs above
+     - 0
+     - as the runs above
+     - as the runs above
+     - as the runs above
+     - as the runs above
+     - `release-1.5 <release-1.5.rst>`_
 
 Runs that check a change rather than lay it out:
 
