@@ -884,6 +884,33 @@ assumed grid and 0.129% / 0.153% with TopMetal2 at twice the pitch
 (estimate), and the scan description checks 9,592 flops on 8 chains.
 
 
+Steppings B1, C2, D1 and E1
+===========================
+
+Each stepping takes its start's place and keeps its outline, pins, pin
+order, macros, grid and clock tree, with four new flops on the clocks (in B1
+each pair behind a tap and a buffer of its own). B1 adds 17 cells to
+revision B, and C2, D1 and E1 change only the metal layers of C1, D and E,
+with 12 of revision C's spare cells each, so their starts' base-layer masks
+serve them. The top takes the start's LEF and balances to the stepping's
+own clock report, because the new flops move some of the start's sinks
+(*Care-area decompressor: integration notes*, "Steppings B1, C2, D1 and E1").
+
+``make handoff-b1``, ``handoff-c2``, ``handoff-d1`` and ``handoff-e1`` write
+``build/handoff/b1`` and the others from ``build/revision_X/final`` and the
+sign-off runs in ``build/signoff/revision_X`` (runs revb1-01, revc2-01,
+revd1-01 and reve1-01). The views and reports are the start's set, made and
+checked the same way, with D's 6.25 ns constraints in D1's SDC files. The
+metal-only steppings also have ``reports/spares.txt``, which lists every
+spare in use with its start's (21 in C2, 12 in D1 and E1), and the mask
+list of the layout's own checks.
+
+The hand-off of B1 and D1 passed with every report, and their folders hold
+``SHA256SUMS``. E1's misses its view check on ``scan_in[5]`` as revision
+E's does, by the same 11 to 16 ps, since E1 keeps E's pins and that net (see
+Known limitations). C2's hand-off ran after its sign-off run, as its record
+gives.
+
 Known limitations
 =================
 
@@ -894,7 +921,8 @@ Known limitations
   Its own clock report is the one to balance to. That check of the project's
   own fails, so revision C is not signed off; the miss stands in
   ``signoff/pending`` with its figure and cause.
-* Revision E's Liberty views miss the view check on one port, ``scan_in[5]``:
+* Revision E's and stepping E1's Liberty views miss the view check on one
+  port, ``scan_in[5]``:
   12 of 5,412 port checks (setup and hold, both modes, three corners) read 11
   to 16 ps off flat timing, against a 10 ps tolerance, with no listed cause,
   so ``make handoff-e`` stops with that failure and writes no

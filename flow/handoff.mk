@@ -2,7 +2,9 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_REVISIONS = a b c c1 d e
+HANDOFF_REVISIONS = a b c c1 d e b1 c2 d1 e1
+HANDOFF_STEPPINGS = b1 c2 d1 e1
+HANDOFF_METAL_STEPPINGS = c2 d1 e1
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_EXCERPTS ?= runs
@@ -48,6 +50,34 @@ HANDOFF_RUN_c1 ?= revc1-01
 HANDOFF_RUN_d ?= revd-02
 HANDOFF_RUN_e ?= reve-02
 
+# Steppings
+# B1 is a functional ECO on revision B's routed database, and C2, D1 and E1
+# are metal-only changes on revisions C1, D and E.
+HANDOFF_LAYOUT_b1 ?= $(BUILD)/revision_b1/final/$(DESIGN)
+HANDOFF_LAYOUT_c2 ?= $(BUILD)/revision_c2/final/$(DESIGN)
+HANDOFF_LAYOUT_d1 ?= $(BUILD)/revision_d1/final/$(DESIGN)
+HANDOFF_LAYOUT_e1 ?= $(BUILD)/revision_e1/final/$(DESIGN)
+HANDOFF_EXTRA_SDC_b1 ?= constraints/revision_b.sdc
+HANDOFF_EXTRA_SDC_c2 ?= constraints/revision_b.sdc
+HANDOFF_EXTRA_SDC_d1 ?= constraints/revision_b.sdc
+HANDOFF_EXTRA_SDC_e1 ?= constraints/revision_b.sdc
+HANDOFF_CONFIG_b1 ?= signoff/$(DESIGN)_b1.toml
+HANDOFF_CONFIG_c2 ?= signoff/$(DESIGN)_c2.toml
+HANDOFF_CONFIG_d1 ?= signoff/$(DESIGN)_d1.toml
+HANDOFF_CONFIG_e1 ?= signoff/$(DESIGN)_e1.toml
+HANDOFF_SIGNOFF_b1 ?= $(BUILD)/signoff/revision_b1
+HANDOFF_SIGNOFF_c2 ?= $(BUILD)/signoff/revision_c2
+HANDOFF_SIGNOFF_d1 ?= $(BUILD)/signoff/revision_d1
+HANDOFF_SIGNOFF_e1 ?= $(BUILD)/signoff/revision_e1
+HANDOFF_POWER_b1 ?= $(HANDOFF_SIGNOFF_b1)/power/instances.tsv
+HANDOFF_POWER_c2 ?= $(HANDOFF_SIGNOFF_c2)/power/instances.tsv
+HANDOFF_POWER_d1 ?= $(HANDOFF_SIGNOFF_d1)/power/instances.tsv
+HANDOFF_POWER_e1 ?= $(HANDOFF_SIGNOFF_e1)/power/instances.tsv
+HANDOFF_RUN_b1 ?= revb1-01
+HANDOFF_RUN_c2 ?= revc2-01
+HANDOFF_RUN_d1 ?= revd1-01
+HANDOFF_RUN_e1 ?= reve1-01
+
 # Constraints read before each mode's own SDC
 # Revision D's speed grade sets the core period that both modes' SDC files
 # take. The clock report reads each mode's list from the flow settings, so D
@@ -58,13 +88,28 @@ HANDOFF_PRE_SDC_c ?=
 HANDOFF_PRE_SDC_c1 ?=
 HANDOFF_PRE_SDC_d ?= constraints/revision_d.sdc
 HANDOFF_PRE_SDC_e ?=
+HANDOFF_PRE_SDC_b1 ?=
+HANDOFF_PRE_SDC_c2 ?=
+HANDOFF_PRE_SDC_d1 ?= constraints/revision_d.sdc
+HANDOFF_PRE_SDC_e1 ?=
 HANDOFF_SETTINGS_d ?= flow/revision_d_settings.tcl
+HANDOFF_SETTINGS_d1 ?= flow/revision_d_settings.tcl
 handoff_mode_sdc = $(if $(HANDOFF_PRE_SDC_$(1)),$(HANDOFF_PRE_SDC_$(1)) )constraints/$(2).sdc $(HANDOFF_EXTRA_SDC_$(1))
 
 # Revision C1's own reports: the change list that the spare list is checked
 # against, and the mask list of the layout's own checks
 HANDOFF_CHANGES_c1 ?= $(BUILD)/revision_c1/patch/changes.tsv
 HANDOFF_MASK_LIST_c1 ?= $(dir $(HANDOFF_LAYOUT_c1))mask_list.txt
+
+# The same for the metal-only steppings
+# C2's layout still carries the nine spares that C1 wired in, so its spare
+# list is checked against C1's change list followed by its own.
+HANDOFF_CHANGES_c2 ?= $(HANDOFF_CHANGES_c1) $(BUILD)/revision_c2/patch/changes.tsv
+HANDOFF_CHANGES_d1 ?= $(BUILD)/revision_d1/patch/changes.tsv
+HANDOFF_CHANGES_e1 ?= $(BUILD)/revision_e1/patch/changes.tsv
+HANDOFF_MASK_LIST_c2 ?= $(dir $(HANDOFF_LAYOUT_c2))mask_list.txt
+HANDOFF_MASK_LIST_d1 ?= $(dir $(HANDOFF_LAYOUT_d1))mask_list.txt
+HANDOFF_MASK_LIST_e1 ?= $(dir $(HANDOFF_LAYOUT_e1))mask_list.txt
 
 # The released layouts: release 1.0's of revisions A and B, which no later
 # release changes, release 1.1.1's of revision C (revc-02), and release 1.2's
@@ -78,13 +123,19 @@ HANDOFF_RELEASE_DEF_c1 = ed48aef0f5ab4bcff150162e382d4b1167ed947fa0c32929848e054
 HANDOFF_RELEASE_DEF_d = 341e2fa21855a8cd5edc5d30221d96e08cca9f445c25ec4b15363ab7ee4a15f8
 # Revision E's layout of run reve-02, as its ECO stage wrote it
 HANDOFF_RELEASE_DEF_e = 14b80894826dd78c78f09f4cd0aee46eb6bd94d4512744775df5e70f6fe59a8d
+# The steppings' layouts of runs revb1-01, revc2-01, revd1-01 and reve1-01, as
+# their final steps wrote them. None is released yet.
+HANDOFF_RELEASE_DEF_b1 = c486d519016a10dbdfde342976031b97ba0bb4d69aad934238ceaf0cab449780
+HANDOFF_RELEASE_DEF_c2 = d167c3c1c45b92751baf36e022b3907c5501a125afd1dc8e703566b7b5db22cc
+HANDOFF_RELEASE_DEF_d1 = 10d4ba6cdfbc3ad99b3d2f9bb8d1cbd4263dd64266434ccd2b1a83076d990e3b
+HANDOFF_RELEASE_DEF_e1 = 8888e074edaf359360c55911f5798c17c9c3c8255d9f61bebfee5ed1dff4158f
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
 HANDOFF_WIDE_PITCH = 200
 
 .PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) handoff-excerpts handoff-excerpt-tests handoff-check-tests handoff-c1-tests \
-	handoff-force
+	handoff-steppings-tests $(HANDOFF_METAL_STEPPINGS:%=handoff-%-tests) handoff-force
 handoff-force:
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
@@ -107,18 +158,21 @@ handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_REPORTS_$(1)) $(HANDOFF)/$(1)/in
 # Where the views come from
 # The copies are made again whenever an input path, the layout or the sign-off
 # run changes, because a copy from another layout can be newer than the files
-# it stands for.
+# it stands for. A stepping's layout files are followed through this stamp
+# alone and are never prerequisites, because their rules reach back through
+# the start's layout to revision A's flow, which a hand-off must not start.
 $(HANDOFF)/$(1)/work/sources.txt: handoff-force
 	mkdir -p $$(@D)
 	printf '%s\n' "layout $(HANDOFF_LAYOUT_$(1))" "power $(HANDOFF_POWER_$(1))" "sign-off $(HANDOFF_SIGNOFF_$(1))" \
 		"configuration $(HANDOFF_CONFIG_$(1))" "constraints $(HANDOFF_EXTRA_SDC_$(1))" > $$@.next
-	sha256sum $(HANDOFF_LAYOUT_$(1)).def $(HANDOFF_SIGNOFF_$(1))/report.json >> $$@.next
+	sha256sum $(if $(filter $(1),$(HANDOFF_STEPPINGS)),$(addprefix $(HANDOFF_LAYOUT_$(1)),.odb .def .gds .v _power.v),$(HANDOFF_LAYOUT_$(1)).def) \
+		$(HANDOFF_SIGNOFF_$(1))/report.json >> $$@.next
 	if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 
-$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v): $(HANDOFF)/$(1)/$(DESIGN)%: $(HANDOFF_LAYOUT_$(1))% \
-		$(HANDOFF)/$(1)/work/sources.txt
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.odb .def .gds .v _power.v): $(HANDOFF)/$(1)/$(DESIGN)%: \
+		$(if $(filter $(1),$(HANDOFF_STEPPINGS)),,$(HANDOFF_LAYOUT_$(1))%) $(HANDOFF)/$(1)/work/sources.txt
 	mkdir -p $$(@D)/reports
-	cp $$< $$@
+	cp $(if $(filter $(1),$(HANDOFF_STEPPINGS)),$(HANDOFF_LAYOUT_$(1))$$*,$$<) $$@
 
 # The extraction that sign-off timed, one file a corner
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(DESIGN)_%.spef): $(HANDOFF)/$(1)/$(DESIGN)_%.spef: \
@@ -300,6 +354,31 @@ $(HANDOFF)/c1/reports/mask_list.txt: $(HANDOFF_MASK_LIST_c1) $(HANDOFF)/c1/$(DES
 	$(call handoff_mask_list,$<,$(HANDOFF_LAYOUT_c1).gds,$@)
 	tail -2 $@
 
+# Spare and mask lists of a metal-only stepping, as revision C1's: $(1) stepping
+# The change lists are joined under one header for the spare list.
+define handoff_metal_only
+handoff-$(1): $(HANDOFF)/$(1)/reports/spares.txt $(HANDOFF)/$(1)/reports/mask_list.txt
+
+$(HANDOFF)/$(1)/work/changes.tsv: $(HANDOFF_CHANGES_$(1))
+	mkdir -p $$(@D)
+	awk -F'\t' 'FNR == 1 && $$$$1 $$$$2 $$$$3 $$$$4 != "changenetinstancepin" { print FILENAME " does not begin with change, net, instance and pin"; exit 1 } \
+		NR == 1 || FNR > 1' $(HANDOFF_CHANGES_$(1)) > $$@.next || { cat $$@.next; rm $$@.next; exit 1; }
+	mv $$@.next $$@
+
+$(HANDOFF)/$(1)/reports/spares.txt: $(HANDOFF)/$(1)/$(DESIGN).def $(HANDOFF)/$(1)/work/changes.tsv scripts/spare_list.py
+	mkdir -p $$(@D)
+	python3 scripts/spare_list.py $$< --changes $(HANDOFF)/$(1)/work/changes.tsv > $$@.next || { grep FAIL $$@.next; exit 1; }
+	mv $$@.next $$@
+	sed -n '3,4p;$$$$p' $$@
+
+$(HANDOFF)/$(1)/reports/mask_list.txt: $(HANDOFF_MASK_LIST_$(1)) $(HANDOFF)/$(1)/$(DESIGN).gds
+	mkdir -p $$(@D)
+	$(call handoff_mask_list,$$<,$(HANDOFF_LAYOUT_$(1)).gds,$$@)
+	tail -2 $$@
+endef
+
+$(foreach stepping,$(HANDOFF_METAL_STEPPINGS),$(eval $(call handoff_metal_only,$(stepping))))
+
 # Missing sign-off outputs fail with their name
 $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) $(HANDOFF_SIGNOFF_$(revision))/report.json \
 		$(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF_$(revision))/parasitics/%.spef) \
@@ -309,9 +388,9 @@ $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_POWER_$(revision)) $(HA
 
 # Record excerpts
 # Revision C1's record is a written document, not cut from logs, since it also gives the spare and
-# mask lists, so the cutter leaves it out.
+# mask lists, so the cutter leaves it out, and so are those of the metal-only steppings.
 handoff-excerpts:
-	for revision in $(filter-out c1,$(HANDOFF_REVISIONS)); do \
+	for revision in $(filter-out c1 $(HANDOFF_METAL_STEPPINGS),$(HANDOFF_REVISIONS)); do \
 		python3 scripts/handoff_excerpts.py $(HANDOFF)/$$revision --out $(HANDOFF_EXCERPTS)/handoff-$$revision.rst || exit 1; \
 	done
 
@@ -389,3 +468,45 @@ handoff-c1-tests: $(HANDOFF)/c1/reports/spares.txt $(HANDOFF)/c1/reports/mask_li
 	grep 'FAIL, .*stale_mask_list.txt is older than .*$(DESIGN).gds' $(HANDOFF_C1_TESTS)/stale_mask_list.log
 	test ! -e $(HANDOFF_C1_TESTS)/copy.txt
 	@echo "handoff-c1-tests: the spare list and the mask list copy each failed on their bad inputs"
+
+# The metal-only steppings' spare and mask lists seen to fail as revision C1's:
+# a change list without the spare flop that became request_synced, a failed
+# mask list and a stale one. C2's list is also tried with its own change list
+# alone, which lacks the spares that C1 wired in. The scan check's case is in
+# flow/handoff_scan.mk.
+HANDOFF_TEST_SPARE_c2 = spare_registers_sdfrbpq_1_1
+HANDOFF_TEST_SPARE_d1 = spare_registers_sdfrbpq_1_0
+HANDOFF_TEST_SPARE_e1 = spare_editor_3_sdfrbpq_1_1
+handoff-steppings-tests: $(HANDOFF_METAL_STEPPINGS:%=handoff-%-tests) handoff-scan-unchained-tests
+
+handoff_own_changes_case = ! python3 scripts/spare_list.py $(HANDOFF)/$(1)/$(DESIGN).def --changes \
+	$(lastword $(HANDOFF_CHANGES_$(1))) > $(BUILD)/tests/handoff_$(1)/own_changes.log && \
+	grep 'FAIL, spare_.* is on .* in the DEF, and the change list does not put it there' $(BUILD)/tests/handoff_$(1)/own_changes.log
+
+define handoff_stepping_tests
+HANDOFF_TESTS_$(1) = $(BUILD)/tests/handoff_$(1)
+handoff-$(1)-tests: $(HANDOFF)/$(1)/reports/spares.txt $(HANDOFF)/$(1)/reports/mask_list.txt
+	rm -rf $$(HANDOFF_TESTS_$(1))
+	mkdir -p $$(HANDOFF_TESTS_$(1))
+	python3 tests/cases/spare_unlisted/make_case.py $(HANDOFF)/$(1)/work/changes.tsv $$(HANDOFF_TESTS_$(1))/unlisted.tsv \
+		$(HANDOFF_TEST_SPARE_$(1))
+	! python3 scripts/spare_list.py $(HANDOFF)/$(1)/$(DESIGN).def --changes $$(HANDOFF_TESTS_$(1))/unlisted.tsv \
+		> $$(HANDOFF_TESTS_$(1))/unlisted.log
+	grep 'FAIL, $(HANDOFF_TEST_SPARE_$(1))/Q is on .* in the DEF, and the change list does not put it there' \
+		$$(HANDOFF_TESTS_$(1))/unlisted.log
+	$(if $(word 2,$(HANDOFF_CHANGES_$(1))),$(call handoff_own_changes_case,$(1)))
+	{ sed '$$$$d' $(HANDOFF_MASK_LIST_$(1)); echo 'FAIL: base layer Activ.drawing (1/0, base, front end) differs'; \
+		echo 'mask_list: FAIL'; } > $$(HANDOFF_TESTS_$(1))/failed_mask_list.txt
+	! ( $(call handoff_mask_list,$$(HANDOFF_TESTS_$(1))/failed_mask_list.txt,$(HANDOFF_LAYOUT_$(1)).gds,$$(HANDOFF_TESTS_$(1))/copy.txt) ) \
+		> $$(HANDOFF_TESTS_$(1))/failed_mask_list.log
+	grep 'FAIL, .*failed_mask_list.txt does not end in a pass' $$(HANDOFF_TESTS_$(1))/failed_mask_list.log
+	cp $(HANDOFF_MASK_LIST_$(1)) $$(HANDOFF_TESTS_$(1))/stale_mask_list.txt
+	touch -r $(HANDOFF_LAYOUT_$(1)).gds -d '-1 hour' $$(HANDOFF_TESTS_$(1))/stale_mask_list.txt
+	! ( $(call handoff_mask_list,$$(HANDOFF_TESTS_$(1))/stale_mask_list.txt,$(HANDOFF_LAYOUT_$(1)).gds,$$(HANDOFF_TESTS_$(1))/copy.txt) ) \
+		> $$(HANDOFF_TESTS_$(1))/stale_mask_list.log
+	grep 'FAIL, .*stale_mask_list.txt is older than .*$(DESIGN).gds' $$(HANDOFF_TESTS_$(1))/stale_mask_list.log
+	test ! -e $$(HANDOFF_TESTS_$(1))/copy.txt
+	@echo "handoff-$(1)-tests: the spare list and the mask list copy each failed on their bad inputs"
+endef
+
+$(foreach stepping,$(HANDOFF_METAL_STEPPINGS),$(eval $(call handoff_stepping_tests,$(stepping))))

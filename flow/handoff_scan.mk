@@ -1,7 +1,7 @@
 # Scan description of each revision, beside its hand-off views
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SCAN_REVISIONS ?= a b c c1 d e
+HANDOFF_SCAN_REVISIONS ?= a b c c1 d e b1 c2 d1 e1
 SCAN_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SCAN_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -48,8 +48,31 @@ SCAN_LAYOUT_e ?= $(or $(HANDOFF_LAYOUT_e),$(BUILD)/revision_e/eco/final/$(DESIGN
 SCAN_ORDER_e ?= $(BUILD)/revision_e/scan_stitch/$(DESIGN).v
 SCAN_STITCH_LOG_e ?= $(BUILD)/revision_e/scan_stitch/scan_stitch.log
 SCAN_SPARES_e ?= spare_
+# The steppings keep their starts' chains. B1's new registers are flops
+# without scan, off the chains as in any revision. The spare flops that C2, D1
+# and E1 wire in are scan flops off the chains, which the checks accept only
+# while a tie cell holds their scan enable low.
+SCAN_LAYOUT_b1 ?= $(or $(HANDOFF_LAYOUT_b1),$(BUILD)/revision_b1/final/$(DESIGN))
+SCAN_ORDER_b1 ?= $(SCAN_ORDER_b)
+SCAN_STITCH_LOG_b1 ?= $(SCAN_STITCH_LOG_b)
+SCAN_LAYOUT_c2 ?= $(or $(HANDOFF_LAYOUT_c2),$(BUILD)/revision_c2/final/$(DESIGN))
+SCAN_ORDER_c2 ?= $(SCAN_ORDER_c1)
+SCAN_STITCH_LOG_c2 ?= $(SCAN_STITCH_LOG_c1)
+SCAN_SPARES_c2 ?= spare_
+SCAN_LAYOUT_d1 ?= $(or $(HANDOFF_LAYOUT_d1),$(BUILD)/revision_d1/final/$(DESIGN))
+SCAN_ORDER_d1 ?= $(SCAN_ORDER_d)
+SCAN_STITCH_LOG_d1 ?= $(SCAN_STITCH_LOG_d)
+SCAN_SPARES_d1 ?= spare_
+SCAN_LAYOUT_e1 ?= $(or $(HANDOFF_LAYOUT_e1),$(BUILD)/revision_e1/final/$(DESIGN))
+SCAN_ORDER_e1 ?= $(SCAN_ORDER_e)
+SCAN_STITCH_LOG_e1 ?= $(SCAN_STITCH_LOG_e)
+SCAN_SPARES_e1 ?= spare_
+SCAN_UNCHAINED_c2 ?= spare_
+SCAN_UNCHAINED_d1 ?= spare_
+SCAN_UNCHAINED_e1 ?= spare_
 
-.PHONY: handoff-scan $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%) handoff-scan-tests handoff-scan-force
+.PHONY: handoff-scan $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%) handoff-scan-tests handoff-scan-unchained-tests \
+	handoff-scan-force
 handoff-scan-force:
 
 handoff-scan: $(HANDOFF_SCAN_REVISIONS:%=handoff-scan-%)
@@ -94,14 +117,14 @@ $(HANDOFF)/$(1)/reports/scan_check.txt: $(HANDOFF)/$(1)/$(DESIGN).scandef flow/h
 	rm $$(SCAN_WORK_$(1))/layout_scan.def
 	python3 scripts/scan_check.py $$< $(SCAN_LAYOUT_$(1)).v --table $(HANDOFF)/$(1)/reports/scan_chains.txt \
 		$(SCAN_LIBERTY:%=--liberty %) --def $(SCAN_LAYOUT_$(1)).def --reader-log $$(SCAN_WORK_$(1))/reader.log \
-		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1))) \
+		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1)))$(if $(SCAN_UNCHAINED_$(1)), --unchained $(SCAN_UNCHAINED_$(1))) \
 		> $$@.next || { cat $$@.next; exit 1; }
 	mv $$@.next $$@
 	tail -1 $$@
 
 $(HANDOFF)/$(1)/reports/scan_structure.txt: $$(SCAN_WORK_$(1))/sources.txt $(SCAN_SCRIPTS)
 	python3 scripts/scan_structure.py $(SCAN_LAYOUT_$(1)).v $(SCAN_LIBERTY:%=--liberty %) \
-		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1))) \
+		$(if $(SCAN_SPARES_$(1)),--spares $(SCAN_SPARES_$(1)))$(if $(SCAN_UNCHAINED_$(1)), --unchained $(SCAN_UNCHAINED_$(1))) \
 		--revision $(call scan_upper,$(1)) --out $$@.next > $$(SCAN_WORK_$(1))/structure.log \
 		|| { cat $$(SCAN_WORK_$(1))/structure.log; exit 1; }
 	mv $$@.next $$@
@@ -156,3 +179,22 @@ handoff-scan-tests: handoff-scan-$(SCAN_TEST_REVISION)
 	grep 'FAIL, [0-9]* flop resets depend on cell outputs with test_mode = 1' $(SCAN_TESTS)/test_mode_cut.log
 	rm -f $(SCAN_TESTS)/*.v
 	@echo "handoff-scan-tests: every case failed as it should"
+
+# A wired spare flop with its scan enable on scan_en, which the check must
+# still count as a scan flop outside the chains
+SCAN_UNCHAINED_REVISIONS = $(foreach revision,$(HANDOFF_SCAN_REVISIONS),$(if $(SCAN_UNCHAINED_$(revision)),$(revision)))
+SCAN_UNCHAINED_TESTS = $(BUILD)/tests/scan_unchained
+
+handoff-scan-unchained-tests: $(SCAN_UNCHAINED_REVISIONS:%=$(HANDOFF)/%/reports/scan_check.txt)
+	rm -rf $(SCAN_UNCHAINED_TESTS)
+	mkdir -p $(SCAN_UNCHAINED_TESTS)
+	$(foreach revision,$(SCAN_UNCHAINED_REVISIONS),python3 tests/cases/spare_scan_enable/make_case.py \
+		$(SCAN_LAYOUT_$(revision)).v $(SCAN_UNCHAINED_TESTS)/$(revision).v $(HANDOFF_TEST_SPARE_$(revision)) && \
+		! python3 scripts/scan_check.py $(HANDOFF)/$(revision)/$(DESIGN).scandef $(SCAN_UNCHAINED_TESTS)/$(revision).v \
+			--table $(HANDOFF)/$(revision)/reports/scan_chains.txt $(SCAN_LIBERTY:%=--liberty %) \
+			--spares $(SCAN_SPARES_$(revision)) --unchained $(SCAN_UNCHAINED_$(revision)) \
+			> $(SCAN_UNCHAINED_TESTS)/$(revision).log && \
+		grep 'FAIL, 1 scan flops of the netlist are in no chain of the file, such as $(HANDOFF_TEST_SPARE_$(revision))' \
+			$(SCAN_UNCHAINED_TESTS)/$(revision).log || exit 1;)
+	rm -f $(SCAN_UNCHAINED_TESTS)/*.v
+	@echo "handoff-scan-unchained-tests: the scan check failed on a wired spare flop with its scan enable free"

@@ -111,23 +111,29 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_view,$(revision),$(mode),$(corner))))))
 
-# Revision D's views against its sign-off run
-# D's core period comes from a file read before the functional SDC, so its
-# views are also held to the sign-off run's clocks and constraints, and the
-# minimum period of each view to its clock's period.
-HANDOFF_VIEW_CONSTRAINTS = python3 scripts/handoff_view_constraints.py \
-	--signoff '$(HANDOFF_SIGNOFF_d)/timing/{mode}/{corner}/effective.sdc' --liberty '$(HANDOFF)/d/$(DESIGN)_{mode}_{corner}.lib'
+# Views of revisions D and D1 against their sign-off runs
+# Their core period comes from a file read before the functional SDC, so
+# their views are also held to the sign-off run's clocks and constraints, and
+# the minimum period of each view to its clock's period.
+HANDOFF_VIEW_CONSTRAINT_REVISIONS = $(foreach revision,$(HANDOFF_REVISIONS),$(if $(HANDOFF_PRE_SDC_$(revision)),$(revision)))
+handoff_view_constraints = python3 scripts/handoff_view_constraints.py \
+	--signoff '$(HANDOFF_SIGNOFF_$(1))/timing/{mode}/{corner}/effective.sdc' --liberty '$(HANDOFF)/$(1)/$(DESIGN)_{mode}_{corner}.lib'
+HANDOFF_VIEW_CONSTRAINTS = $(call handoff_view_constraints,d)
 HANDOFF_VIEW_CONSTRAINT_TESTS = $(BUILD)/tests/handoff_view_constraints
 
-handoff-d: $(HANDOFF)/d/reports/view_constraints.txt
-$(HANDOFF)/d/reports/view_constraints.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-		$(HANDOFF)/d/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF)/d/work/views/$(mode)_$(corner)/flat.tsv \
-		$(HANDOFF_SIGNOFF_d)/timing/$(mode)/$(corner)/effective.sdc)) scripts/handoff_view_constraints.py
-	mkdir -p $(@D)
-	$(HANDOFF_VIEW_CONSTRAINTS) --work $(HANDOFF)/d/work/views --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-		--title "Revision D's Liberty views against sign-off run $(HANDOFF_RUN_d)" > $@.next || { cat $@.next; exit 1; }
-	mv $@.next $@
-	cat $@
+define handoff_view_constraint_check
+handoff-$(1): $(HANDOFF)/$(1)/reports/view_constraints.txt
+$(HANDOFF)/$(1)/reports/view_constraints.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(HANDOFF)/$(1)/$(DESIGN)_$(mode)_$(corner).lib $(HANDOFF)/$(1)/work/views/$(mode)_$(corner)/flat.tsv \
+		$(HANDOFF_SIGNOFF_$(1))/timing/$(mode)/$(corner)/effective.sdc)) scripts/handoff_view_constraints.py
+	mkdir -p $$(@D)
+	$(call handoff_view_constraints,$(1)) --work $(HANDOFF)/$(1)/work/views --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--title "Revision $(call uppercase,$(1))'s Liberty views against sign-off run $(HANDOFF_RUN_$(1))" > $$@.next || { cat $$@.next; exit 1; }
+	mv $$@.next $$@
+	cat $$@
+endef
+
+$(foreach revision,$(HANDOFF_VIEW_CONSTRAINT_REVISIONS),$(eval $(call handoff_view_constraint_check,$(revision))))
 
 # The same check seen to fail on the functional view's SDC files at 7.0 ns
 handoff-view-constraint-tests: $(HANDOFF)/d/reports/view_constraints.txt

@@ -6,7 +6,7 @@ import re
 import sys
 
 from layout_cells import read_def
-from scan_description import TABLE_COLUMNS, plain
+from scan_description import TABLE_COLUMNS, held_scan_flops, plain
 from scan_netlist import Library, Netlist, netlist_name, drop_spares
 
 SCANDEF_TOKEN = re.compile(r'\(|\)|;|[^\s();]+')
@@ -160,6 +160,8 @@ def main():
     parser.add_argument('--reader-log', help='chain lengths as a DEF reader took the file, "scandef NAME: N flops"')
     parser.add_argument('--top', default='care_area_decompressor')
     parser.add_argument('--spares', help='name prefix of spare cells, which are left out')
+    parser.add_argument('--unchained', help='name prefix of scan flops that may stay off the chains, '
+                        'each only with its scan enable held low by a tie cell')
     args = parser.parse_args()
 
     try:
@@ -226,6 +228,12 @@ def main():
     # Every scan flop of the netlist once
     listed = {netlist_name(name, netlist.instances) for name in described}
     outside = sorted(set(netlist.scan_cells()) - listed)
+    if args.unchained and outside:
+        held = set(held_scan_flops(netlist, args.unchained)) & set(outside)
+        if held:
+            print(f'{len(held)} scan flops off the chains with their scan enable held low: '
+                  + ', '.join(sorted(plain(name) for name in held)))
+        outside = [name for name in outside if name not in held]
     if outside:
         faults.append(f'{len(outside)} scan flops of the netlist are in no chain of the file, '
                       f'such as {plain(outside[0])}')

@@ -57,8 +57,17 @@ def trace(netlist, start, stop, ends):
             raise ValueError(f'{name} on the scan path from {start} has no {out_pin} net')
 
 
-def describe(netlist, scan_in, scan_out):
-    """Every chain with its flops, clock, edge and inversions, all flops of the netlist on one."""
+def held_scan_flops(netlist, prefix):
+    """Scan flops named with prefix whose scan enable a tie cell holds low, as a metal fix leaves
+    the spare flops that it wires in."""
+    netlist.hold({})
+    return sorted(name for name in netlist.scan_cells() if plain(name).startswith(prefix)
+                  and netlist.values.get(netlist.net(name, netlist.cell(name).scan['enable'])) == 0)
+
+
+def describe(netlist, scan_in, scan_out, unchained=()):
+    """Every chain with its flops, clock, edge and inversions, all flops of the netlist on one
+    but those named in unchained."""
     chains = []
     placed = {}
     ports = chain_ports(netlist, scan_in, scan_out)
@@ -82,7 +91,7 @@ def describe(netlist, scan_in, scan_out):
         (clock, edge), = clocks
         chains.append({'chain': number, 'scan_in': start, 'scan_out': stop, 'clock': clock, 'edge': edge,
                        'flops': flops, 'inverted': inversions % 2 == 1})
-    outside = sorted(set(netlist.scan_cells()) - set(placed))
+    outside = sorted(set(netlist.scan_cells()) - set(placed) - set(unchained))
     if outside:
         raise ValueError(f'{len(outside)} scan flops are on no chain, such as {outside[0]}')
     return chains

@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter
 
-from scan_description import describe, plain
+from scan_description import describe, held_scan_flops, plain
 from scan_netlist import Library, Netlist, drop_spares
 
 COMBINATIONAL = ('buffer', 'inverter', 'logic')
@@ -27,6 +27,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True, help='Liberty of the cells and macros')
     parser.add_argument('--top', default='care_area_decompressor')
     parser.add_argument('--spares', help='name prefix of spare cells, which are left out')
+    parser.add_argument('--unchained', help='name prefix of scan flops that may stay off the chains, '
+                        'each only with its scan enable held low by a tie cell')
     parser.add_argument('--revision', required=True, help='revision name for the header')
     parser.add_argument('--scan-enable', default='scan_en')
     parser.add_argument('--test-mode', default='test_mode')
@@ -39,7 +41,8 @@ def main():
         spares = drop_spares(netlist, args.spares) if args.spares else 0
         if spares:
             print(f'spare cells ({args.spares}*) left out: {spares}')
-        chains = describe(netlist, 'scan_in', 'scan_out')
+        unchained = held_scan_flops(netlist, args.unchained) if args.unchained else []
+        chains = describe(netlist, 'scan_in', 'scan_out', unchained)
         for port in (args.scan_enable, args.test_mode):
             netlist.port_net(port)
     except (OSError, ValueError, KeyError) as error:
@@ -91,6 +94,9 @@ def main():
     out += table(rows, ('cell', 'kind', 'count', 'on chains'))
     lockup = sum(1 for name, kind in kinds.items() if kind == 'latch')
     out += ['', f'Latches outside clock gates (lockup latches among them): {lockup}', '']
+    if args.unchained:
+        out += [f'Scan flops off the chains with their scan enable held low: {len(unchained)}'
+                + (' (' + ', '.join(plain(name) for name in unchained) + ')' if unchained else ''), '']
 
     # Clock domains
     out += ['Clock domains', '=============', '']
