@@ -1396,12 +1396,15 @@ Cells
        ``core_in_reset_held`` and its complement, the masked
        ``acknowledged``
    * - Reset pins
-     - none
+     - none (a spare buffer on each side in C2, D1 and E1)
      - seven flops move from a combined reset net to their own domain's
-       reset net
+       reset tree; in the metal-only steppings each side's moved pins hang
+       on a spare buffer fed from that tree, so that no tree net passes a
+       fanout of 8
 
-B1 adds these cells next to their pins and legalizes them with every start
-cell locked. C2, D1 and E1 take the nearest spares of revision C's clusters
+B1 adds these cells next to their pins, with delay cells for hold on the new
+flops' inputs and, for each clock, a tap and a buffer that drive its two new
+flops, and legalizes them with every start cell locked. C2, D1 and E1 take the nearest spares of revision C's clusters
 (``registers`` and ``steering`` and their neighbours in the west column),
 each chosen by its distance to its pins in the start database. The spare
 flops are scan flops left out of the chains, with their scan inputs tied, so
