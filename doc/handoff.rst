@@ -905,11 +905,14 @@ metal-only steppings also have ``reports/spares.txt``, which lists every
 spare in use with its start's (21 in C2, 12 in D1 and E1), and the mask
 list of the layout's own checks.
 
-The hand-off of B1 and D1 passed with every report, and their folders hold
-``SHA256SUMS``. E1's misses its view check on ``scan_in[5]`` as revision
-E's does, by the same 11 to 16 ps, since E1 keeps E's pins and that net (see
-Known limitations). C2's hand-off ran after its sign-off run, as its record
-gives.
+The hand-off of B1, C2 and D1 passed with every report, and their folders
+hold ``SHA256SUMS``. C2's passed once its own checks had run again on the
+final layout, since their mask list had been written on an earlier route.
+E1's misses its view check on ``scan_in[5]`` as revision E's does, by the
+same 11 to 16 ps, since E1 keeps E's pins and that net (see Known
+limitations). The failing cases of the steppings' spare and mask lists and
+of the unchained spare flops (``make handoff-steppings-tests``) failed on
+their bad inputs.
 
 Known limitations
 =================
