@@ -1,13 +1,46 @@
-Revision F's testbench: stepping C2's, with the discards run. Both resets clear
-ALIGN_DISCARDS and OVERLONG_DISCARDS in revision F, so the run applies a core
-reset while an over-long row's words are discarded, another while the input
-realigns, and a fabric reset in a second over-long row, and reads both counters
-in the first cycle after each release and again once the input has realigned.
-The restart of the sources after a reset becomes a task of its own, so that a
-reset can fall while the input realigns.
+Revision F's testbench: stepping C2's, with the discards and long_h runs.
+
+Both resets clear ALIGN_DISCARDS and OVERLONG_DISCARDS in revision F, so the
+discards run applies a core reset while an over-long row's words are discarded,
+another while the input realigns, and a fabric reset in a second over-long row,
+and reads both counters in the first cycle after each release and again once
+the input has realigned. The restart of the sources after a reset becomes a
+task of its own, so that a reset can fall while the input realigns.
+
+The long_h run measures rows in which a V code follows a long H code over a
+reference row of up to 250 runs. Every such row meets the full-rate conditions,
+and the run fails each one whose 256 beats do not come in 256 consecutive core
+cycles.
 --- a/tb/care_area_decompressor_tb.sv
 +++ b/tb/care_area_decompressor_tb.sv
-@@ -1450,10 +1450,12 @@
+@@ -895,6 +895,26 @@
+ `endif
+   endtask
+ 
++  // Every flagged row meets the full-rate conditions, so its 256 beats must come in 256
++  // consecutive cycles. All figures are printed first, because fail() stops after a few.
++  task automatic test_long_h;
++    integer row;
++    integer measured;
++    run_whole_case(40000);
++    measured = 0;
++    for (row = 0; row < total_rows; row = row + 1) begin
++      if (gate_mem[row][26]) begin
++        $display("FIGURE long_h_row%0d_cycles %0d", row, row_cycles[row]);
++        measured = measured + 1;
++      end
++    end
++    if (measured == 0)
++      fail("long_h case flags no row");
++    for (row = 0; row < total_rows; row = row + 1)
++      if (gate_mem[row][26] && row_cycles[row] != 256)
++        fail($sformatf("long-H row %0d took %0d core cycles for its 256 beats, specified 256", row, row_cycles[row]));
++  endtask
++
+ `ifdef STALL_COUNTERS
+   localparam integer SWEEP_SETTLE = 24;
+   localparam integer SWEEP_STEP = 8;
+@@ -1450,10 +1470,12 @@
        fail($sformatf("s_axis_tready still low %0d fabric cycles after the reset", limit));
    endtask
  
@@ -24,7 +57,7 @@ reset can fall while the input realigns.
      integer start;
      wait_tready(2000);
      if (flush_allowed && expect_beat != 0)
-@@ -1464,9 +1466,9 @@
+@@ -1464,9 +1486,9 @@
      beats_blocked = 1'b1;
      expect_beat = 0;
      row_presented = 1'b0;
@@ -37,7 +70,7 @@ reset can fall while the input realigns.
        fail($sformatf("no swath start follows beat %0d", resume_at));
        return;
      end
-@@ -1491,19 +1493,25 @@
+@@ -1491,19 +1513,25 @@
      junk_taken = 0;
      ahb_write(CONTROL, 32'h0);
  
@@ -69,7 +102,7 @@ reset can fall while the input realigns.
    endtask
  
    // Waits for a rising edge of clk_fabric that takes a stream beat, then a part of a period
-@@ -1655,6 +1663,91 @@
+@@ -1655,6 +1683,91 @@
      expect_register(FABRIC_STATUS, 32'h0, 32'h3);
    endtask
  
@@ -161,7 +194,15 @@ reset can fall while the input realigns.
  `ifdef STALL_COUNTERS
    // A read of STALL_COUNT_k with a reset in its wait states, a given number of fabric edges
    // before the acknowledge would end them. It starts at the same point of the two clocks'
-@@ -2553,6 +2646,7 @@
+@@ -2544,6 +2657,7 @@
+       "random": test_random();
+       "malformed": test_malformed();
+       "rate": test_rate();
++      "long_h": test_long_h();
+       "seams": test_seams();
+       "latency": test_latency();
+       "vcodes": test_vcodes();
+@@ -2553,6 +2667,7 @@
        "order": test_order();
        "boundaries": test_boundaries();
        "reset_phases": test_reset_phases();
