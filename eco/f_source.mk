@@ -70,6 +70,29 @@ bench-f-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 	grep -h 'MISMATCH test=discards .*$(REVISION_F_ON_C2_FAULT)' $(REVISION_F)/signoff_on_c2/bench/run.test=discards.log
 	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_ON_C2)/signoff.log
 
+# The long_h run on stepping C2's RTL must fail: there the output stops before the group of a
+# long H code's run while the V code after it waits for the reference walk. Any other mismatch
+# fails the target, so that only the row-cycles check can account for the failed run.
+REVISION_F_LONG_H_ON_C2 = $(REVISION_F_SOURCE)/long_h_on_c2
+REVISION_F_LONG_H_LOG = $(REVISION_F)/signoff_long_h_on_c2/bench/run.test=long_h.log
+REVISION_F_LONG_H_FAULT = long-H row [0-9]* took [0-9]* core cycles for its 256 beats, specified 256
+
+.PHONY: bench-f-long-h-c2
+bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
+	rm -rf $(REVISION_F_LONG_H_ON_C2)
+	mkdir -p $(REVISION_F_LONG_H_ON_C2)
+	sed -e 's|$(REVISION_F_SOURCE)/rtl/|$(REVISION_C2_SOURCE)/rtl/|' -e '/"+test=/d' \
+		-e 's|"plusargs": \[|"plusargs": ["+test=long_h"|' design_f.json > $(REVISION_F_LONG_H_ON_C2)/design.json
+	sed 's|^design = .*|design = "$(REVISION_F_LONG_H_ON_C2)/design.json"|' signoff/$(DESIGN)_f.toml > $(REVISION_F_LONG_H_ON_C2)/config.toml
+	if signoff run $(REVISION_F_LONG_H_ON_C2)/config.toml --only design,bench -j 3 \
+		--out $(REVISION_F)/signoff_long_h_on_c2 > $(REVISION_F_LONG_H_ON_C2)/signoff.log 2>&1; then \
+		cat $(REVISION_F_LONG_H_ON_C2)/signoff.log; echo "the long_h run passes on stepping C2's RTL"; exit 1; fi
+	grep -h 'FIGURE long_h_row' $(REVISION_F_LONG_H_LOG)
+	grep -h 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)' $(REVISION_F_LONG_H_LOG)
+	if grep -h 'MISMATCH' $(REVISION_F_LONG_H_LOG) | grep -v 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)'; then \
+		echo "the long_h run fails on stepping C2's RTL for another reason"; exit 1; fi
+	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_LONG_H_ON_C2)/signoff.log
+
 # Four-state reset check on revision F's RTL, and the same check seen to fail with pix_valid
 # reset to an unknown value in a copy
 xcheck-f: $(REVISION_F_SOURCE)/rtl.applied
@@ -86,3 +109,8 @@ xcheck-f-test: $(REVISION_F_SOURCE)/rtl.applied
 .PHONY: cases-discards
 cases-discards:
 	python3 tests/make_cases_discards.py
+
+# The case of revision F's long_h run
+.PHONY: cases-long-h
+cases-long-h:
+	python3 tests/make_cases_long_h.py
