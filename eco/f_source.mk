@@ -1,9 +1,9 @@
-# Revision F's RTL and testbench: revision C1's RTL with eco/f.patch and stepping C2's testbench
-# with eco/f_bench.patch, in copies
+# Revision F's RTL and testbench: revision C1's RTL with eco/f.patch and then
+# eco/f_full_rate.patch, and stepping C2's testbench with eco/f_bench.patch, in copies
 
 REVISION_F = $(BUILD)/revision_f
 REVISION_F_SOURCE = $(REVISION_F)/source
-REVISION_F_PATCH = eco/f.patch
+REVISION_F_PATCH = eco/f.patch eco/f_full_rate.patch
 
 .PHONY: revision-f-rtl revision-f-force
 revision-f-rtl: $(REVISION_F_SOURCE)/rtl.applied
@@ -19,11 +19,14 @@ $(REVISION_F_SOURCE)/rtl.applied: $(REVISION_F_SOURCE)/rtl.sha
 	rm -rf $(REVISION_F_SOURCE)/rtl $@
 	mkdir -p $(REVISION_F_SOURCE)/rtl
 	cp $(REVISION_C1_SOURCE)/rtl/*.v $(REVISION_F_SOURCE)/rtl/
-	patch -p1 -d $(REVISION_F_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-		< $(REVISION_F_PATCH) > $(REVISION_F_SOURCE)/rtl_patch.log 2>&1 \
-		|| { cat $(REVISION_F_SOURCE)/rtl_patch.log; echo "$(REVISION_F_PATCH) does not apply to revision C1's RTL"; exit 1; }
+	rm -f $(REVISION_F_SOURCE)/rtl_patch.log
+	for patch in $(REVISION_F_PATCH); do \
+		patch -p1 -d $(REVISION_F_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			< $$patch >> $(REVISION_F_SOURCE)/rtl_patch.log 2>&1 \
+			|| { cat $(REVISION_F_SOURCE)/rtl_patch.log; echo "$$patch does not apply in turn to revision C1's RTL"; exit 1; }; \
+	done
 	if grep -E 'offset|fuzz' $(REVISION_F_SOURCE)/rtl_patch.log; then \
-		echo "$(REVISION_F_PATCH) applies only with an offset or fuzz"; exit 1; fi
+		echo "$(REVISION_F_PATCH) apply only with an offset or fuzz"; exit 1; fi
 	cat $(REVISION_F_SOURCE)/rtl_patch.log
 	touch $@
 
