@@ -194,7 +194,8 @@ to continue (p = N), or when a code other than END follows a complete row.
   a run of region 0 from a0 to 2,064 instead.
 * An END that arrives while a0 is short of 2,064 completes the row the same
   way.
-* Codes that follow a complete row are discarded up to the next END.
+* Codes that follow a complete row are discarded up to the END that ends the
+  row, each as one event. A repeated or stray END (below) does not end it.
 
 Each of these events sets the lane's sticky error bit and adds one to its error
 counter. The decoder never writes outside its run list and never waits for a
@@ -227,7 +228,8 @@ of the row it is decoding. END(n) is compared with it:
 
 An END with bit 16 set marks the next row as row 0 of a new swath, with a blank
 reference. Its bits 15:8 carry the number of that swath. They are used only to
-align the lanes after a reset.
+align the lanes after a reset. With the swath-start mark and lost ENDs, the
+filled rows come first, and the row after them is row 0 of the new swath.
 
 Stream order
 ------------
@@ -238,10 +240,11 @@ lane's 256-word code buffer. If the source breaks the rule, for example by
 sending several rows of one lane first, the lane's buffer fills,
 ``s_axis_tready`` stays low and the block stalls until a reset.
 
-Each lane counts the words of its current row at the input. Words past the
-255th before the row's END are discarded and counted in ``OVERLONG_DISCARDS``,
-so an over-long row cannot block the stream. The END itself is kept, and the
-decoder completes the row by the rules above.
+Each lane counts the words of its current row at the input, FILL words
+excepted, and starts again after every END, whatever its row number. Words
+past the 255th before the row's END are discarded and counted in
+``OVERLONG_DISCARDS``, so an over-long row cannot block the stream. The END
+itself is kept, and the decoder completes the row by the rules above.
 
 Alignment after a reset
 -----------------------
@@ -249,11 +252,12 @@ Alignment after a reset
 After either reset the input discards words of every lane until it has seen,
 in each of the four lanes, an END with the swath-start mark, and the four latest
 marked ENDs carry the same swath number. Those four ENDs are discarded too,
-and the next word of each lane starts row 0 of that swath. Discarded words are
-counted in ``ALIGN_DISCARDS``. Because a legal stream ends every lane's last
-row of a swath before it starts the next swath, no word of the aligned swath
-is lost. A reset in the middle of a swath therefore loses the rest of that
-swath, and the output resumes with the next whole swath in all lanes.
+and the next word of each lane starts row 0 of that swath. Discarded words
+other than FILL are counted in ``ALIGN_DISCARDS``. Because a legal stream ends
+every lane's last row of a swath before it starts the next swath, no word of
+the aligned swath is lost. A reset in the middle of a swath therefore loses
+the rest of that swath, and the output resumes with the next whole swath in all
+lanes.
 
 Stage offset and shift
 ======================
@@ -291,7 +295,9 @@ shift moves the mask to the right. Examples:
 
 ``offset_ready`` is high only when every lane holds enough of its next row to
 start it within the latency bound, or while ``CONTROL.OFFSET_DRAIN`` is set.
-With ``OFFSET_DRAIN`` set, samples are taken and dropped, and no row starts.
+With ``OFFSET_DRAIN`` set, samples are taken and dropped, so no row starts on
+them. A row whose sample was taken before the bit was set still starts, with
+that sample, when the row before it ends.
 After a reset, software sets ``OFFSET_DRAIN``, drains the metrology block's
 samples of the old swath, clears the bit and restarts the source with the new
 swath, so that the two streams start together.
@@ -339,7 +345,8 @@ between two groups counts in the later one.
 
 * no group of 8 output pixels has more than ``EDGES_PER_CYCLE`` run edges
   (``EDGES_PER_CYCLE`` is 4; a group with more takes extra cycles),
-* no k consecutive groups have more than k + 32 run edges,
+* no k consecutive groups have more than k + 32 run edges, counted over the
+  lane's groups in output order, across row boundaries,
 * each row has at most 250 codes besides its END, and
 * codes arrive at least as fast as they are used, and each row's offset sample
   is offered before the previous row ends.
@@ -358,9 +365,9 @@ reached through a clock-domain crossing, so an access to them takes several
 wait states. Fabric registers answer with no wait state. Reserved bits read as
 0 and ignore writes.
 
-The revisions share the map except for ``STALL_COUNT_k``, which only revisions
-C and C1 have. In revisions A and B, 0x040 to 0x04C are unmapped and answer
-with ERROR like any other unmapped address.
+The revisions share the map except for ``STALL_COUNT_k``, which every revision
+from C on has. In revisions A, B and B1, 0x040 to 0x04C are unmapped and
+answer with ERROR like any other unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +389,7 @@ with ERROR like any other unmapped address.
      - core
      - RW1C, RO
      - 0x10
-     - bits 3:0 ``LANE_ERROR`` (sticky, write 1 to clear), bit 4 ``IDLE`` (read only: no row in any lane, no beat in the output)
+     - bits 3:0 ``LANE_ERROR`` (sticky, write 1 to clear), bit 4 ``IDLE`` (read only: no row in any lane, no beat in the output). A row counts from its first decoded code. Words still in the input stage or the code buffer do not count.
    * - 0x010 + 4k
      - ``WINDOW_k``
      - core
@@ -404,10 +411,10 @@ with ERROR like any other unmapped address.
    * - 0x040 + 4k
      - ``STALL_COUNT_k``
      - core
-     - RO, write clears (C), read or write clears (C1)
+     - RO, write clears (C), read or write clears (C1 and later)
      - 0
-     - bits 15:0, stall cycles of lane k, saturating (revisions C and C1
-       only, see `Stall counters`_)
+     - bits 15:0, stall cycles of lane k, saturating (revision C and later,
+       see `Stall counters`_)
    * - 0x100 + 4i
      - ``REMAP_i``, i = 0 to 31
      - core
@@ -457,10 +464,10 @@ group then loses its extra cycle to the missing runs, and that cycle is not
 counted.
 
 For example, take a lane whose row has a run edge at lane column 12 + 8g for
-every group g, which at shift 0 is pixel 4 of the group, and four more edges
-at lane columns 88 to 91. At shift 0 group 10 (output pixels 80 to 87) holds
-the edges at columns 88 to 92, five in all, so the row adds 1 to the lane's
-counter. At shift -1 the edge at column 88 becomes pixel 79 and counts in
+every group g from 0 to 239, which at shift 0 is pixel 4 of the group, and four
+more edges at lane columns 88 to 91. At shift 0 group 10 (output pixels 80 to
+87) holds the edges at columns 88 to 92, five in all, so the row adds 1 to the
+lane's counter. At shift -1 the edge at column 88 becomes pixel 79 and counts in
 group 9, group 10 keeps four, and the row adds nothing. Edges in the guard
 bands that the row's shift keeps out of view are never counted.
 
@@ -499,6 +506,9 @@ cycles 15, 30 and 40, the three reads return 1, 1 and 1 (revision C returns 1,
 it for the read in cycle 40. Only stalls beyond 0xFFFF between two reads are
 lost, and the second read then returns 0xFFFF.
 
+Every revision after C1 (C2, D, D1, E, E1 and F) behaves as revision C1 in
+this section.
+
 Reads that a reset cuts short are covered in `Stall counters across a
 reset`_. A fabric reset can lose a count in revision C1.
 
@@ -514,10 +524,15 @@ Where requests meet
   counter then holds it too, and a write leaves 0. In revision C1 a read or a
   write returns the count without that stall and leaves the counter at 1, so
   the next read returns the stall.
-* A write to ``REMAP_i`` or ``WINDOW_k`` while rows are decoded takes effect at
-  some run (remap) or some group (window) after the write completes. Which run
-  or group is the first to see it is not defined. Writes between swaths, while
-  ``STATUS.IDLE`` is 1, take effect for the whole next swath.
+* A ``WINDOW_k`` write applies to every row of lane k that starts after the
+  core carries the write out, so to every row that starts after the write
+  completes. A row keeps the window that it started with.
+* A ``REMAP_i`` write applies to every run that the editor remaps after the
+  core carries the write out, so to every run remapped after the write
+  completes. Runs remapped before keep the old entry. A lane's run FIFO (42
+  runs) and the editor's output register (one run) hold at most 43 of them.
+* Writes between swaths, while ``STATUS.IDLE`` is 1, therefore take effect for
+  the whole next swath.
 * An entry of ``REMAP_i`` is written as one word, so a run never sees half an
   entry.
 * AHB accesses are carried out one at a time, in order.
@@ -547,7 +562,8 @@ counts as in reset: ``s_axis_tready`` and ``offset_ready`` stay low, and the AHB
 slave ignores address phases as it does while ``rst_fabric_n`` is low. The
 fabric side learns of the core's release through a synchronizer too, so a
 core-register access whose address phase comes before
-``FABRIC_STATUS.CORE_IN_RESET`` has fallen still ends with ERROR.
+``FABRIC_STATUS.CORE_IN_RESET`` has fallen still ends with ERROR. Both clocks
+must run while either reset is released.
 
 ``rst_core_n`` alone
 --------------------
@@ -560,6 +576,11 @@ core-register access whose address phase comes before
 * A core-register access in progress, or one started while the core is in
   reset, ends with ERROR. It leaves nothing behind, because the reset clears
   every core register, even where the core had already carried the access out.
+* A read of ``FABRIC_STATUS`` whose address phase ends at the third rising edge
+  of ``clk_fabric`` after ``rst_core_n`` falls, or at a later edge while the
+  core is in reset, sees ``CORE_IN_RESET`` at 1. A core-register access whose
+  address phase ends after the fall and before that edge takes wait states and
+  ends with ERROR.
 * Afterwards the input aligns on the next swath start (see above).
 
 ``rst_fabric_n`` alone
@@ -571,9 +592,11 @@ core-register access whose address phase comes before
   code buffers' read sides, decoders, editors, run FIFOs and the offset input
   return to the start of a swath, and an offset sample that was taken for a row
   that has not started is dropped.
-* A row whose first beat has been presented is finished: its remaining beats
-  carry region 0, the last has ``pix_last``, and each beat offered stays until
-  it is taken. Rows after it are dropped.
+* A row whose first beat has been presented is finished. Beats presented up
+  to the third rising edge of ``clk_core`` after ``rst_fabric_n`` falls carry
+  the row's data, and a row may start at that edge. Every later beat of the
+  row carries region 0, the last has ``pix_last``, and each beat offered stays
+  until it is taken. Rows after it are dropped.
 * Core registers keep their contents.
 * A core-register access in its wait states ends at the first rising edge of
   ``clk_fabric`` after ``rst_fabric_n`` falls, with OKAY, because the reset
