@@ -7,7 +7,6 @@ set eco_setup_margin 0.15
 set eco_setup_hook tools/eco_setup_hook.tcl
 
 # Nets routed again
-# Sign-off's extraction of the DEF read this spare tie net in two pieces: the
-# router's Metal2 run from a buffer's input via ended on the net's first
-# junction without a joint of its own, so the buffer's pin had no parasitics.
-set eco_reroute_nets {spare_editor_1_tie_1_net}
+# Sign-off's extraction of the DEF read this net in two pieces, which left one
+# input with no path to its driver. Routed again, it comes out whole.
+set eco_reroute_nets {net4009}

@@ -5,8 +5,9 @@ RUN_FIFO_PROOF_CASES = tests/cases/mutant_24_proof
 RUN_FIFO_PROOF_FILES = formal/kit_models.v formal/run_order.v formal/lane_stream.sv formal/lane_fifo.sv \
 	formal/lane_stream.sby formal/lane_fifo.sby
 
-# Revision C's RTL, stepping C2's (which D1 and E1 share) and revision F's
-RUN_FIFO_PROOF_RTL = c:rtl c2:$(REVISION_C2_SOURCE)/rtl f:$(REVISION_F_SOURCE)/rtl
+# Revision C's RTL and stepping C2's, which D1 and E1 share. Revision F's draw
+# sets the mutant aside, so no proof is needed there.
+RUN_FIFO_PROOF_RTL = c:rtl c2:$(REVISION_C2_SOURCE)/rtl
 
 # run_fifo_proof_copies: folder, RTL folder, patches for the copies of run_fifo.v and row_decoder.v
 define run_fifo_proof_copies
@@ -30,7 +31,7 @@ endef
 # in every cycle. Codes, list reads, flushes, offsets and the output's ready are free, and scan_en
 # is held at 0. The four lanes are instances of the same modules.
 .PHONY: run-fifo-proof run-fifo-proof-tests
-run-fifo-proof: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/rtl.applied formal/proof_copies.py \
+run-fifo-proof: $(REVISION_C2_SOURCE)/applied formal/proof_copies.py \
 		formal/mutant_24.patch $(RUN_FIFO_PROOF_FILES)
 	for item in $(RUN_FIFO_PROOF_RTL); do \
 		name=$${item%%:*}; rtl=$${item#*:}; folder=$(RUN_FIFO_PROOF)/$$name; \
