@@ -354,6 +354,17 @@ between two groups counts in the later one.
 The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
+Revisions A to E1 keep full rate only where no V code waits for the
+reference after an H code that passes many runs of the reference row. In
+those revisions the expander resolves a run only once the next run is
+decoded, and a V code after such an H code waits while the decoder reads the
+reference row up to the new a0, one reference run a cycle. The output stops
+at the H code's run for that time, less the decoder's lead at the row start.
+For example, over a reference row with a run edge at every group, a row of
+H(300, 7), H(1326, 8), V(0), H(431, 9) and END in one lane stops ``pix_valid``
+for 128 core cycles before its beat 36. Revision F resolves each run up to
+its end as soon as the run is decoded, and gives that row in 256 cycles.
+
 Registers
 =========
 
