@@ -10,10 +10,28 @@ task of its own, so that a reset can fall while the input realigns.
 The long_h run measures rows in which a V code follows a long H code over a
 reference row of up to 250 runs. Every such row meets the full-rate conditions,
 and the run fails each one whose 256 beats do not come in 256 consecutive core
-cycles.
+cycles, or whose first beat is not taken in the cycle after the last beat of the
+row before it.
 --- a/tb/care_area_decompressor_tb.sv
 +++ b/tb/care_area_decompressor_tb.sv
-@@ -895,6 +895,26 @@
+@@ -145,6 +145,7 @@
+   integer last_beat_cycle;
+   integer row_first_cycle;
+   integer row_cycles [0:ROW_DEPTH-1];
++  integer row_gap [0:ROW_DEPTH-1];
+   integer row_latency [0:ROW_DEPTH-1];
+   logic row_presented;
+   logic beats_blocked;
+@@ -384,6 +385,8 @@
+       if (loaded_row != case_row(expect_row))
+         load_row(case_row(expect_row));
+       row_first_cycle = core_cycle;
++      if (expect_row < ROW_DEPTH)
++        row_gap[expect_row] = core_cycle - last_beat_cycle;
+       rows_started = expect_row + 1;
+       if (!expect_alternative)
+         lane_switched = 4'b0;
+@@ -895,6 +898,31 @@
  `endif
    endtask
  
@@ -27,20 +45,25 @@ cycles.
 +    for (row = 0; row < total_rows; row = row + 1) begin
 +      if (gate_mem[row][26]) begin
 +        $display("FIGURE long_h_row%0d_cycles %0d", row, row_cycles[row]);
++        $display("FIGURE long_h_row%0d_gap %0d", row, row_gap[row]);
 +        measured = measured + 1;
 +      end
 +    end
 +    if (measured == 0)
 +      fail("long_h case flags no row");
-+    for (row = 0; row < total_rows; row = row + 1)
++    // Full rate also holds from the row before, whose last beat is taken in the cycle before
++    for (row = 0; row < total_rows; row = row + 1) begin
 +      if (gate_mem[row][26] && row_cycles[row] != 256)
 +        fail($sformatf("long-H row %0d took %0d core cycles for its 256 beats, specified 256", row, row_cycles[row]));
++      if (gate_mem[row][26] && row_gap[row] != 1)
++        fail($sformatf("long-H row %0d began %0d core cycles after the row before it, specified 1", row, row_gap[row]));
++    end
 +  endtask
 +
  `ifdef STALL_COUNTERS
    localparam integer SWEEP_SETTLE = 24;
    localparam integer SWEEP_STEP = 8;
-@@ -1450,10 +1470,12 @@
+@@ -1450,10 +1478,12 @@
        fail($sformatf("s_axis_tready still low %0d fabric cycles after the reset", limit));
    endtask
  
@@ -57,7 +80,7 @@ cycles.
      integer start;
      wait_tready(2000);
      if (flush_allowed && expect_beat != 0)
-@@ -1464,9 +1486,9 @@
+@@ -1464,9 +1494,9 @@
      beats_blocked = 1'b1;
      expect_beat = 0;
      row_presented = 1'b0;
@@ -70,7 +93,7 @@ cycles.
        fail($sformatf("no swath start follows beat %0d", resume_at));
        return;
      end
-@@ -1491,19 +1513,25 @@
+@@ -1491,19 +1521,25 @@
      junk_taken = 0;
      ahb_write(CONTROL, 32'h0);
  
@@ -102,7 +125,7 @@ cycles.
    endtask
  
    // Waits for a rising edge of clk_fabric that takes a stream beat, then a part of a period
-@@ -1655,6 +1683,91 @@
+@@ -1655,6 +1691,91 @@
      expect_register(FABRIC_STATUS, 32'h0, 32'h3);
    endtask
  
@@ -194,7 +217,7 @@ cycles.
  `ifdef STALL_COUNTERS
    // A read of STALL_COUNT_k with a reset in its wait states, a given number of fabric edges
    // before the acknowledge would end them. It starts at the same point of the two clocks'
-@@ -2544,6 +2657,7 @@
+@@ -2544,6 +2665,7 @@
        "random": test_random();
        "malformed": test_malformed();
        "rate": test_rate();
@@ -202,7 +225,7 @@ cycles.
        "seams": test_seams();
        "latency": test_latency();
        "vcodes": test_vcodes();
-@@ -2553,6 +2667,7 @@
+@@ -2553,6 +2675,7 @@
        "order": test_order();
        "boundaries": test_boundaries();
        "reset_phases": test_reset_phases();

@@ -72,10 +72,10 @@ bench-f-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 
 # The long_h run on stepping C2's RTL must fail: there the output stops before the group of a
 # long H code's run while the V code after it waits for the reference walk. Any other mismatch
-# fails the target, so that only the row-cycles check can account for the failed run.
+# fails the target, so that only the row-cycles and row-gap checks can account for the failed run.
 REVISION_F_LONG_H_ON_C2 = $(REVISION_F_SOURCE)/long_h_on_c2
 REVISION_F_LONG_H_LOG = $(REVISION_F)/signoff_long_h_on_c2/bench/run.test=long_h.log
-REVISION_F_LONG_H_FAULT = long-H row [0-9]* took [0-9]* core cycles for its 256 beats, specified 256
+REVISION_F_LONG_H_FAULT = long-H row [0-9]* (took [0-9]* core cycles for its 256 beats, specified 256|began [0-9]* core cycles after the row before it, specified 1)
 
 .PHONY: bench-f-long-h-c2
 bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
@@ -88,8 +88,8 @@ bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 		--out $(REVISION_F)/signoff_long_h_on_c2 > $(REVISION_F_LONG_H_ON_C2)/signoff.log 2>&1; then \
 		cat $(REVISION_F_LONG_H_ON_C2)/signoff.log; echo "the long_h run passes on stepping C2's RTL"; exit 1; fi
 	grep -h 'FIGURE long_h_row' $(REVISION_F_LONG_H_LOG)
-	grep -h 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)' $(REVISION_F_LONG_H_LOG)
-	if grep -h 'MISMATCH' $(REVISION_F_LONG_H_LOG) | grep -v 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)'; then \
+	grep -hE 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)' $(REVISION_F_LONG_H_LOG)
+	if grep -h 'MISMATCH' $(REVISION_F_LONG_H_LOG) | grep -vE 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)'; then \
 		echo "the long_h run fails on stepping C2's RTL for another reason"; exit 1; fi
 	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_LONG_H_ON_C2)/signoff.log
 
