@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import make_cases as cases  # noqa: E402
 from make_cases import StreamBuilder, Case, decode_with, worst_window, GATE_ROW_CYCLES, RUN_FIFO  # noqa: E402
 import cad_model as model  # noqa: E402
-from cad_model import LANES, ROW_COLUMNS, BEATS_PER_ROW, BLANK_ROW, v_code, h_code  # noqa: E402
+from cad_model import LANES, ROW_COLUMNS, BEATS_PER_ROW, BLANK_ROW, GUARD, v_code, h_code  # noqa: E402
 
 NAME = "long_h"
 SWATH = 0xD0
@@ -32,6 +32,9 @@ SWEEP_LENGTHS = (8, 16, 32, 64, 120, 200, 316, 450, 632, 800, 1000, 1150, 1326, 
 
 # V offset after the long H: 0, a fixed positive one, or the most negative that the row allows
 V_SMALLEST = "smallest"
+
+# Lane that holds the rows of a pair built for one lane
+PAIR_LANE = 1
 
 
 # Reference rows
@@ -60,6 +63,22 @@ def covering(reference, column):
 
 def reference_start(reference, index):
     return reference[index][0] if index < len(reference) else ROW_COLUMNS
+
+
+def column(group, pixel=0, shift=0):
+    """Lane column of pixel `pixel` of output group `group` at the given shift."""
+    return 8 * group + pixel + GUARD - shift
+
+
+def every_group(first, last, pixel=3, shift=0):
+    """One edge in each group from first to last."""
+    return [column(group, pixel, shift) for group in range(first, last + 1)]
+
+
+def reference_from(columns):
+    starts = sorted(set(columns))
+    assert 0 < starts[0] and starts[-1] < ROW_COLUMNS, starts
+    return comb(starts)
 
 
 # Measured rows
@@ -118,6 +137,72 @@ def behind_window(before_first, before_step, open_start):
     return reference, codes, note
 
 
+def behind_pattern(reference, runs, open_start, length):
+    """Checks one behind pattern against the model: H to open_start, V(-30), V(-30), H(5), V(0),
+    where reference run p starts at open_start and is length columns long and run p + 1 is 8
+    columns long. The H(5) ends left of run p + 1, so the V(0) after it continues run p, which
+    the V codes before it have passed already."""
+    p = covering(reference, open_start)
+    assert reference[p][0] == open_start and reference_start(reference, p + 1) == open_start + length
+    assert reference_start(reference, p + 2) == open_start + length + 8
+    want = [(open_start, reference[p][1]), (open_start + length - 30, reference[p + 1][1]),
+            (open_start + length - 22, LONG_REGION), (open_start + length - 17, reference[p][1])]
+    first = [start for start, _ in runs].index(open_start)
+    assert list(runs[first:first + 4]) == want, (runs[first - 1:first + 5], want)
+    assert runs[first + 4][0] == open_start + length, runs[first:first + 5]
+
+
+def behind_codes(opens, length):
+    """The behind pattern at each open start, and H codes from the last run p's end to the row end."""
+    codes = []
+    a0 = 0
+    for open_start in opens:
+        codes.append(h_code(open_start - a0, HEAD_REGION + len(codes) % 2))
+        codes += [v_code(-30), v_code(-30), h_code(5, LONG_REGION), v_code(0)]
+        a0 = open_start + length
+    return codes + tail_codes(a0, TAIL_CHUNK)
+
+
+def behind_compact():
+    """The behind pattern as tight as it goes: 25 times, every 7 groups from group 2, over a run
+    p of 40 columns, a run p + 1 of 8 and a run p + 2 up to the next pattern."""
+    opens = [column(group) for group in range(2, 2 + 7 * 25, 7)]
+    columns = []
+    for open_start in opens:
+        columns += [open_start, open_start + 40, open_start + 48]
+    reference = reference_from(columns)
+    codes = behind_codes(opens, 40)
+    runs = decode_with(reference, codes)
+    for open_start in opens:
+        behind_pattern(reference, runs, open_start, 40)
+    return reference, codes, "behind pattern 25 times every 7 groups, run p 40 columns, %d reference runs" % (
+        len(reference))
+
+
+def behind_repeated(first_group, count=None, fill_to_end=False):
+    """The behind pattern every 15 groups from first_group, as often as a whole period fits
+    before group 246 or count times, over a run p of 100 columns and a run p + 1 of 8. Elsewhere the reference
+    has one edge a group up to the last pattern, and with fill_to_end up to the row end."""
+    columns = every_group(1, first_group - 1)
+    opens = []
+    group = first_group
+    while group + 15 < 246 and (count is None or len(opens) < count):
+        open_start = column(group)
+        opens.append(open_start)
+        columns += [open_start, open_start + 100, open_start + 108]
+        columns += every_group((open_start + 108 - GUARD) // 8 + 1, group + 14)
+        group += 15
+    if fill_to_end:
+        columns += every_group(group, BEATS_PER_ROW - 1)
+    reference = reference_from(columns)
+    codes = behind_codes(opens, 100)
+    runs = decode_with(reference, codes)
+    for open_start in opens:
+        behind_pattern(reference, runs, open_start, 100)
+    return reference, codes, "behind pattern %d times every 15 groups from group %d, %d reference runs" % (
+        len(opens), first_group, len(reference))
+
+
 def one_run(region):
     return ((0, region),)
 
@@ -139,14 +224,14 @@ class LongHBuilder:
         self.gates.append(0)
         return len(self.offsets) - 1
 
-    def add_pair(self, references, lane_codes, notes, offset=0):
+    def add_pair(self, references, lane_codes, notes, offset=0, reference_offset=None):
         """A reference row and the measured row after it. Both rows' codes are in the code
         buffers before the reference row's sample is offered, so the measured row's codes are
         ahead of use and its sample comes while the reference row is output."""
         for lane in range(LANES):
             words = len(references[lane]) + 1 + len(lane_codes[lane]) + 1
             assert words <= BUFFER_WORDS, (lane, words)
-        reference_row = self.add(references, offset=offset)
+        reference_row = self.add(references, offset=offset if reference_offset is None else reference_offset)
         measured_row = self.add(codes=lane_codes, offset=offset)
         last_beat = self.stream.row_last_beat[-1]
         self.gates[reference_row] = last_beat
@@ -156,6 +241,18 @@ class LongHBuilder:
             if note:
                 self.notes.append((measured_row, lane, note))
         return measured_row
+
+    def add_lane_pair(self, reference, codes, note, offset=0, reference_offset=None):
+        """A pair in PAIR_LANE alone, with one run in every other lane, after a row of one run
+        in every lane. The reference row is then coded in H codes alone."""
+        self.add([one_run(13)] * LANES)
+        references = [one_run(4 + lane) for lane in range(LANES)]
+        lane_codes = [[h_code(ROW_COLUMNS, 10 + lane)] for lane in range(LANES)]
+        notes = [None] * LANES
+        references[PAIR_LANE] = reference
+        lane_codes[PAIR_LANE] = codes
+        notes[PAIR_LANE] = note
+        return self.add_pair(references, lane_codes, notes, offset, reference_offset)
 
 
 def sweep_slots(rng):
@@ -241,6 +338,15 @@ def long_h_case():
             notes.append("%s, shift %d" % (note, shift))
         builder.add_pair(references, codes, notes, offset)
 
+    # The behind pattern repeated along the row, in one lane a pair
+    reference, codes, note = behind_compact()
+    builder.add_lane_pair(reference, codes, note)
+    reference, codes, note = behind_repeated(40)
+    builder.add_lane_pair(reference, codes, note)
+    builder.add_lane_pair(reference, codes, "%s, shift -8" % note, SHIFT_LEFT, 0)
+    reference, codes, note = behind_repeated(150, 2, fill_to_end=True)
+    builder.add_lane_pair(reference, codes, note)
+
     builder.add([one_run(14)] * LANES, swath_end=True)
 
     case = Case(NAME, builder.stream.beats, builder.offsets)
@@ -248,7 +354,7 @@ def long_h_case():
     assert case.rows == len(builder.offsets), case.rows
     assert case.block.error_counts() == [0] * LANES, case.block.error_counts()
     assert case.block.lane_rows(2)[1] == ((0, 7), (300, 8), (1626, 2), (1633, 9))
-    case.check_full_rate(builder.measured)
+    case.check_full_rate()
     check_row_boundaries(case, builder.measured)
     check_codes(builder.stream, builder.measured)
     case.notes = builder.notes
