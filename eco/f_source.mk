@@ -114,3 +114,8 @@ cases-discards:
 .PHONY: cases-long-h
 cases-long-h:
 	python3 tests/make_cases_long_h.py
+
+# The case of revision F's full_rate_open run
+.PHONY: cases-full-rate-open
+cases-full-rate-open:
+	python3 tests/make_cases_full_rate_open.py

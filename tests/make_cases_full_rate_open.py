@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Writes the case of revision F's full_rate_open run into tests/cases/."""
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import make_cases as cases  # noqa: E402
+import make_cases_long_h as long_h  # noqa: E402
+from make_cases import Case, decode_with, EDGES_PER_CYCLE  # noqa: E402
+from make_cases_long_h import LONG_REGION, TAIL_CHUNK, SHIFT_RIGHT, column, every_group, reference_from  # noqa: E402
+import cad_model as model  # noqa: E402
+from cad_model import LANES, ROW_COLUMNS, GUARD, v_code, h_code  # noqa: E402
+
+NAME = "full_rate_open"
+LEFT_GUARD = list(range(1, GUARD))
+
+# Output group in which the long H of the forward rows ends, and the behind pattern's run p starts
+OPEN_GROUP = 60
+
+
+# Reference rows
+
+def burst(first_group, groups, edges=EDGES_PER_CYCLE, shift=0):
+    """edges edges two columns apart in each of groups groups from first_group."""
+    columns = []
+    for group in range(first_group, first_group + groups):
+        columns += [column(group, 2 * index, shift) for index in range(edges)]
+    return columns
+
+
+def hidden_right(shift):
+    """Lane columns right of the last output pixel at this shift, whose edges are never counted."""
+    return list(range(ROW_COLUMNS - GUARD - shift, ROW_COLUMNS))
+
+
+def end_burst(shift=0):
+    """Four edges in each of the last ten groups, and a run at every hidden column after them."""
+    return burst(246, 10, shift=shift) + hidden_right(shift)
+
+
+# Measured rows
+
+def forward(reference, a0):
+    """H to a0, V(0) over the reference run that covers a0, then H codes to the end."""
+    p = long_h.covering(reference, a0)
+    end = long_h.reference_start(reference, p + 1)
+    codes = [h_code(a0, LONG_REGION), v_code(0)] + long_h.tail_codes(end, TAIL_CHUNK)
+    runs = decode_with(reference, codes)
+    assert runs[:2] == ((0, LONG_REGION), (a0, reference[p][1])) and runs[2][0] == end, runs[:3]
+    return codes, p
+
+
+def forward_fill():
+    """Bursts at the k + 32 limit at both row ends, ten groups of four edges and one of three,
+    with one edge a group from group 12 to past the long H's end and from group 140 to the end
+    burst. Every edge is visible."""
+    columns = burst(1, 10) + burst(11, 1, 3) + every_group(12, OPEN_GROUP + 2)
+    columns += every_group(140, 244) + burst(245, 10) + burst(255, 1, 3)
+    reference = reference_from(columns)
+    a0 = column(OPEN_GROUP, 5)
+    codes, p = forward(reference, a0)
+    return reference, codes, "H(%d) V(0) over %d reference runs, both row ends at the k + 32 limit" % (a0, p)
+
+
+def forward_guards():
+    """A run at every left guard column, ten groups of four edges from group 1, one edge a group
+    to past the long H's end, and the end burst with its hidden runs."""
+    columns = LEFT_GUARD + burst(1, 10) + every_group(11, OPEN_GROUP + 2) + end_burst()
+    reference = reference_from(columns)
+    a0 = column(OPEN_GROUP, 5)
+    codes, p = forward(reference, a0)
+    return reference, codes, "H(%d) V(0) over %d reference runs, guard runs and bursts at both ends" % (a0, p)
+
+
+def behind_once(start_burst):
+    """The behind pattern once, over a run p of 100 columns from group OPEN_GROUP and a run p + 1
+    of 8. Before it, a run at every left guard column, start_burst groups of four edges and one
+    edge a group; after it, four groups of one edge and the end burst with its hidden runs."""
+    open_start = column(OPEN_GROUP)
+    columns = LEFT_GUARD + burst(1, start_burst) + every_group(1 + start_burst, OPEN_GROUP - 1)
+    columns += [open_start, open_start + 100, open_start + 108]
+    after = (open_start + 108 - GUARD) // 8
+    columns += every_group(after + 1, after + 4) + end_burst()
+    reference = reference_from(columns)
+    codes = long_h.behind_codes([open_start], 100)
+    long_h.behind_pattern(reference, decode_with(reference, codes), open_start, 100)
+    p = long_h.covering(reference, open_start)
+    note = "behind pattern at %d after %d reference runs, %d groups of four edges at the start" % (
+        open_start, p, start_burst)
+    return reference, codes, note
+
+
+def boundary(shift):
+    """A reference row at the given shift with one edge in group 0 and the end burst with its
+    hidden runs, and one H over the whole measured row."""
+    reference = reference_from([column(0, 4, shift)] + end_burst(shift))
+    codes = [h_code(ROW_COLUMNS, LONG_REGION)]
+    return reference, codes, "one H after a row that ends in the end burst, reference at shift %d" % shift
+
+
+def boundary_v_first():
+    """As boundary(0), but the measured row begins with V(0), which waits for the walk's first
+    entry."""
+    reference, _, _ = boundary(0)
+    codes = [v_code(0)] + long_h.tail_codes(reference[1][0], TAIL_CHUNK)
+    runs = decode_with(reference, codes)
+    assert runs[0] == reference[0] and runs[1][0] == reference[1][0], runs
+    return reference, codes, "V(0) first after a row that ends in the end burst"
+
+
+# The case
+
+def full_rate_open_case():
+    builder = long_h.LongHBuilder()
+    builder.add([model.BLANK_ROW] * LANES)
+
+    # A long H then a V, after a row that ends in a burst
+    builder.add_lane_pair(*forward_fill())
+    builder.add_lane_pair(*forward_guards())
+
+    # An H that lands behind the window, after a row that ends in a burst
+    builder.add_lane_pair(*behind_once(0))
+    builder.add_lane_pair(*behind_once(8))
+
+    # A row start right after the end burst and its hidden runs
+    builder.add_lane_pair(*boundary(0))
+    builder.add_lane_pair(*boundary(8), reference_offset=SHIFT_RIGHT)
+    builder.add_lane_pair(*boundary_v_first())
+
+    builder.add([long_h.one_run(14)] * LANES, swath_end=True)
+
+    case = Case(NAME, builder.stream.beats, builder.offsets)
+    case.gates = builder.gates
+    assert case.rows == len(builder.offsets), case.rows
+    assert case.block.error_counts() == [0] * LANES, case.block.error_counts()
+    case.check_full_rate()
+    long_h.check_row_boundaries(case, builder.measured)
+    long_h.check_codes(builder.stream, builder.measured)
+    case.notes = builder.notes
+    return case
+
+
+def main():
+    cases.HEADER = "// generated by tests/make_cases_full_rate_open.py from model/cad_model.py, do not edit\n"
+    os.makedirs(cases.CASES, exist_ok=True)
+    for old in os.listdir(cases.CASES):
+        if old.startswith(NAME + ".") and old.endswith(".hex"):
+            os.remove(os.path.join(cases.CASES, old))
+    case = full_rate_open_case()
+    case.write()
+    print("%-14s %5d beats %4d rows" % (case.name, len(case.beats), case.rows))
+    for row, lane, note in case.notes:
+        print("row %2d lane %d: %s" % (row, lane, note))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
