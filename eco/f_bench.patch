@@ -1,4 +1,5 @@
-Revision F's testbench: stepping C2's, with the discards and long_h runs.
+Revision F's testbench: stepping C2's, with the discards, long_h and
+full_rate_open runs.
 
 Both resets clear ALIGN_DISCARDS and OVERLONG_DISCARDS in revision F, so the
 discards run applies a core reset while an over-long row's words are discarded,
@@ -8,10 +9,14 @@ the input has realigned. The restart of the sources after a reset becomes a
 task of its own, so that a reset can fall while the input realigns.
 
 The long_h run measures rows in which a V code follows a long H code over a
-reference row of up to 250 runs. Every such row meets the full-rate conditions,
-and the run fails each one whose 256 beats do not come in 256 consecutive core
-cycles, or whose first beat is not taken in the cycle after the last beat of the
-row before it.
+reference row of up to 250 runs, or follows an H code that lands behind the
+reference runs that earlier V codes have passed. The full_rate_open run measures
+rows that begin after a row ending in a burst of edges or in runs in the guard
+columns, so that the decoder starts them with a short lead. It is not one of the
+sign-off runs. Every measured row meets the full-rate conditions, and both runs
+fail each one whose 256 beats do not come in 256 consecutive core cycles, or
+whose first beat is not taken in the cycle after the last beat of the row
+before it.
 --- a/tb/care_area_decompressor_tb.sv
 +++ b/tb/care_area_decompressor_tb.sv
 @@ -145,6 +145,7 @@
@@ -31,39 +36,47 @@ row before it.
        rows_started = expect_row + 1;
        if (!expect_alternative)
          lane_switched = 4'b0;
-@@ -895,6 +898,31 @@
+@@ -618,6 +621,7 @@
+       offset_mem[index] = 16'h0;
+       sample_edge[index] = 0;
+       row_cycles[index] = 0;
++      row_gap[index] = 0;
+       row_latency[index] = -1;
+     end
+     $readmemh({base, ".stream.hex"}, stream_mem);
+@@ -895,6 +899,31 @@
  `endif
    endtask
  
 +  // Every flagged row meets the full-rate conditions, so its 256 beats must come in 256
 +  // consecutive cycles. All figures are printed first, because fail() stops after a few.
-+  task automatic test_long_h;
++  task automatic test_measured_rows;
 +    integer row;
 +    integer measured;
 +    run_whole_case(40000);
 +    measured = 0;
 +    for (row = 0; row < total_rows; row = row + 1) begin
 +      if (gate_mem[row][26]) begin
-+        $display("FIGURE long_h_row%0d_cycles %0d", row, row_cycles[row]);
-+        $display("FIGURE long_h_row%0d_gap %0d", row, row_gap[row]);
++        $display("FIGURE %s_row%0d_cycles %0d", test_name, row, row_cycles[row]);
++        $display("FIGURE %s_row%0d_gap %0d", test_name, row, row_gap[row]);
 +        measured = measured + 1;
 +      end
 +    end
 +    if (measured == 0)
-+      fail("long_h case flags no row");
++      fail($sformatf("%s case flags no row", test_name));
 +    // Full rate also holds from the row before, whose last beat is taken in the cycle before
 +    for (row = 0; row < total_rows; row = row + 1) begin
 +      if (gate_mem[row][26] && row_cycles[row] != 256)
-+        fail($sformatf("long-H row %0d took %0d core cycles for its 256 beats, specified 256", row, row_cycles[row]));
++        fail($sformatf("measured row %0d took %0d core cycles for its 256 beats, specified 256", row, row_cycles[row]));
 +      if (gate_mem[row][26] && row_gap[row] != 1)
-+        fail($sformatf("long-H row %0d began %0d core cycles after the row before it, specified 1", row, row_gap[row]));
++        fail($sformatf("measured row %0d began %0d core cycles after the row before it, specified 1", row, row_gap[row]));
 +    end
 +  endtask
 +
  `ifdef STALL_COUNTERS
    localparam integer SWEEP_SETTLE = 24;
    localparam integer SWEEP_STEP = 8;
-@@ -1450,10 +1478,12 @@
+@@ -1450,10 +1479,12 @@
        fail($sformatf("s_axis_tready still low %0d fabric cycles after the reset", limit));
    endtask
  
@@ -80,7 +93,7 @@ row before it.
      integer start;
      wait_tready(2000);
      if (flush_allowed && expect_beat != 0)
-@@ -1464,9 +1494,9 @@
+@@ -1464,9 +1495,9 @@
      beats_blocked = 1'b1;
      expect_beat = 0;
      row_presented = 1'b0;
@@ -93,7 +106,7 @@ row before it.
        fail($sformatf("no swath start follows beat %0d", resume_at));
        return;
      end
-@@ -1491,19 +1521,25 @@
+@@ -1491,19 +1522,25 @@
      junk_taken = 0;
      ahb_write(CONTROL, 32'h0);
  
@@ -125,7 +138,7 @@ row before it.
    endtask
  
    // Waits for a rising edge of clk_fabric that takes a stream beat, then a part of a period
-@@ -1655,6 +1691,91 @@
+@@ -1655,6 +1692,91 @@
      expect_register(FABRIC_STATUS, 32'h0, 32'h3);
    endtask
  
@@ -217,15 +230,16 @@ row before it.
  `ifdef STALL_COUNTERS
    // A read of STALL_COUNT_k with a reset in its wait states, a given number of fabric edges
    // before the acknowledge would end them. It starts at the same point of the two clocks'
-@@ -2544,6 +2665,7 @@
+@@ -2544,6 +2666,8 @@
        "random": test_random();
        "malformed": test_malformed();
        "rate": test_rate();
-+      "long_h": test_long_h();
++      "long_h": test_measured_rows();
++      "full_rate_open": test_measured_rows();
        "seams": test_seams();
        "latency": test_latency();
        "vcodes": test_vcodes();
-@@ -2553,6 +2675,7 @@
+@@ -2553,6 +2677,7 @@
        "order": test_order();
        "boundaries": test_boundaries();
        "reset_phases": test_reset_phases();

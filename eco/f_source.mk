@@ -75,7 +75,7 @@ bench-f-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 # fails the target, so that only the row-cycles and row-gap checks can account for the failed run.
 REVISION_F_LONG_H_ON_C2 = $(REVISION_F_SOURCE)/long_h_on_c2
 REVISION_F_LONG_H_LOG = $(REVISION_F)/signoff_long_h_on_c2/bench/run.test=long_h.log
-REVISION_F_LONG_H_FAULT = long-H row [0-9]* (took [0-9]* core cycles for its 256 beats, specified 256|began [0-9]* core cycles after the row before it, specified 1)
+REVISION_F_LONG_H_FAULT = measured row [0-9]* (took [0-9]* core cycles for its 256 beats, specified 256|began [0-9]* core cycles after the row before it, specified 1)
 
 .PHONY: bench-f-long-h-c2
 bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
