@@ -93,6 +93,26 @@ bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 		echo "the long_h run fails on stepping C2's RTL for another reason"; exit 1; fi
 	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_LONG_H_ON_C2)/signoff.log
 
+# The full_rate_open run alone on revision F's RTL, or on the RTL in BENCH_F_RTL. It fails while
+# any of its measured rows misses full rate, and prints every row's cycles and gap first.
+BENCH_F_RTL = $(REVISION_F_SOURCE)/rtl
+REVISION_F_FULL_RATE_OPEN = $(REVISION_F_SOURCE)/full_rate_open
+REVISION_F_FULL_RATE_OPEN_LOG = $(REVISION_F)/signoff_full_rate_open/bench/run.test=full_rate_open.log
+
+.PHONY: bench-f-full-rate-open
+bench-f-full-rate-open: $(REVISION_F_SOURCE)/rtl.applied $(REVISION_F_SOURCE)/tb.applied
+	rm -rf $(REVISION_F_FULL_RATE_OPEN)
+	mkdir -p $(REVISION_F_FULL_RATE_OPEN)
+	sed -e 's|$(REVISION_F_SOURCE)/rtl/|$(BENCH_F_RTL)/|' -e '/"+test=/d' \
+		-e 's|"plusargs": \[|"plusargs": ["+test=full_rate_open"|' design_f.json > $(REVISION_F_FULL_RATE_OPEN)/design.json
+	sed 's|^design = .*|design = "$(REVISION_F_FULL_RATE_OPEN)/design.json"|' signoff/$(DESIGN)_f.toml > $(REVISION_F_FULL_RATE_OPEN)/config.toml
+	status=0; signoff run $(REVISION_F_FULL_RATE_OPEN)/config.toml --only design,bench -j 3 \
+		--out $(REVISION_F)/signoff_full_rate_open > $(REVISION_F_FULL_RATE_OPEN)/signoff.log 2>&1 || status=$$?; \
+	grep -h 'FIGURE full_rate_open_row' $(REVISION_F_FULL_RATE_OPEN_LOG); \
+	grep -h 'MISMATCH' $(REVISION_F_FULL_RATE_OPEN_LOG); \
+	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_FULL_RATE_OPEN)/signoff.log; \
+	exit $$status
+
 # Four-state reset check on revision F's RTL, and the same check seen to fail with pix_valid
 # reset to an unknown value in a copy
 xcheck-f: $(REVISION_F_SOURCE)/rtl.applied
