@@ -75,10 +75,10 @@ bench-f-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 
 # The long_h run on stepping C2's RTL must fail: there the output stops before the group of a
 # long H code's run while the V code after it waits for the reference walk. Any other mismatch
-# fails the target, so that only the row-cycles check can account for the failed run.
+# fails the target, so that only the row-cycles and row-gap checks can account for the failed run.
 REVISION_F_LONG_H_ON_C2 = $(REVISION_F_SOURCE)/long_h_on_c2
 REVISION_F_LONG_H_LOG = $(REVISION_F)/signoff_long_h_on_c2/bench/run.test=long_h.log
-REVISION_F_LONG_H_FAULT = long-H row [0-9]* took [0-9]* core cycles for its 256 beats, specified 256
+REVISION_F_LONG_H_FAULT = measured row [0-9]* (took [0-9]* core cycles for its 256 beats, specified 256|began [0-9]* core cycles after the row before it, specified 1)
 
 .PHONY: bench-f-long-h-c2
 bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
@@ -91,10 +91,30 @@ bench-f-long-h-c2: $(REVISION_C2_SOURCE)/applied $(REVISION_F_SOURCE)/tb.applied
 		--out $(REVISION_F)/signoff_long_h_on_c2 > $(REVISION_F_LONG_H_ON_C2)/signoff.log 2>&1; then \
 		cat $(REVISION_F_LONG_H_ON_C2)/signoff.log; echo "the long_h run passes on stepping C2's RTL"; exit 1; fi
 	grep -h 'FIGURE long_h_row' $(REVISION_F_LONG_H_LOG)
-	grep -h 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)' $(REVISION_F_LONG_H_LOG)
-	if grep -h 'MISMATCH' $(REVISION_F_LONG_H_LOG) | grep -v 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)'; then \
+	grep -hE 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)' $(REVISION_F_LONG_H_LOG)
+	if grep -h 'MISMATCH' $(REVISION_F_LONG_H_LOG) | grep -vE 'MISMATCH test=long_h .*$(REVISION_F_LONG_H_FAULT)'; then \
 		echo "the long_h run fails on stepping C2's RTL for another reason"; exit 1; fi
 	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_LONG_H_ON_C2)/signoff.log
+
+# The full_rate_open run alone on revision F's RTL, or on the RTL in BENCH_F_RTL. It fails while
+# any of its measured rows misses full rate, and prints every row's cycles and gap first.
+BENCH_F_RTL = $(REVISION_F_SOURCE)/rtl
+REVISION_F_FULL_RATE_OPEN = $(REVISION_F_SOURCE)/full_rate_open
+REVISION_F_FULL_RATE_OPEN_LOG = $(REVISION_F)/signoff_full_rate_open/bench/run.test=full_rate_open.log
+
+.PHONY: bench-f-full-rate-open
+bench-f-full-rate-open: $(REVISION_F_SOURCE)/rtl.applied $(REVISION_F_SOURCE)/tb.applied
+	rm -rf $(REVISION_F_FULL_RATE_OPEN)
+	mkdir -p $(REVISION_F_FULL_RATE_OPEN)
+	sed -e 's|$(REVISION_F_SOURCE)/rtl/|$(BENCH_F_RTL)/|' -e '/"+test=/d' \
+		-e 's|"plusargs": \[|"plusargs": ["+test=full_rate_open"|' design_f.json > $(REVISION_F_FULL_RATE_OPEN)/design.json
+	sed 's|^design = .*|design = "$(REVISION_F_FULL_RATE_OPEN)/design.json"|' signoff/$(DESIGN)_f.toml > $(REVISION_F_FULL_RATE_OPEN)/config.toml
+	status=0; signoff run $(REVISION_F_FULL_RATE_OPEN)/config.toml --only design,bench -j 3 \
+		--out $(REVISION_F)/signoff_full_rate_open > $(REVISION_F_FULL_RATE_OPEN)/signoff.log 2>&1 || status=$$?; \
+	grep -h 'FIGURE full_rate_open_row' $(REVISION_F_FULL_RATE_OPEN_LOG); \
+	grep -h 'MISMATCH' $(REVISION_F_FULL_RATE_OPEN_LOG); \
+	grep -E '^(PASS|FAIL|ERROR) ' $(REVISION_F_FULL_RATE_OPEN)/signoff.log; \
+	exit $$status
 
 # Four-state reset check on revision F's RTL, and the same check seen to fail with pix_valid
 # reset to an unknown value in a copy
@@ -117,3 +137,8 @@ cases-discards:
 .PHONY: cases-long-h
 cases-long-h:
 	python3 tests/make_cases_long_h.py
+
+# The case of revision F's full_rate_open run
+.PHONY: cases-full-rate-open
+cases-full-rate-open:
+	python3 tests/make_cases_full_rate_open.py
