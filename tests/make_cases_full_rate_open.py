@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import make_cases as cases  # noqa: E402
 import make_cases_long_h as long_h  # noqa: E402
 from make_cases import Case, decode_with, EDGES_PER_CYCLE  # noqa: E402
-from make_cases_long_h import LONG_REGION, TAIL_CHUNK, SHIFT_RIGHT, column, every_group, reference_from  # noqa: E402
+from make_cases_long_h import LONG_REGION, HEAD_REGION, TAIL_CHUNK, SHIFT_LEFT, SHIFT_RIGHT  # noqa: E402
+from make_cases_long_h import column, every_group, reference_from, one_run  # noqa: E402
 import cad_model as model  # noqa: E402
 from cad_model import LANES, ROW_COLUMNS, GUARD, v_code, h_code  # noqa: E402
 
@@ -111,6 +112,80 @@ def boundary_v_first():
     return reference, codes, "V(0) first after a row that ends in the end burst"
 
 
+SHORT_FIRST = 60
+SHORT_STEP = 3
+SHORT_RUNS = 11
+
+
+def deep_behind(end_groups):
+    """A run from column 10 to 60, eleven runs of 3 columns, one run to the last end_groups groups
+    of four edges and the hidden runs. The measured row is H(20), eleven V(-32) that walk a0 up to
+    58 through the short runs, H(1), whose a0 lies in the run from 10, eleven entries behind the
+    head, then V(0) over the run from 10 and every short run, and H codes to the end. The H(1)
+    comes right after the end burst, so the walk's restart shows in the output."""
+    shorts = list(range(SHORT_FIRST, SHORT_FIRST + SHORT_STEP * SHORT_RUNS, SHORT_STEP))
+    after = shorts[-1] + SHORT_STEP
+    reference = reference_from([10] + shorts + [after] + burst(256 - end_groups, end_groups) + hidden_right(0))
+    p = long_h.covering(reference, 10)
+    assert reference[p][0] == 10 and reference[p + 1][0] == SHORT_FIRST
+    codes = [h_code(20, HEAD_REGION)] + [v_code(-32)] * SHORT_RUNS + [h_code(1, LONG_REGION)]
+    codes += [v_code(0)] * (SHORT_RUNS + 1) + long_h.tail_codes(after, TAIL_CHUNK)
+    runs = decode_with(reference, codes)
+    walked = [start - 32 for start in shorts]
+    assert [start for start, _ in runs[1:1 + SHORT_RUNS]] == [20] + walked[:-1], runs[:14]
+    behind = 1 + SHORT_RUNS
+    assert runs[behind] == (walked[-1], LONG_REGION), runs[behind]
+    assert runs[behind + 1] == (walked[-1] + 1, reference[p][1]), runs[behind + 1]
+    assert [start for start, _ in runs[behind + 2:behind + 3 + SHORT_RUNS]] == shorts + [after]
+    return reference, codes, "H(20) %d V(-32) H(1) %d V(0) over runs of 3 columns after %d burst groups, H lands %d entries behind" % (
+        SHORT_RUNS, SHORT_RUNS + 1, end_groups, SHORT_RUNS)
+
+
+def hidden_left(shift):
+    """Lane columns left of the first output pixel at this shift, whose edges are never counted."""
+    return list(range(1, GUARD - shift))
+
+
+def guard_v_late():
+    """Shift -8. Runs from columns 0 to 15, in no group, a run from 24 and the end burst. The
+    measured row is 17 V(0) codes and H(80), so its run at column 24 comes only with the 16th V."""
+    shift = -8
+    reference = reference_from(hidden_left(shift) + [column(1, 0, shift)] + end_burst(shift))
+    assert [start for start, _ in reference[:18]] == list(range(16)) + [24, 1984], reference[:18]
+    codes = [v_code(0)] * 17 + [h_code(80, LONG_REGION)]
+    runs = decode_with(reference, codes)
+    assert runs == reference[:17] + ((1984, LONG_REGION),), runs
+    return reference, codes, "17 V(0) H(80) at shift -8 after runs at 0 to 15, 24 and the end burst"
+
+
+def guard_burst_repeated():
+    """Shift -8. Runs from columns 0 to 15, in no group, four edges a group in groups 0 to 9 and
+    three in group 10, then one edge a group to group 40. The measured row repeats it in V(0)
+    codes, so the walk passes the 16 hidden entries before the first group's runs."""
+    shift = -8
+    columns = hidden_left(shift) + burst(0, 10, shift=shift) + burst(10, 1, 3, shift=shift)
+    columns += every_group(11, 40, shift=shift)
+    reference = reference_from(columns)
+    codes = [v_code(0)] * (len(reference) - 1) + long_h.tail_codes(reference[-1][0], TAIL_CHUNK)
+    runs = decode_with(reference, codes)
+    last = len(reference) - 1
+    assert runs[:last] == reference[:last] and runs[last] == (reference[last][0], long_h.TAIL_REGION), runs[last]
+    return reference, codes, "%d V(0) at shift -8 repeating runs at 0 to 15 and 43 edges in groups 0 to 10" % (
+        len(reference) - 1)
+
+
+def add_shifted_pair(builder, offset, reference, codes, note):
+    """add_lane_pair with the row before the pair at the same offset as the pair."""
+    builder.add([one_run(13)] * LANES, offset=offset)
+    references = [one_run(4 + lane) for lane in range(LANES)]
+    lane_codes = [[h_code(ROW_COLUMNS, 10 + lane)] for lane in range(LANES)]
+    notes = [None] * LANES
+    references[long_h.PAIR_LANE] = reference
+    lane_codes[long_h.PAIR_LANE] = codes
+    notes[long_h.PAIR_LANE] = note
+    return builder.add_pair(references, lane_codes, notes, offset)
+
+
 # The case
 
 def full_rate_open_case():
@@ -129,6 +204,13 @@ def full_rate_open_case():
     builder.add_lane_pair(*boundary(0))
     builder.add_lane_pair(*boundary(8), reference_offset=SHIFT_RIGHT)
     builder.add_lane_pair(*boundary_v_first())
+
+    # An H that lands deeper than the history, right after the end burst
+    builder.add_lane_pair(*deep_behind(6))
+
+    # Hidden runs at the row start at shift -8
+    add_shifted_pair(builder, SHIFT_LEFT, *guard_v_late())
+    add_shifted_pair(builder, SHIFT_LEFT, *guard_burst_repeated())
 
     builder.add([long_h.one_run(14)] * LANES, swath_end=True)
 
