@@ -67,12 +67,13 @@ ci-e: $(REVISION_E_SOURCE)/applied
 	$(MAKE) revision-e-ci-flow
 	signoff run signoff/$(DESIGN)_e.toml --early $(REVISION_E)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_e
 
-# Revision F: lock, design and its testbench, with the discard case seen to
-# fail on stepping C2's RTL, the four-state reset check, its flow through scan
-# stitching with the early check and the floorplan check, the reset-crossing
-# check on its synthesis, and the run FIFO proof with its failing cases
+# Revision F: lock, design and its testbench, with the discard and long_h
+# cases seen to fail on stepping C2's RTL, the four-state reset check, its flow
+# through scan stitching with the early check and the floorplan check, the
+# reset-crossing check on its synthesis, and the run FIFO proof with its
+# failing cases
 ci-f: $(REVISION_F_SOURCE)/rtl.applied
-	$(MAKE) bench-f bench-f-c2 xcheck-f xcheck-f-test revision-f-ci-flow
+	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 xcheck-f xcheck-f-test revision-f-ci-flow
 	$(MAKE) reset-crossings-f-synth reset-crossings-f-tests run-fifo-proof run-fifo-proof-tests
 	signoff run signoff/$(DESIGN)_f.toml --early $(REVISION_F)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_f
 
@@ -95,8 +96,8 @@ ci-early: ci-flow
 # steppings and revision F to GDS, own checks, the command, and the clock
 # trees compared on its extraction (B with
 # A within 1 ps, each of C's sinks in C1 and each of B's sinks in C within
-# 5 ps). Revision C's comparison comes last: it misses, as signoff/pending
-# records.
+# 5 ps). Revision C's comparison and revision F's full_rate_open run come
+# last: they miss, as signoff/pending records.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
@@ -105,7 +106,7 @@ signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d signoff-e signoff-b1
 	$(MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
 	$(MAKE) sink-compare-c1 sink-compare-c1-tests
 	$(MAKE) reset-crossings-released reset-crossings-steppings reset-crossings-tests
-	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests
+	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests bench-f-full-rate-open
 
 # Steppings B1, C2, D1 and E1: each layout from its start's routed database,
 # its own checks with their failing cases, equivalence with its patched RTL,
