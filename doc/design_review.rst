@@ -914,3 +914,105 @@ Severity is graded as for revision D.
      - low
      - Power is reported beside E's, with no cap beyond the limits.
      - the power figure in F's sign-off record
+
+Revision F: run ends
+====================
+
+The plan's section "Run ends" was read against the requirements, the plan's
+decoder, run FIFO, expander and latency sections and the interface's "Full
+rate", before the two-entry history was added. Nothing was run for the
+reading. It found F-6 to F-15; the history answers F-7, and F-6, F-8 and
+F-10 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-6
+     - After a row whose last groups hold a burst at the k + 32 limit, the
+       decoder starts the next row only a few cycles ahead of the expander.
+       A V code after a long H code over a reference with a burst of its own
+       before the new a0 then waits for more reads than the output can cover,
+       although every condition holds. The reading's own example, H(72, 7),
+       V(0) after 32 edges in groups 0 to 7, gives 256 cycles when run; the
+       case's rows 3 and 6, H(493), V(0), take 287 and 292.
+     - high
+     - None in F. The walk reads one entry a cycle, and a lead that covers
+       the burst would need a run FIFO several times deeper. A walk that
+       reads several entries a cycle or jumps by column would mend it.
+     - ``make bench-f-full-rate-open`` (a listed miss)
+   * - F-7
+     - V(-32) codes over reference runs about 3 columns long leave a0 left of
+       the entry behind the head, and H(1) then lands 12 entries back. The
+       walk restarts 32 entries back, and the next V code waits for about 25
+       reads.
+     - high
+     - The decoder keeps the two entries passed before the one behind the
+       head and looks an H code's a0 up there in the next cycle. Deeper
+       landings, which need three runs that together span less than 32
+       columns, still restart the walk.
+     - long_h rows 22 to 31; row 24 of ``make bench-f-full-rate-open``, 11
+       entries back, takes 259 cycles
+   * - F-8
+     - At shift -8, a reference row with runs starting at columns 0 to 15
+       and 24 makes a row of 17 V(0) codes ready only with its 16th code,
+       after the expander could start it.
+     - high
+     - None in F, for the reason of F-6.
+     - row 27 of ``make bench-f-full-rate-open``, 14 cycles late
+   * - F-9
+     - The plan's bound of c / 8 + 33 reads leaves out the first run, up to 15
+       runs in the guard columns and the two rows' different shifts. A
+       reference at shift -8 with 15 guard runs and 43 edges in groups 0 to 10
+       needs 60 reads before column 104.
+     - medium
+     - The plan states about c / 8 + 50.
+     - the plan
+   * - F-10
+     - Runs in the guard columns count in no group but take the decoder and
+       the run FIFO a cycle each. After a row that ends in a burst and 16
+       such runs, the next row starts about 16 cycles late. This holds in
+       every revision.
+     - high
+     - None in F, for the reason of F-6.
+     - rows 15, 18, 21 and 30 of ``make bench-f-full-rate-open`` (8, 16 and
+       13 cycles late, 265 cycles)
+   * - F-11
+     - The plan gave the run FIFO's depth as 32 in the units table and in
+       "Rates", and 42 in the run FIFO's section. The RTL has 42.
+     - medium
+     - The plan gives 42 throughout, with the 37 that the k + 32 burst needs.
+     - the plan
+   * - F-12
+     - The latency table plans five stages and a cycle of margin, while the
+       bench measures six cycles in every row, and F adds a compare in the
+       expander's stage.
+     - medium
+     - The compare runs beside the start compares in the same stage, and F's
+       latency run measures 6 cycles in every row.
+     - F's latency run
+   * - F-13
+     - The plan's floorplan figures for F came from the netlist without the
+       change.
+     - medium
+     - The figures are those of revf-02.
+     - the plan, revf-02
+   * - F-14
+     - The fault example said "an edge in every group", which needs 256
+       edges against the 255-run limit, and gave 204 reads where the walk
+       makes 205.
+     - low
+     - The example gives the edge columns and 205 reads.
+     - the plan
+   * - F-15
+     - "A row becomes ready when a stored run ends at column 24 or later"
+       could be read as the FIFO's newest run of any row.
+     - low
+     - The plan says one of the row's own stored runs; the ready flag is
+       kept per queued row and stays set.
+     - the plan

@@ -355,15 +355,34 @@ The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
 Revisions A to E1 keep full rate only where no V code waits for the
-reference after an H code that passes many runs of the reference row. In
-those revisions the expander resolves a run only once the next run is
-decoded, and a V code after such an H code waits while the decoder reads the
-reference row up to the new a0, one reference run a cycle. The output stops
-at the H code's run for that time, less the decoder's lead at the row start.
-For example, over a reference row with a run edge at every group, a row of
+reference after an H code. In those revisions the expander resolves a run only
+once the next run is decoded. A V code after an H code that passes many runs of
+the reference row waits while the decoder reads the reference row up to the new
+a0, one reference run a cycle, and a V code after an H code that lands left of
+the entry behind the reference head waits while the decoder reads the
+reference again from 32 runs back. The output stops at the H code's run for
+that time, less the decoder's lead at the row start. For example, over a
+reference row with a run edge at lane column 9 + 8i for i = 0 to 248, a row of
 H(300, 7), H(1326, 8), V(0), H(431, 9) and END in one lane stops ``pix_valid``
-for 128 core cycles before its beat 36. Revision F resolves each run up to
-its end as soon as the run is decoded, and gives that row in 256 cycles.
+for 128 core cycles before its beat 36.
+
+Revision F resolves each run up to its end as soon as the run is decoded, and
+finds an H code's run in one cycle when it lies at most two runs behind the
+entry behind the head. It still falls short where the decoder's lead over the
+expander at a row start is small, which the conditions above do not exclude:
+
+* After a row that ends in a burst of edges at the k + 32 limit, the lead is a
+  few cycles. A V code after a long H code then stops the output while the
+  decoder reads the reference up to the new a0, when the reference row has a
+  burst of its own before a0. The worst row of the full_rate_open case loses
+  36 cycles this way.
+* An H code that lands three or more runs behind the entry behind the head
+  still waits for the reference to be read again from 32 runs back.
+
+In every revision, runs in the guard columns that the shift keeps out of view
+count in no group, yet each takes the decoder a cycle. After a row that ends in
+a burst and such runs, the next row starts late, by 16 cycles in the worst row
+of the full_rate_open case.
 
 Registers
 =========

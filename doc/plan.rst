@@ -95,7 +95,7 @@ buffers runs on ``clk_core``.
    * - ``run_fifo``
      - core
      - 4
-     - 32 runs in flops, read ``EDGES_PER_CYCLE`` at a time.
+     - 42 runs in flops, read ``EDGES_PER_CYCLE`` + 2 at a time.
    * - ``expander``
      - core
      - 4
@@ -194,8 +194,8 @@ The editor remaps each run's region ID at the decoder's rate of one run a
 cycle. The lowest-numbered valid table entry that matches wins. The editor does
 no clipping. The stripe window is applied later, per pixel, in the expander.
 
-The run FIFO holds 32 edited runs and marks each row's first entry. Its read
-side presents ``EDGES_PER_CYCLE`` runs to the expander. Runs that lie wholly
+The run FIFO holds 42 edited runs and marks each row's first entry. Its read
+side presents ``EDGES_PER_CYCLE`` + 2 runs to the expander. Runs that lie wholly
 in the guard band past the last column the row's shift can reach are dropped by
 a pointer jump, and leading ones are skipped in the same cycle as the first
 group, so that guard runs cost no expander cycles.
@@ -361,7 +361,9 @@ rate"). Each comes from one unit:
 * At most ``EDGES_PER_CYCLE`` edges in a group, because that is what the
   expander resolves in one cycle.
 * At most k + 32 edges in any k consecutive groups, because the decoder makes
-  one run a cycle and the run FIFO holds 32.
+  one run a cycle and the run FIFO holds 42 runs. The burst needs 37 of them,
+  since the head, the entry that closes a group and the last run of the row
+  before take room too.
 * At most 250 codes in a row besides its END. Such a row has at most 250 runs,
   so the next row's reference has at most 250 too, and the decoder needs about
   250 + 1 + 3 = 254 cycles against the 256 that the row spends in the output.
@@ -1451,15 +1453,76 @@ E's place with the same floorplan, pin routing and LEF, and it keeps E's
 limits: 7.0 ns core and 10.0 ns fabric periods, 60 ps hold uncertainty,
 0.9 ns on every net, 2% IR drop, Metal1 to Metal5 with TopMetal1 for the
 grid. Everything inside is laid out afresh from stepping C2's function with
-one change: the discard counters ``align_total`` and ``over_total`` are
+two changes. The discard counters ``align_total`` and ``over_total`` are
 cleared by ``stream_rst_n``, the set of every register that feeds them, so
 a core reset no longer leaves a count in them that no discard made. Their
 edges into the slave's unreset read data stay as accepted members (the
-interface, "Resets"). The RTL is ``eco/f.patch`` on revision C1's.
+interface, "Resets"). And each run carries its end to the expander (`Run
+ends`_). The RTL is ``eco/f.patch`` and then ``eco/f_full_rate.patch`` on
+revision C1's.
 
 F fixes three things that E and E1 could not fix in the metal layers:
 ``scan_in[5]``'s port net round band 0's code buffer, the spare flops whose
 clocks were tied low, and the discard counters' reset crossing.
+
+Run ends
+--------
+
+In revisions A to E1 the run FIFO holds start columns only, so the expander
+can close a run only when the next run arrives. After an H code the next V
+code waits until the reference walk has reached the run that covers the new
+a0, and the walk reads the reference list one entry a cycle from the row
+start. The output therefore stops at the H code's run until then. Over a
+reference row with a run edge at column 9 + 8i for i = 0 to 248, H(300),
+H(1326), V(0) needs 205 reference entries read before the V code can go, and
+the output stopped at column 300 for 128 cycles (the long_h case's row 2).
+
+In F the decoder sends each run with its end, which is the a0 that its code
+produced, or 2,064 for the row's last run. The editor passes the end on, and
+the run FIFO keeps the end of its newest stored run (``tail_end``). The
+expander resolves a pixel of the newest run when the pixel lies left of that
+end, without waiting for the next run, so the output needs the V code's run
+only when it reaches the H code's end. A queued row becomes ready to start
+once one of its stored runs ends at column 24 or later, the point at which
+the next run would have started there. The first group ends at column 23 at
+every shift, so the rule never starts a row before its first group's runs
+are stored.
+
+A V code with a negative offset can leave a0 left of the start of the entry
+behind the window head, and an H code from there lands behind the window.
+The walk used to restart 32 entries back and read them again, about 36
+cycles, and a row that repeats the pattern lost that each time (806 cycles
+for the long_h case's row 22). Besides the entry behind the head, F's
+decoder keeps the two entries before it that it passed one at a time. In the
+cycle after such an H code it looks the registered a0 up among them, puts
+the covering entry behind the head and the entries after it back into the
+window, and restarts the reader after them. The next V code waits one cycle.
+An a0 more than two entries back, which needs reference runs shorter than
+about 11 columns under the V code's offset of at most 32, still restarts the
+walk 32 entries back.
+
+The change adds the end to the decoder's two-run output queue and the
+editor's three run registers, 12 flops for ``tail_end`` in each FIFO, and 40
+flops of history with its lookup in each decoder. Synthesis gives 47,504
+cells against 44,127. The decoder's loop gains only the history's shift,
+because the lookup works from the registered a0, and the expander's loop
+gains one term, a compare of ``tail_end`` with the group's columns that runs
+beside the start compares.
+
+What the change does not mend is the walk's pace against the decoder's lead.
+The walk reads one reference entry a cycle from the row start, and the
+reference row can hold 32 runs more than it has groups in any stretch, plus
+up to 15 runs in the guard columns that its shift keeps out of view, so
+reading it up to column c can take about c / 8 + 50 cycles against c / 8
+cycles of output. The decoder's lead at a row start covers that only when
+the row before it ended early. After a row that ends in a burst of edges at
+the k + 32 limit the lead is a few cycles, because the run FIFO holds only
+42 runs, so a V code after a long H code over a dense reference can still
+stop the output. Runs in the guard columns count in no group, yet each takes
+the decoder and the FIFO a cycle, so a row after such a row can start up to
+16 cycles late. The full_rate_open case holds these rows
+(``make bench-f-full-rate-open``), and a mend needs a reference walk that
+reads more than one entry a cycle or jumps by column.
 
 Floorplan
 ---------
