@@ -1,23 +1,13 @@
-Revision F: full rate after long H codes, and after H codes that land behind
-the reference window.
-
-Each run leaves the row decoder with its end, which the run editor passes on
-and the run FIFO keeps for its newest stored run. The expander resolves that
-run up to its end before the run after it arrives, so a long H code followed
-by a V code that waits for the reference walk no longer holds the output at
-the H code's run. A queued row is ready to start once a stored run ends at
-column 24 or later.
-
-Besides the entry behind the head, the decoder keeps the two reference entries
-that it passed one at a time before it. An H code whose new a0 lies left of
-the entry behind the head is looked up there in the next cycle, and the
-covering entry and the ones after it go back into the window, where the
-reference walk used to restart 32 entries back and read them again. The reader
-then continues after the entries that the window took back.
+Revision F: each run leaves the row decoder with its end, which the run editor
+passes on and the run FIFO keeps for its newest stored run. The expander
+resolves that run up to its end before the run after it arrives, so a long H
+code followed by a V code that waits for the reference walk no longer holds the
+output at the H code's run. A row is also ready to start once a stored run ends
+at column 24 or later.
 
 diff -ruN a/rtl/care_area_decompressor.v b/rtl/care_area_decompressor.v
---- a/rtl/care_area_decompressor.v	2026-12-23 22:39:00.713906110 +0000
-+++ b/rtl/care_area_decompressor.v	2026-12-23 22:39:00.720431947 +0000
+--- a/rtl/care_area_decompressor.v	2026-12-23 21:11:22.692824102 +0000
++++ b/rtl/care_area_decompressor.v	2026-12-23 21:18:05.542985243 +0000
 @@ -145,6 +145,7 @@
      wire [3:0]  run_valid;
      wire [3:0]  run_ready;
@@ -43,8 +33,8 @@ diff -ruN a/rtl/care_area_decompressor.v b/rtl/care_area_decompressor.v
          .run_first    (run_first),
          .run_last     (run_last),
 diff -ruN a/rtl/expander.v b/rtl/expander.v
---- a/rtl/expander.v	2026-12-23 22:39:00.714156791 +0000
-+++ b/rtl/expander.v	2026-12-23 22:39:00.720725849 +0000
+--- a/rtl/expander.v	2026-12-23 21:11:22.693125126 +0000
++++ b/rtl/expander.v	2026-12-23 21:18:05.542045591 +0000
 @@ -4,7 +4,8 @@
  // entry whose start lies at or left of a pixel's column moves that pixel one
  // run on. We work in the FIFO's bank order, so a pixel's run is the entry that
@@ -92,8 +82,8 @@ diff -ruN a/rtl/expander.v b/rtl/expander.v
                  end
              end
 diff -ruN a/rtl/pixel_pipeline.v b/rtl/pixel_pipeline.v
---- a/rtl/pixel_pipeline.v	2026-12-23 22:39:00.714297354 +0000
-+++ b/rtl/pixel_pipeline.v	2026-12-23 22:39:00.720958976 +0000
+--- a/rtl/pixel_pipeline.v	2026-12-23 21:11:22.693348666 +0000
++++ b/rtl/pixel_pipeline.v	2026-12-23 21:18:05.542452895 +0000
 @@ -9,6 +9,7 @@
      input  [3:0]   run_valid,
      output [3:0]   run_ready,
@@ -159,22 +149,19 @@ diff -ruN a/rtl/pixel_pipeline.v b/rtl/pixel_pipeline.v
                  .pop_count        (pop_count),
                  .row_start        (row_start),
 diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
---- a/rtl/row_decoder.v	2026-12-23 22:39:00.714432267 +0000
-+++ b/rtl/row_decoder.v	2026-12-23 22:39:00.726979014 +0000
-@@ -3,7 +3,11 @@
+--- a/rtl/row_decoder.v	2026-12-23 21:11:22.693517792 +0000
++++ b/rtl/row_decoder.v	2026-12-23 21:15:53.807810200 +0000
+@@ -3,7 +3,8 @@
  // streams from one run list SRAM through a prefetch queue into a four-entry window, while the row's
  // own runs go to the other list; the lists swap when a row completes. A V code continues the
  // reference run at the window head, and an H code seeks the run that covers its new a0 by comparing
 -// the window ends with it, so that H codes never wait for the reference.
 +// the window ends with it, so that H codes never wait for the reference. Each run leaves with its
 +// end, so that the expander can resolve a run while the next code still waits for the reference.
-+// The last entries passed one at a time stay in a short history, so that an H code that lands
-+// behind the window after V codes finds its run there in one cycle rather than by reading the
-+// list again.
  module row_decoder (
      input         clk,
      input         rst_n,
-@@ -17,6 +21,7 @@
+@@ -17,6 +18,7 @@
      output        run_valid,
      input         run_ready,
      output [11:0] run_start,
@@ -182,31 +169,7 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
      output [7:0]  run_region,
      output        run_first,
      output        run_last,
-@@ -26,6 +31,7 @@
- 
-     localparam [11:0] ROW_END = 12'd2064;
-     localparam [2:0]  READ_CREDITS = 3'd6;
-+    localparam integer HISTORY = 2;
- 
-     // A list entry is {end, start, region}; the end of a run is the start of the next. The window
-     // keeps {end, region} only, and the start of the entry behind its head.
-@@ -75,8 +81,15 @@
-     reg [7:0]  head_base;
-     reg [2:0]  head_step;
- 
-+    // History of passed entries, newest first, behind the one behind the head. An entry's start is
-+    // the end of the next older one. back_seek marks the cycle that looks an H code's a0 up there.
-+    reg [19:0]        history_entry [1:HISTORY];
-+    reg [HISTORY:1]   history_valid;
-+    reg               back_seek;
-+
-     // Prefetch queue and reader
-     reg        restart_late;
-+    reg [2:0]  restart_skip;
-     reg [19:0] queue_entry [0:1];
-     reg [1:0]  queue_count;
-     reg [1:0]  queue_last;
-@@ -97,8 +110,8 @@
+@@ -97,8 +99,8 @@
      wire [39:0] capture_bus;
  
      // Output queue
@@ -217,16 +180,7 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
      reg        out_head_valid;
      reg        out_tail_valid;
      reg        error_pulse;
-@@ -107,7 +120,7 @@
-     // Stall conditions
-     wire out_room = !out_tail_valid;
-     wire v_ready = exact ? (window_valid[0] | behind_last) : aligned;
--    wire code_turn = code_valid & out_room & !filling;
-+    wire code_turn = code_valid & out_room & !filling & !back_seek;
-     wire take_code = code_turn & !(code_is_v & !row_complete & !v_ready);
- 
-     assign code_pop = take_code;
-@@ -172,7 +185,7 @@
+@@ -172,7 +174,7 @@
      // only override them
      wire [11:0] code_end = do_v ? v_sum : h_sum;
      wire [7:0]  code_region_now = do_v ? v_region : (do_h ? code_region : 8'd0);
@@ -235,281 +189,7 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
      wire [7:0]  run_region_now = fault_finish ? 8'd0 : code_region_now;
  
      // H seek compares: window entries that end at or left of the new a0 are passed
-@@ -205,7 +218,7 @@
-             passed = {3'b000, window_valid[0] & !use_behind};
-         else if (do_h)
-             passed = h_behind ? 4'b0000 : h_passed;
--        else if (!exact)
-+        else if (!exact & !back_seek)
-             passed = seek_passed;
-         else
-             passed = 4'b0000;
-@@ -279,13 +292,27 @@
-         end
-     end
- 
-+    // On a single drop the entry behind the head moves into the history. A drop of several
-+    // entries, which only an H code or a seek makes, clears it.
-+    reg [19:0]      shifted_history [1:HISTORY];
-+    reg [HISTORY:1] shifted_history_valid;
-+
-+    always @(*) begin : history_shift
-+        integer k;
-+
-+        for (k = 1; k <= HISTORY; k = k + 1) begin
-+            shifted_history[k] = (k > 1) ? history_entry[(k > 1) ? k - 1 : 1] : behind_entry;
-+            shifted_history_valid[k] = drop[1] & ((k > 1) ? history_valid[(k > 1) ? k - 1 : 1] : behind_valid);
-+        end
-+    end
-+
-     // Entry offered to the window: the queue head, or the capture register when the queue is empty
-     wire [19:0] capture_data = capture_select ? capture_bus[39:20] : capture_bus[19:0];
-     wire        queue_empty = queue_count == 2'd0;
-     wire [19:0] offer_entry = queue_empty ? capture_data : queue_entry[0];
-     wire        offer_last = queue_empty ? capture_last : queue_last[0];
-     wire        offer_valid = !queue_empty | capture_valid;
--    wire        take = offer_valid & !window_valid[3] & !restart_late;
-+    wire        take = offer_valid & !window_valid[3] & !restart_late & !back_seek;
- 
-     reg [3:0] fill_slot;
- 
-@@ -298,13 +325,100 @@
-         end
-     end
- 
--    // Reference restarts: a new row, a blank reference, or an H code far behind the head
--    wire restart_far = do_h & h_deep & !row_finish;
--    wire restart = row_finish | end_blank | restart_far;
-+    // An H code behind the entry behind the head: look its a0 up in the history next cycle
-+    wire back_now = do_h & h_deep & !row_finish & history_valid[1];
-+
-     // The head index is kept as a base and the last step, so that no adder follows the drop count
-     wire [7:0] head_index = head_base + {5'd0, head_step};
-     wire [7:0] far_index = (head_index > 8'd32) ? head_index - 8'd32 : 8'd0;
- 
-+    // History lookup, from the registered a0. Ends fall with age, so the entries that end right
-+    // of a0 are a prefix, and the last of them covers a0 if its start is known to be at or left of
-+    // a0: the next older entry's end, or 0 for the row's first entry.
-+    reg [HISTORY:1] history_right;
-+    reg [HISTORY:1] history_cover;
-+    reg             back_found;
-+    reg [4:0]       back_depth;
-+    reg [19:0]      back_entry;
-+    reg [11:0]      back_start;
-+    reg [19:0]      back_window [0:3];
-+    reg [3:0]       back_valid;
-+    reg [3:0]       back_last;
-+    reg [2:0]       back_count;
-+    reg [19:0]      back_line [0:HISTORY+4];
-+    reg             back_line_valid [0:HISTORY+4];
-+    reg             back_line_last [0:HISTORY+4];
-+
-+    always @(*) begin : history_lookup
-+        integer k;
-+        integer slot;
-+
-+        for (k = 1; k <= HISTORY; k = k + 1) begin
-+            history_right[k] = history_valid[k] & (column < history_entry[k][19:8]);
-+        end
-+        for (k = 1; k <= HISTORY; k = k + 1) begin
-+            if (k < HISTORY) begin
-+                history_cover[k] = history_right[k] & !history_right[(k < HISTORY) ? k + 1 : k]
-+                    & (history_valid[(k < HISTORY) ? k + 1 : k] | (head_index == k[7:0] + 8'd1));
-+            end else begin
-+                history_cover[k] = history_right[k] & (head_index == k[7:0] + 8'd1);
-+            end
-+        end
-+        back_found = |history_cover;
-+
-+        back_depth = 5'd0;
-+        back_entry = behind_entry;
-+        back_start = 12'd0;
-+        for (k = 1; k <= HISTORY; k = k + 1) begin
-+            if (history_cover[k]) begin
-+                back_depth = k[4:0];
-+                back_entry = history_entry[k];
-+                back_start = (k < HISTORY && history_valid[k + 1]) ? history_entry[(k < HISTORY) ? k + 1 : k][19:8] : 12'd0;
-+            end
-+        end
-+
-+        // Everything after the covering entry, oldest first: the history, the entry behind the
-+        // head and the window. The history older than it is dropped.
-+        for (slot = 0; slot <= HISTORY + 4; slot = slot + 1) begin
-+            back_line[slot] = 20'd0;
-+            back_line_valid[slot] = 1'b0;
-+            back_line_last[slot] = 1'b0;
-+        end
-+        for (k = 1; k <= HISTORY; k = k + 1) begin
-+            back_line[HISTORY - k] = history_entry[k];
-+            back_line_valid[HISTORY - k] = history_valid[k];
-+        end
-+        back_line[HISTORY] = behind_entry;
-+        back_line_valid[HISTORY] = behind_valid;
-+        back_line_last[HISTORY] = behind_last;
-+        for (slot = 0; slot < 4; slot = slot + 1) begin
-+            back_line[HISTORY + 1 + slot] = window_entry[slot];
-+            back_line_valid[HISTORY + 1 + slot] = window_valid[slot];
-+            back_line_last[HISTORY + 1 + slot] = window_last[slot];
-+        end
-+        for (slot = 0; slot < 4; slot = slot + 1) begin
-+            back_window[slot] = 20'd0;
-+            back_valid[slot] = 1'b0;
-+            back_last[slot] = 1'b0;
-+            for (k = 1; k <= HISTORY; k = k + 1) begin
-+                if (history_cover[k] && (HISTORY - k + 1 + slot <= HISTORY + 4)) begin
-+                    back_window[slot] = back_line[HISTORY - k + 1 + slot];
-+                    back_valid[slot] = back_line_valid[HISTORY - k + 1 + slot];
-+                    back_last[slot] = back_line_last[HISTORY - k + 1 + slot];
-+                end
-+            end
-+        end
-+        back_count = {2'b00, back_valid[0]} + {2'b00, back_valid[1]} + {2'b00, back_valid[2]} + {2'b00, back_valid[3]};
-+    end
-+
-+    wire back_move = back_seek & back_found;
-+    wire back_far = back_seek & !back_found;
-+
-+    // Reference restarts: a new row, a blank reference, or an H code far behind the head. A move
-+    // back into the history restarts the reader after the entries that the window takes back.
-+    wire restart_far = (do_h & h_deep & !row_finish & !history_valid[1]) | back_far;
-+    wire restart = row_finish | end_blank | restart_far | back_move;
-+
-     // The reader and the queue are cleared one cycle after a restart, to keep the code checks out
-     // of their enables; in between no entry is taken and no read is issued.
-     wire read_issue = (credits != 3'd0) & (read_index != ref_count) & !restart_late;
-@@ -385,6 +499,8 @@
-             head_step <= 3'd0;
-             head_first <= 1'b1;
-             behind_start_known <= 1'b0;
-+            history_valid <= {HISTORY{1'b0}};
-+            back_seek <= 1'b0;
-         end else if (flush | end_blank) begin
-             window_valid <= 4'b0001;
-             window_last <= 4'b0001;
-@@ -397,6 +513,8 @@
-             head_step <= 3'd0;
-             head_first <= 1'b1;
-             behind_start_known <= 1'b0;
-+            history_valid <= {HISTORY{1'b0}};
-+            back_seek <= 1'b0;
-         end else if (row_finish) begin
-             window_valid <= 4'b0000;
-             behind_valid <= 1'b0;
-@@ -408,6 +526,8 @@
-             head_step <= 3'd0;
-             head_first <= 1'b1;
-             behind_start_known <= 1'b0;
-+            history_valid <= {HISTORY{1'b0}};
-+            back_seek <= 1'b0;
-         end else if (restart_far) begin
-             window_valid <= 4'b0000;
-             behind_valid <= 1'b0;
-@@ -419,7 +539,25 @@
-             head_step <= 3'd0;
-             head_first <= far_index == 8'd0;
-             behind_start_known <= 1'b0;
-+            history_valid <= {HISTORY{1'b0}};
-+            back_seek <= 1'b0;
-+        end else if (back_move) begin
-+            // The covering entry goes behind the head, the entries after it into the window
-+            window_valid <= back_valid;
-+            window_last <= back_last;
-+            behind_valid <= 1'b1;
-+            behind_last <= 1'b0;
-+            behind_start_known <= 1'b1;
-+            history_valid <= {HISTORY{1'b0}};
-+            exact <= 1'b0;
-+            aligned <= 1'b1;
-+            use_behind <= 1'b1;
-+            head_base <= head_index - {3'd0, back_depth};
-+            head_step <= 3'd0;
-+            head_first <= 1'b0;
-+            back_seek <= 1'b0;
-         end else begin
-+            back_seek <= back_now;
-             window_valid <= shifted_valid | fill_slot;
-             for (i = 0; i < 4; i = i + 1) begin
-                 window_last[i] <= fill_slot[i] ? offer_last : shifted_last[i];
-@@ -431,6 +569,7 @@
-                 behind_last <= dropped_last;
-                 behind_start_known <= !drop[1] | behind_valid | head_first;
-                 head_first <= 1'b0;
-+                history_valid <= shifted_history_valid;
-             end
-             head_base <= head_index;
-             head_step <= drop_count;
-@@ -440,8 +579,8 @@
-                 use_behind <= 1'b0;
-             end else if (do_h) begin
-                 exact <= 1'b0;
--                aligned <= h_behind | shifted_valid[0];
--                use_behind <= h_behind;
-+                aligned <= !back_now & (h_behind | shifted_valid[0]);
-+                use_behind <= !back_now & h_behind;
-             end else if (!exact) begin
-                 aligned <= use_behind | shifted_valid[0];
-             end
-@@ -459,6 +598,8 @@
-             head_entry <= BLANK_ENTRY;
-         end else if (flush | end_blank) begin
-             head_entry <= BLANK_ENTRY;
-+        end else if (back_move) begin
-+            head_entry <= back_window[0];
-         end else begin
-             head_entry <= fill_slot[0] ? offer_entry : shifted_entry[0];
-         end
-@@ -468,11 +609,17 @@
-         integer i;
- 
-         for (i = 1; i < 4; i = i + 1) begin
--            next_entry[i] <= fill_slot[i] ? offer_entry : shifted_entry[i];
-+            next_entry[i] <= back_move ? back_window[i] : (fill_slot[i] ? offer_entry : shifted_entry[i]);
-         end
--        if (!drop[0]) begin
-+        if (back_move) begin
-+            behind_entry <= back_entry;
-+            behind_start <= back_start;
-+        end else if (!drop[0]) begin
-             behind_entry <= dropped_entry;
-             behind_start <= (drop[1] & !behind_valid) ? 12'd0 : dropped_start;
-+            for (i = 1; i <= HISTORY; i = i + 1) begin
-+                history_entry[i] <= shifted_history[i];
-+            end
-         end
-     end
- 
-@@ -482,6 +629,7 @@
- 
-         if (!rst_n) begin
-             restart_late <= 1'b0;
-+            restart_skip <= 3'd0;
-             queue_count <= 2'd0;
-             queue_last <= 2'b00;
-             read_index <= 8'd0;
-@@ -498,6 +646,7 @@
-             capture_last <= 1'b0;
-         end else if (flush) begin
-             restart_late <= 1'b0;
-+            restart_skip <= 3'd0;
-             queue_count <= 2'd0;
-             queue_last <= 2'b00;
-             read_index <= 8'd0;
-@@ -540,11 +689,12 @@
-                 ref_count <= run_count + 8'd1;
-             end
- 
-+            restart_skip <= back_move ? back_count : 3'd0;
-             if (restart_late) begin
-                 read_out <= 2'b00;
-                 capture_valid <= 1'b0;
--                read_index <= head_index;
--                credits <= READ_CREDITS;
-+                read_index <= head_index + {5'd0, restart_skip};
-+                credits <= READ_CREDITS - restart_skip + drop_count;
-                 queue_count <= 2'd0;
-             end else begin
-                 read_out <= list_enable & ~list_write;
-@@ -581,7 +731,7 @@
+@@ -581,7 +583,7 @@
              end
          end
          if (list_store) begin
@@ -518,7 +198,7 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
          end
          if (take & !queue_empty) begin
              queue_entry[0] <= (queue_count == 2'd2) ? queue_entry[1] : capture_data;
-@@ -631,7 +781,7 @@
+@@ -631,7 +633,7 @@
      endgenerate
  
      // Output queue of two runs
@@ -527,7 +207,7 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
      wire        run_push = emit_code | emit_fill;
      wire        run_taken = out_head_valid & run_ready;
  
-@@ -663,6 +813,7 @@
+@@ -663,6 +665,7 @@
      assign run_region = out_head[19:12];
      assign run_first = out_head[20];
      assign run_last = out_head[21];
@@ -536,8 +216,8 @@ diff -ruN a/rtl/row_decoder.v b/rtl/row_decoder.v
      assign idle = idle_flag;
  
 diff -ruN a/rtl/run_editor.v b/rtl/run_editor.v
---- a/rtl/run_editor.v	2026-12-23 22:39:00.714494654 +0000
-+++ b/rtl/run_editor.v	2026-12-23 22:39:00.721703351 +0000
+--- a/rtl/run_editor.v	2026-12-23 21:11:22.693598995 +0000
++++ b/rtl/run_editor.v	2026-12-23 21:17:46.419247025 +0000
 @@ -10,6 +10,7 @@
      input              in_valid,
      output reg         in_ready,
@@ -620,8 +300,8 @@ diff -ruN a/rtl/run_editor.v b/rtl/run_editor.v
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
 diff -ruN a/rtl/run_fifo.v b/rtl/run_fifo.v
---- a/rtl/run_fifo.v	2026-12-23 22:39:00.714563243 +0000
-+++ b/rtl/run_fifo.v	2026-12-23 22:39:00.721901002 +0000
+--- a/rtl/run_fifo.v	2026-12-23 21:11:22.693652636 +0000
++++ b/rtl/run_fifo.v	2026-12-23 21:18:05.541462638 +0000
 @@ -6,6 +6,8 @@
  // group is found when the row's shift arrives, whatever the shift. When a row
  // ends, its trailing runs are dropped by a jump to the next row's first entry,
