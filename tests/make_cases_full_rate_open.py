@@ -13,7 +13,7 @@ from make_cases import Case, decode_with, EDGES_PER_CYCLE  # noqa: E402
 from make_cases_long_h import LONG_REGION, HEAD_REGION, TAIL_CHUNK, SHIFT_LEFT, SHIFT_RIGHT  # noqa: E402
 from make_cases_long_h import column, every_group, reference_from, one_run  # noqa: E402
 import cad_model as model  # noqa: E402
-from cad_model import LANES, ROW_COLUMNS, GUARD, v_code, h_code  # noqa: E402
+from cad_model import LANES, ROW_COLUMNS, BEATS_PER_ROW, GUARD, v_code, h_code  # noqa: E402
 
 NAME = "full_rate_open"
 LEFT_GUARD = list(range(1, GUARD))
@@ -76,6 +76,32 @@ def forward_guards():
     return reference, codes, "H(%d) V(0) over %d reference runs, guard runs and bursts at both ends" % (a0, p)
 
 
+def behind_pattern(reference, runs, open_start, length):
+    """Checks one behind pattern against the model: H to open_start, V(-30), V(-30), H(5), V(0),
+    where reference run p starts at open_start and is length columns long and run p + 1 is 8
+    columns long. The H(5) ends left of run p + 1, so the V(0) after it continues run p, which
+    the V codes before it have passed already."""
+    p = long_h.covering(reference, open_start)
+    assert reference[p][0] == open_start and long_h.reference_start(reference, p + 1) == open_start + length
+    assert long_h.reference_start(reference, p + 2) == open_start + length + 8
+    want = [(open_start, reference[p][1]), (open_start + length - 30, reference[p + 1][1]),
+            (open_start + length - 22, LONG_REGION), (open_start + length - 17, reference[p][1])]
+    first = [start for start, _ in runs].index(open_start)
+    assert list(runs[first:first + 4]) == want, (runs[first - 1:first + 5], want)
+    assert runs[first + 4][0] == open_start + length, runs[first:first + 5]
+
+
+def behind_codes(opens, length):
+    """The behind pattern at each open start, and H codes from the last run p's end to the row end."""
+    codes = []
+    a0 = 0
+    for open_start in opens:
+        codes.append(h_code(open_start - a0, HEAD_REGION + len(codes) % 2))
+        codes += [v_code(-30), v_code(-30), h_code(5, LONG_REGION), v_code(0)]
+        a0 = open_start + length
+    return codes + long_h.tail_codes(a0, TAIL_CHUNK)
+
+
 def behind_once(start_burst):
     """The behind pattern once, over a run p of 100 columns from group OPEN_GROUP and a run p + 1
     of 8. Before it, a run at every left guard column, start_burst groups of four edges and one
@@ -86,12 +112,52 @@ def behind_once(start_burst):
     after = (open_start + 108 - GUARD) // 8
     columns += every_group(after + 1, after + 4) + end_burst()
     reference = reference_from(columns)
-    codes = long_h.behind_codes([open_start], 100)
-    long_h.behind_pattern(reference, decode_with(reference, codes), open_start, 100)
+    codes = behind_codes([open_start], 100)
+    behind_pattern(reference, decode_with(reference, codes), open_start, 100)
     p = long_h.covering(reference, open_start)
     note = "behind pattern at %d after %d reference runs, %d groups of four edges at the start" % (
         open_start, p, start_burst)
     return reference, codes, note
+
+
+def behind_compact():
+    """The behind pattern as tight as it goes: 25 times, every 7 groups from group 2, over a run
+    p of 40 columns, a run p + 1 of 8 and a run p + 2 up to the next pattern."""
+    opens = [column(group) for group in range(2, 2 + 7 * 25, 7)]
+    columns = []
+    for open_start in opens:
+        columns += [open_start, open_start + 40, open_start + 48]
+    reference = reference_from(columns)
+    codes = behind_codes(opens, 40)
+    runs = decode_with(reference, codes)
+    for open_start in opens:
+        behind_pattern(reference, runs, open_start, 40)
+    return reference, codes, "behind pattern 25 times every 7 groups, run p 40 columns, %d reference runs" % (
+        len(reference))
+
+
+def behind_repeated(first_group, count=None, fill_to_end=False):
+    """The behind pattern every 15 groups from first_group, as often as a whole period fits
+    before group 246 or count times, over a run p of 100 columns and a run p + 1 of 8. Elsewhere the reference
+    has one edge a group up to the last pattern, and with fill_to_end up to the row end."""
+    columns = every_group(1, first_group - 1)
+    opens = []
+    group = first_group
+    while group + 15 < 246 and (count is None or len(opens) < count):
+        open_start = column(group)
+        opens.append(open_start)
+        columns += [open_start, open_start + 100, open_start + 108]
+        columns += every_group((open_start + 108 - GUARD) // 8 + 1, group + 14)
+        group += 15
+    if fill_to_end:
+        columns += every_group(group, BEATS_PER_ROW - 1)
+    reference = reference_from(columns)
+    codes = behind_codes(opens, 100)
+    runs = decode_with(reference, codes)
+    for open_start in opens:
+        behind_pattern(reference, runs, open_start, 100)
+    return reference, codes, "behind pattern %d times every 15 groups from group %d, %d reference runs" % (
+        len(opens), first_group, len(reference))
 
 
 def boundary(shift):
@@ -205,12 +271,21 @@ def full_rate_open_case():
     builder.add_lane_pair(*boundary(8), reference_offset=SHIFT_RIGHT)
     builder.add_lane_pair(*boundary_v_first())
 
-    # An H that lands deeper than the history, right after the end burst
+    # An H that lands eleven entries behind the head, right after the end burst
     builder.add_lane_pair(*deep_behind(6))
 
     # Hidden runs at the row start at shift -8
     add_shifted_pair(builder, SHIFT_LEFT, *guard_v_late())
     add_shifted_pair(builder, SHIFT_LEFT, *guard_burst_repeated())
+
+    # The behind pattern repeated along the row, in one lane a pair
+    reference, codes, note = behind_compact()
+    builder.add_lane_pair(reference, codes, note)
+    reference, codes, note = behind_repeated(40)
+    builder.add_lane_pair(reference, codes, note)
+    builder.add_lane_pair(reference, codes, "%s, shift -8" % note, SHIFT_LEFT, 0)
+    reference, codes, note = behind_repeated(150, 2, fill_to_end=True)
+    builder.add_lane_pair(reference, codes, note)
 
     builder.add([long_h.one_run(14)] * LANES, swath_end=True)
 

@@ -137,72 +137,6 @@ def behind_window(before_first, before_step, open_start):
     return reference, codes, note
 
 
-def behind_pattern(reference, runs, open_start, length):
-    """Checks one behind pattern against the model: H to open_start, V(-30), V(-30), H(5), V(0),
-    where reference run p starts at open_start and is length columns long and run p + 1 is 8
-    columns long. The H(5) ends left of run p + 1, so the V(0) after it continues run p, which
-    the V codes before it have passed already."""
-    p = covering(reference, open_start)
-    assert reference[p][0] == open_start and reference_start(reference, p + 1) == open_start + length
-    assert reference_start(reference, p + 2) == open_start + length + 8
-    want = [(open_start, reference[p][1]), (open_start + length - 30, reference[p + 1][1]),
-            (open_start + length - 22, LONG_REGION), (open_start + length - 17, reference[p][1])]
-    first = [start for start, _ in runs].index(open_start)
-    assert list(runs[first:first + 4]) == want, (runs[first - 1:first + 5], want)
-    assert runs[first + 4][0] == open_start + length, runs[first:first + 5]
-
-
-def behind_codes(opens, length):
-    """The behind pattern at each open start, and H codes from the last run p's end to the row end."""
-    codes = []
-    a0 = 0
-    for open_start in opens:
-        codes.append(h_code(open_start - a0, HEAD_REGION + len(codes) % 2))
-        codes += [v_code(-30), v_code(-30), h_code(5, LONG_REGION), v_code(0)]
-        a0 = open_start + length
-    return codes + tail_codes(a0, TAIL_CHUNK)
-
-
-def behind_compact():
-    """The behind pattern as tight as it goes: 25 times, every 7 groups from group 2, over a run
-    p of 40 columns, a run p + 1 of 8 and a run p + 2 up to the next pattern."""
-    opens = [column(group) for group in range(2, 2 + 7 * 25, 7)]
-    columns = []
-    for open_start in opens:
-        columns += [open_start, open_start + 40, open_start + 48]
-    reference = reference_from(columns)
-    codes = behind_codes(opens, 40)
-    runs = decode_with(reference, codes)
-    for open_start in opens:
-        behind_pattern(reference, runs, open_start, 40)
-    return reference, codes, "behind pattern 25 times every 7 groups, run p 40 columns, %d reference runs" % (
-        len(reference))
-
-
-def behind_repeated(first_group, count=None, fill_to_end=False):
-    """The behind pattern every 15 groups from first_group, as often as a whole period fits
-    before group 246 or count times, over a run p of 100 columns and a run p + 1 of 8. Elsewhere the reference
-    has one edge a group up to the last pattern, and with fill_to_end up to the row end."""
-    columns = every_group(1, first_group - 1)
-    opens = []
-    group = first_group
-    while group + 15 < 246 and (count is None or len(opens) < count):
-        open_start = column(group)
-        opens.append(open_start)
-        columns += [open_start, open_start + 100, open_start + 108]
-        columns += every_group((open_start + 108 - GUARD) // 8 + 1, group + 14)
-        group += 15
-    if fill_to_end:
-        columns += every_group(group, BEATS_PER_ROW - 1)
-    reference = reference_from(columns)
-    codes = behind_codes(opens, 100)
-    runs = decode_with(reference, codes)
-    for open_start in opens:
-        behind_pattern(reference, runs, open_start, 100)
-    return reference, codes, "behind pattern %d times every 15 groups from group %d, %d reference runs" % (
-        len(opens), first_group, len(reference))
-
-
 def one_run(region):
     return ((0, region),)
 
@@ -270,6 +204,10 @@ def sweep_slots(rng):
 
 
 def long_h_case():
+    """Measured rows 2 to 19, in which a V code follows a long H code over a reference row of up
+    to 250 runs: the first row, the length sweep from 8 to 1,600 columns, the long H as the
+    row's first code, an H(5) that lands behind the runs that two V(-30) codes have passed, and
+    the first row and three other long H lanes at shifts -8 and +8."""
     rng = random.Random(10010)
     builder = LongHBuilder()
     builder.add([BLANK_ROW] * LANES)
@@ -337,15 +275,6 @@ def long_h_case():
             codes.append(lane_codes)
             notes.append("%s, shift %d" % (note, shift))
         builder.add_pair(references, codes, notes, offset)
-
-    # The behind pattern repeated along the row, in one lane a pair
-    reference, codes, note = behind_compact()
-    builder.add_lane_pair(reference, codes, note)
-    reference, codes, note = behind_repeated(40)
-    builder.add_lane_pair(reference, codes, note)
-    builder.add_lane_pair(reference, codes, "%s, shift -8" % note, SHIFT_LEFT, 0)
-    reference, codes, note = behind_repeated(150, 2, fill_to_end=True)
-    builder.add_lane_pair(reference, codes, note)
 
     builder.add([one_run(14)] * LANES, swath_end=True)
 
