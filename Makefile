@@ -35,7 +35,6 @@ include eco/f_source.mk
 include flow/revision_f.mk
 include flow/revision_f_checks.mk
 include eco/steppings.mk
-include eco/f_trial.mk
 include tools/reset_phases.mk
 include tools/handshake_resolutions.mk
 include formal/run_fifo_proof.mk

@@ -2,6 +2,8 @@
 # two spare flops of each clock and a few spare gates wired to nearby nets,
 # routed with every other net held by the steppings' rules, and every clock
 # sink of revision F compared with the trial's at three corners
+# The Makefile does not include this file: the trial ran on revision F's
+# earlier layout (revf-01), at commit 080bb74.
 
 F_TRIAL = $(BUILD)/revision_f_trial
 STEPPING_START_f_trial = $(REVISION_F_FINAL)
