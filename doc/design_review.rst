@@ -920,9 +920,8 @@ Revision F: run ends
 
 The plan's section "Run ends" was read against the requirements, the plan's
 decoder, run FIFO, expander and latency sections and the interface's "Full
-rate", before the two-entry history was added. Nothing was run for the
-reading. It found F-6 to F-15; the history answers F-7, and F-6, F-8 and
-F-10 stay open.
+rate". Nothing was run for the reading. It found F-6 to F-15, of which F-6,
+F-7, F-8 and F-10 stay open in F.
 
 .. list-table::
    :header-rows: 1
@@ -952,12 +951,12 @@ F-10 stay open.
        walk restarts 32 entries back, and the next V code waits for about 25
        reads.
      - high
-     - The decoder keeps the two entries passed before the one behind the
-       head and looks an H code's a0 up there in the next cycle. Deeper
-       landings, which need three runs that together span less than 32
-       columns, still restart the walk.
-     - long_h rows 22 to 31; row 24 of ``make bench-f-full-rate-open``, 11
-       entries back, takes 259 cycles
+     - None in F. A history of the two entries passed before the one behind
+       the head, looked up in the cycle after the H code, answered every
+       shallow landing in simulation, but took E's frozen outline to a start
+       utilization of 0.669 against 0.65 and two port nets past 100 fF.
+     - rows 24 and 33 to 42 of ``make bench-f-full-rate-open`` (259, 806,
+       447, 448 and 281 cycles)
    * - F-8
      - At shift -8, a reference row with runs starting at columns 0 to 15
        and 24 makes a row of 17 V(0) codes ready only with its 16th code,

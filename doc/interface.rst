@@ -366,18 +366,18 @@ reference row with a run edge at lane column 9 + 8i for i = 0 to 248, a row of
 H(300, 7), H(1326, 8), V(0), H(431, 9) and END in one lane stops ``pix_valid``
 for 128 core cycles before its beat 36.
 
-Revision F resolves each run up to its end as soon as the run is decoded, and
-finds an H code's run in one cycle when it lies at most two runs behind the
-entry behind the head. It still falls short where the decoder's lead over the
-expander at a row start is small, which the conditions above do not exclude:
+Revision F resolves each run up to its end as soon as the run is decoded, so
+the example row gives its 256 beats in 256 cycles. F still falls short in two
+cases that the conditions above do not exclude:
 
-* After a row that ends in a burst of edges at the k + 32 limit, the lead is a
-  few cycles. A V code after a long H code then stops the output while the
-  decoder reads the reference up to the new a0, when the reference row has a
-  burst of its own before a0. The worst row of the full_rate_open case loses
-  36 cycles this way.
-* An H code that lands three or more runs behind the entry behind the head
-  still waits for the reference to be read again from 32 runs back.
+* A V code after an H code that lands left of the entry behind the reference
+  head still waits while the reference is read again from 32 runs back, about
+  36 cycles. A row with 25 such landings takes 806 cycles.
+* After a row that ends in a burst of edges at the k + 32 limit, the decoder
+  leads the expander by only a few cycles. A V code after a long H code then
+  stops the output while the decoder reads the reference up to the new a0,
+  when the reference row has a burst of its own before a0, by 36 cycles in
+  the worst row of the full_rate_open case.
 
 In every revision, runs in the guard columns that the shift keeps out of view
 count in no group, yet each takes the decoder a cycle. After a row that ends in

@@ -1488,30 +1488,26 @@ the next run would have started there. The first group ends at column 23 at
 every shift, so the rule never starts a row before its first group's runs
 are stored.
 
-A V code with a negative offset can leave a0 left of the start of the entry
-behind the window head, and an H code from there lands behind the window.
-The walk used to restart 32 entries back and read them again, about 36
-cycles, and a row that repeats the pattern lost that each time (806 cycles
-for the long_h case's row 22). Besides the entry behind the head, F's
-decoder keeps the two entries before it that it passed one at a time. In the
-cycle after such an H code it looks the registered a0 up among them, puts
-the covering entry behind the head and the entries after it back into the
-window, and restarts the reader after them. The next V code waits one cycle.
-An a0 more than two entries back, which needs reference runs shorter than
-about 11 columns under the V code's offset of at most 32, still restarts the
-walk 32 entries back.
-
 The change adds the end to the decoder's two-run output queue and the
-editor's three run registers, 12 flops for ``tail_end`` in each FIFO, and 40
-flops of history with its lookup in each decoder. Synthesis gives 47,504
-cells against 44,127. The decoder's loop gains only the history's shift,
-because the lookup works from the registered a0, and the expander's loop
-gains one term, a compare of ``tail_end`` with the group's columns that runs
-beside the start compares.
+editor's three run registers, and 12 flops for ``tail_end`` in each FIFO.
+Synthesis gives 45,310 cells against 44,127, and the start utilization of E's
+outline rises from 0.647 to 0.658, within the 0.65 target's 0.01. The
+decoder's loop is unchanged, because the end is the value that the run list
+already takes, and the expander's loop gains one term, a compare of
+``tail_end`` with the group's columns that runs beside the start compares.
 
-What the change does not mend is the walk's pace against the decoder's lead.
-The walk reads one reference entry a cycle from the row start, and the
-reference row can hold 32 runs more than it has groups in any stretch, plus
+Two causes are not mended. A V code with a negative offset can leave a0 left
+of the start of the entry behind the window head, and an H code from there
+lands behind the window. The walk then restarts 32 entries back and reads
+them again, about 36 cycles, and a row that repeats the pattern loses that
+each time (806 cycles for the full_rate_open case's row with 25 such
+landings). A history of the two entries passed before the one behind the
+head answered every such row in simulation, but its 2,200 cells took the
+start utilization to 0.669 and two port nets past the floorplan's 100 fF
+cap, so F does not carry it.
+
+The other is the walk's pace against the decoder's lead. The walk reads one
+reference entry a cycle from the row start, and the reference row can hold 32 runs more than it has groups in any stretch, plus
 up to 15 runs in the guard columns that its shift keeps out of view, so
 reading it up to column c can take about c / 8 + 50 cycles against c / 8
 cycles of output. The decoder's lead at a row start covers that only when
@@ -1521,8 +1517,9 @@ the k + 32 limit the lead is a few cycles, because the run FIFO holds only
 stop the output. Runs in the guard columns count in no group, yet each takes
 the decoder and the FIFO a cycle, so a row after such a row can start up to
 16 cycles late. The full_rate_open case holds these rows
-(``make bench-f-full-rate-open``), and a mend needs a reference walk that
-reads more than one entry a cycle or jumps by column.
+(``make bench-f-full-rate-open``). A mend needs a reference walk that reads
+more than one entry a cycle or jumps by column, and room in the outline for
+it.
 
 Floorplan
 ---------
