@@ -139,8 +139,8 @@ HANDOFF_RELEASE_DEF_b1 = c486d519016a10dbdfde342976031b97ba0bb4d69aad934238ceaf0
 HANDOFF_RELEASE_DEF_c2 = d167c3c1c45b92751baf36e022b3907c5501a125afd1dc8e703566b7b5db22cc
 HANDOFF_RELEASE_DEF_d1 = 10d4ba6cdfbc3ad99b3d2f9bb8d1cbd4263dd64266434ccd2b1a83076d990e3b
 HANDOFF_RELEASE_DEF_e1 = 8888e074edaf359360c55911f5798c17c9c3c8255d9f61bebfee5ed1dff4158f
-# Revision F's layout of run revf-01, signed off in release 1.6
-HANDOFF_RELEASE_DEF_f = 1b3bdbef13c0272a73f35e3928c9f714475bba44133799afa78484e7e2194f53
+# Revision F's layout of run revf-02, signed off in release 1.7
+HANDOFF_RELEASE_DEF_f = 7b29082bcab14373e38184a587564a88087ad0573b3dcc3d3c857e334e543136
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100

@@ -582,7 +582,7 @@ care_area_decompressor_e1,wire_length_um,3.72927e+06
 care_area_decompressor_f,bench_ahb_core_wait_states,7
 care_area_decompressor_f,bench_beat_cycles,8192
 care_area_decompressor_f,bench_beats,8192
-care_area_decompressor_f,bench_cycles,8556
+care_area_decompressor_f,bench_cycles,8541
 care_area_decompressor_f,bench_discards_align_before_reset,102
 care_area_decompressor_f,bench_discards_overlong_before_reset,198
 care_area_decompressor_f,bench_discards_realigned,528
@@ -602,6 +602,24 @@ care_area_decompressor_f,bench_latency_row3,6
 care_area_decompressor_f,bench_latency_row4,6
 care_area_decompressor_f,bench_latency_row5,6
 care_area_decompressor_f,bench_latency_row6,6
+care_area_decompressor_f,bench_long_h_row11_cycles,256
+care_area_decompressor_f,bench_long_h_row11_gap,1
+care_area_decompressor_f,bench_long_h_row13_cycles,256
+care_area_decompressor_f,bench_long_h_row13_gap,1
+care_area_decompressor_f,bench_long_h_row15_cycles,256
+care_area_decompressor_f,bench_long_h_row15_gap,1
+care_area_decompressor_f,bench_long_h_row17_cycles,256
+care_area_decompressor_f,bench_long_h_row17_gap,1
+care_area_decompressor_f,bench_long_h_row19_cycles,256
+care_area_decompressor_f,bench_long_h_row19_gap,1
+care_area_decompressor_f,bench_long_h_row2_cycles,256
+care_area_decompressor_f,bench_long_h_row2_gap,1
+care_area_decompressor_f,bench_long_h_row5_cycles,256
+care_area_decompressor_f,bench_long_h_row5_gap,1
+care_area_decompressor_f,bench_long_h_row7_cycles,256
+care_area_decompressor_f,bench_long_h_row7_gap,1
+care_area_decompressor_f,bench_long_h_row9_cycles,256
+care_area_decompressor_f,bench_long_h_row9_gap,1
 care_area_decompressor_f,bench_overlong_discards,44
 care_area_decompressor_f,bench_pixels_per_cycle,32
 care_area_decompressor_f,bench_reset_phases_access_ns,90
@@ -633,23 +651,23 @@ care_area_decompressor_f,bench_stall_count_1,44
 care_area_decompressor_f,bench_stall_count_2,7
 care_area_decompressor_f,bench_stall_count_3,9
 care_area_decompressor_f,bench_stall_lane_trials,5
-care_area_decompressor_f,bench_stall_polls,618
+care_area_decompressor_f,bench_stall_polls,617
 care_area_decompressor_f,bench_stall_read_wait_states,8
 care_area_decompressor_f,bench_stall_saturation_offset,8
 care_area_decompressor_f,bench_stall_saturation_rows,1773
 care_area_decompressor_f,bench_stall_sweep_offset,8
 care_area_decompressor_f,bench_stripe_major_beats,988
 care_area_decompressor_f,bench_stripe_major_beats_taken,160
-care_area_decompressor_f,cell_area_um2,1.14357e+06
+care_area_decompressor_f,cell_area_um2,1.17074e+06
 care_area_decompressor_f,core_area_um2,2.65111e+06
 care_area_decompressor_f,die_area_um2,2.7816e+06
 care_area_decompressor_f,excepted_endpoints,612
 care_area_decompressor_f,exceptions,34
-care_area_decompressor_f,hold_slack_ns,0.041117
+care_area_decompressor_f,hold_slack_ns,0.045376
 care_area_decompressor_f,max_delays_ns,7
 care_area_decompressor_f,period_ns,7
-care_area_decompressor_f,power_mw,44.3902
-care_area_decompressor_f,setup_slack_ns,0.34415
-care_area_decompressor_f,synth_cells,44115
-care_area_decompressor_f,timed_endpoints,45222
-care_area_decompressor_f,wire_length_um,3.73338e+06
+care_area_decompressor_f,power_mw,45.6942
+care_area_decompressor_f,setup_slack_ns,0.290211
+care_area_decompressor_f,synth_cells,45298
+care_area_decompressor_f,timed_endpoints,46374
+care_area_decompressor_f,wire_length_um,3.90289e+06
