@@ -942,16 +942,12 @@ Known limitations
   which abuts that edge, so each of them runs round the macro. A base-layer
   stepping of revision E could move those pins to the stretch under the west
   column and the central channel, within reach of their logic.
-* Revision F fixes ``scan_in[5]`` (within 2.3 ps) by fixing each south
-  pin's first cell over its pin, but its views miss the view check on
-  ``ahb_hwdata[23]`` and ``ahb_hwdata[25]`` by up to 13.4 ps on setup. Their
-  port nets are 87 and 92 fF, because placement's buffers on them kept the
-  port buffering off and repair then removed them. ``make handoff-f`` stops
-  there and writes no ``SHA256SUMS``.
-* Revision F's views are not E's: 1,492 of 5,268 port arcs differ by more
-  than 0.1 ns, and ``rst_fabric_n`` takes 4.03 ns inside F against E's
-  3.66 ns (``runs/handoff-f.rst``). A top closed on E's views is timed
-  again on F's.
+* Revision F fixes ``scan_in[5]`` by fixing each south pin's first cell
+  over its pin, and its views pass the view check on every port (revf-02).
+* Revision F's views are not E's: 2,115 of 5,268 port arcs differ by more
+  than 0.1 ns, and ``rst_core_n`` takes 1.32 ns inside F against E's
+  1.19 ns (revf-02, ``make revision-f-arc-compare``). A top closed on E's
+  views is timed again on F's.
 * The outputs of the views are up to 146 ps (revisions A and B) and 194 ps
   (revision C) more pessimistic than flat timing,
   because the top shares no clock path with the block's reference register.

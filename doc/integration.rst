@@ -406,11 +406,12 @@ of it a delay cell that hold repair put on the pin's net), so the
 top bounds its part by 3.34 ns.
 
 Revision F takes revision E's place with the same pins and outline, but its
-own tree and repeaters. ``rst_fabric_n`` takes 4.03 ns inside F at the slow
-corner, so a top that bounded its part by 3.34 ns for E must bound it by
-2.97 ns for F. F's Liberty views differ from E's by more than 0.1 ns on 1,492
-of 5,268 port arcs (the hand-off record of revision F), so the top is timed
-again on F's views rather than taking E's closure as it stands.
+own tree and repeaters. At the slow corner ``rst_fabric_n`` takes 2.38 ns
+inside F, within E's 3.66 ns, but ``rst_core_n`` takes 1.32 ns against E's
+1.19 ns, so a top must leave F's ``rst_core_n`` 0.14 ns more than E's. F's
+Liberty views differ from E's by more than 0.1 ns on 2,115 of 5,268 port arcs
+(revf-02), so the top is timed again on F's views rather than taking E's
+closure as it stands.
 
 Grid assumed at the top
 -----------------------

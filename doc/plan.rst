@@ -1546,20 +1546,20 @@ where they were.
      - Revision F
    * - Lane 0 region density at the floorplan
      - 0.621
-     - 0.645
+     - 0.661
    * - Largest south port net (slow extraction)
      - ``scan_in[5]``, 117.6 fF
      - ``scan_in[5]``, 2.2 fF
    * - Largest port net (slow extraction)
      - ``scan_in[5]``, 117.6 fF
-     - ``ahb_hwdata[25]``, 89.9 fF
+     - ``ahb_hwdata[26]``, 59.8 fF
    * - Start utilization
      - 0.6471
-     - 0.6472
+     - 0.6574
 
 Lane 0 loses the strip and the lifted macro's halo row, about 12,500 um2 of
-its 299,865 um2, which takes its density to 0.645, under the 0.68 that E
-placed at. The floorplan check caps every port net's wire at 100 fF and
+its 299,865 um2, which with the run ends takes its density to 0.661, under
+the 0.68 that E placed at. The floorplan check caps every port net's wire at 100 fF and
 holds each first cell over its pin.
 
 Spare cells
@@ -1583,7 +1583,7 @@ driven by a ``buf_8`` or larger, and those leaves' wires are routed with
 double spacing. Each spare flop's D pin has a tie cell of its own, so a
 change that uses the flop cuts no other spare's tie. Scan enable, scan input
 and reset are tied low, and the spare flops stay off the chains. On the
-signed-off layout the clusters stand 0.7 to 14.7 um from their groups' mean
+signed-off layout the clusters stand 0.5 to 19.9 um from their groups' mean
 places, and the 48 spare flops hang on ``buf_8`` leaves.
 
 Clock tree
@@ -1606,13 +1606,13 @@ latency and is brought to it.
      - Revision F
    * - Register mean
      - 1.989 ns
-     - 1.992 ns
+     - 2.025 ns
    * - Latest sink (insertion), limit 3.0 ns
      - 2.142 ns
-     - 2.149 ns
+     - 2.211 ns
    * - Skew, macro clock pins included, limit 0.6 ns
      - 0.531 ns
-     - 0.481 ns
+     - 0.531 ns
 
 Route estimate
 --------------
@@ -1628,7 +1628,7 @@ fitted to E's slow-corner extraction on the router's own wire lengths
 (``flow/revision_f_rc.tcl``, run corr-01), read by the global-route stage
 alone, since the clock wires are priced by the same values and the tree was
 balanced on the platform's. On F's layout the global-route worst setup
-slack is +0.257 ns against +0.279 ns routed, 0.021 ns apart before any
+slack is +0.165 ns against +0.208 ns routed, 0.043 ns apart before any
 repair. The values hold only for E's outline and routing density: on
 revision D's sparser layout they read 0.25 ns low.
 
@@ -1637,10 +1637,11 @@ Budgets of revision F
 
 The repair at global route keeps E's 0.30 ns of setup margin, which now
 stands against the routed slack rather than against an estimate 0.4 ns high,
-so the routed layout keeps about 0.28 ns where E kept 0.008 ns before its
+so the routed layout keeps about 0.21 ns where E kept 0.008 ns before its
 ECO stage. The clocked spares add 48 sinks (0.5% of 8,634 core registers and
 1,010 fabric ones) and about 0.1 mW. The raw resets keep E's structure (a
 delay cell in front of each synchronizer's reset pins), but their repeater
-chains are built afresh: on the signed-off layout ``rst_fabric_n`` takes
-4.03 ns inside the block against E's 3.66 ns, which the arc comparison with
-E's views reports as a miss (the hand-off record).
+chains are built afresh: on the signed-off layout ``rst_core_n`` takes
+1.32 ns inside the block against E's 1.19 ns, which the arc comparison with
+E's views reports as a miss, while ``rst_fabric_n`` takes 2.38 ns against
+3.66 ns (revf-02).

@@ -2,6 +2,75 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.7
+===========
+
+Release 1.7 lays revision F out again with a row decoder that sends each run
+to the expander with its end. Revisions A to E and the steppings B1, C2, D1
+and E1 are the layouts of release 1.5, unchanged, and carry the fault below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What changes against release 1.6
+     - Layout run
+     - Setup / hold (ns)
+   * - F
+     - run ends from the decoder through the editor to the run FIFO, which
+       lets the expander resolve a run before the next one arrives
+     - revf-02
+     - +0.290 / +0.045
+
+Changes since release 1.6
+-------------------------
+
+* Function: in every earlier revision a V code that waits for the reference
+  walk after an H code held the output at the H code's run, 128 cycles in the
+  reported row (the interface, "Full rate"). F's decoder sends each run with
+  its end, the run FIFO keeps its newest run's end, and the expander resolves
+  that run up to its end. A queued row is ready once one of its runs ends at
+  column 24 or later. Synthesis gives 45,310 cells against 44,127.
+* Testbench: F's bench adds the long_h run (after vcodes), in which each
+  measured row must give 256 beats in 256 cycles and begin in the cycle after
+  the row before. It fails on C2's RTL (``make bench-f-long-h-c2``, in CI).
+* Layout: the same flow and floorplan. The ECO stage routes ``net4009``
+  again for sign-off's extraction instead of revf-01's spare tie net.
+* The run FIFO proof runs on C and C2 only, since F's draw sets mutant 24
+  aside. F's trial metal-only change leaves the build (it ran on revf-01 at
+  080bb74).
+
+Figures
+-------
+
+Sign-off of revision F with ``--record`` at commit 5d4ca1e: SIGNOFF PASS, 30
+checks. Insertion 2.211 ns and skew 0.531 ns on the flow's extraction, hold
+buffers 0.91%, IR drop 0.078%, power 45.7 mW on the workload (clock 18.8 mW),
+mutants 90.0%, start utilization 0.657. Every long_h row gives 256 beats in
+256 cycles. The run record is ``runs/revf-02.rst``. The other levels were not
+signed off again in this release: their sources and layouts are those of
+release 1.6, and E's layout was rebuilt bit for bit and signed off again as
+the reference of F's hand-off.
+
+Known limitations
+-----------------
+
+* Inputs that meet every full-rate condition still lose cycles in F where
+  the decoder's lead over the expander is small: after a row that ends in a
+  burst, a V code after a long H code over a dense reference (up to 36
+  cycles), an H code that lands behind the window (about 36 cycles each, 806
+  cycles for a row of 25), and a row after guard-column runs (up to 16 cycles
+  late). ``make bench-f-full-rate-open`` fails on them (``signoff/pending``).
+  A two-entry history mended the behind landing but took E's outline to a
+  start utilization of 0.669 (revf-02).
+* Revisions A to E1 keep the fault (the interface, "Full rate").
+* F's hand-off passes the view check on every port, but 2,115 of 5,268 port
+  arcs differ from E's views by more than 0.1 ns, and ``rst_core_n`` takes
+  1.32 ns inside F against E's 1.19 ns (``rst_fabric_n`` 2.38 ns against
+  3.66 ns).
+* Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
+  setup and D's locked-bench row stay open as in release 1.6.
+
 Release 1.6
 ===========
 

@@ -366,6 +366,17 @@ scan swap.
      - 0 router markers
      - 1,576,372
      - `revf-trial-01 <revf-trial-01.rst>`_
+   * - revf-02
+     - revision F with run ends from the decoder to the expander, revf-01's flow and floorplan; the ECO stage routes net4009 again
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 45,310
+     - +0.351 (placed), +0.165 (global route), +0.208 (flow extraction), +0.290 (sign-off)
+     - 0
+     - +0.048 (flow extraction), +0.045 (sign-off)
+     - 0 (5 gcell edges over the adjusted capacity, with free tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,599,088
+     - `revf-02 <revf-02.rst>`_
 
 Runs that check a change rather than lay it out:
 
@@ -392,6 +403,11 @@ Runs that check a change rather than lay it out:
      - every check but the view check (``ahb_hwdata[23]``, ``[25]``) and the
        arc comparison (1,492 of 5,268 arcs, both raw resets)
      - `handoff-f <handoff-f.rst>`_
+   * - handoff-f on revf-02
+     - revision F's views of revf-02 and port arcs against revision E's views
+     - every check passes, the view check on every port; the arc comparison
+       fails (2,115 of 5,268 arcs, ``rst_core_n`` 1.32 against 1.19 ns)
+     - `revf-02 <revf-02.rst>`_
    * - reset-timing-01
      - ``rst_fabric_n`` stepped by 20 ps through a register access and an
        idle handshake, slow-corner delays, on each start and stepping
