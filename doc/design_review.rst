@@ -942,8 +942,9 @@ F-7, F-8 and F-10 stay open in F.
        case's rows 3 and 6, H(493), V(0), take 287 and 292.
      - high
      - None in F. The walk reads one entry a cycle, and a lead that covers
-       the burst would need a run FIFO several times deeper. A walk that
-       reads several entries a cycle or jumps by column would mend it.
+       the burst would need a run FIFO several times deeper. Keeping pace
+       needs four entries a cycle, which E's outline has no room for (the
+       plan, "Run ends").
      - ``make bench-f-full-rate-open`` (a listed miss)
    * - F-7
      - V(-32) codes over reference runs about 3 columns long leave a0 left of

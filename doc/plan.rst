@@ -433,6 +433,8 @@ interface states.
 In test mode ``test_mode`` makes every reset synchronizer pass its raw reset
 pin, so that the tester controls the resets during shift.
 
+.. _clock tree of revision A:
+
 Clock tree
 ==========
 
@@ -856,12 +858,12 @@ hit flags and its lane and entry selects when it copies the request.
 SRAM read at 6.25 ns
 --------------------
 
-We derive the read as for revision A (see `Clock tree`_), from the kit's
-slow-corner Liberty files at 0.35 ns of SRAM clock transition and 10 fF on the
-data pin, so the figures are estimates. The macro clock pins are tapped 0.30
-ns ahead of their capture flops, within 50 ps, and each budget takes the lead
-at its worse end. The two-port read of the code buffers, 5.39 ns with a
-5% derate (5.66 ns), into a scan flop with 0.30 ns of setup leaves
+We derive the read as for revision A (see `clock tree of revision A`_), from
+the kit's slow-corner Liberty files at 0.35 ns of SRAM clock transition and 10
+fF on the data pin, so the figures are estimates. The macro clock pins are
+tapped 0.30 ns ahead of their capture flops, within 50 ps, and each budget
+takes the lead at its worse end. The two-port read of the code buffers, 5.39 ns
+with a 5% derate (5.66 ns), into a scan flop with 0.30 ns of setup leaves
 
     6.25 - 0.21 - 5.66 - 0.30 + 0.25 = 0.33 ns
 
@@ -1517,9 +1519,20 @@ the k + 32 limit the lead is a few cycles, because the run FIFO holds only
 stop the output. Runs in the guard columns count in no group, yet each takes
 the decoder and the FIFO a cycle, so a row after such a row can start up to
 16 cycles late. The full_rate_open case holds these rows
-(``make bench-f-full-rate-open``). A mend needs a reference walk that reads
-more than one entry a cycle or jumps by column, and room in the outline for
-it.
+(``make bench-f-full-rate-open``).
+
+Full rate for every row that meets the conditions needs a walk of four entries
+a cycle, as many edges as the expander resolves, because with no lead the
+reference can hold a0 / 2 runs before a0 (up to column 85) while the output
+reaches a0 in a0 / 8 cycles. A search by column takes about 24 cycles, which is
+too slow below column 190. It also needs the entries passed in the last 32
+columns, up to 20, for the landings behind the window, and either two codes a
+cycle or conditions that count the runs in the guard columns. The run list
+macro gives one 32-bit word a cycle, and the widest 256-word macro of the kit
+(256x64) gives three entries. Eight of those, or a 20-entry history in
+registers in each lane, are estimated to take the start utilization of E's
+outline to 0.79 or 0.70, so F keeps the shortfalls that the interface lists.
+The estimate is worked out in the run record revf-02.
 
 Floorplan
 ---------

@@ -107,8 +107,49 @@ full-rate-open). On revf-02's RTL:
 
 The cause is the walk's pace: it reads one reference entry a cycle from the
 row start or from 32 entries back, while after a row that ends in a burst the
-decoder leads the expander by only a few cycles. A mend needs a walk that
-reads several entries a cycle or jumps by column, and room for it.
+decoder leads the expander by only a few cycles.
+
+What a mend needs
+-----------------
+
+With that lead gone, a V code after ``H(a0)`` must find the reference run that
+covers a0 in about a0 / 8 cycles, the time the output takes to reach a0. Under
+the full-rate conditions the reference may hold min(a0 / 2, a0 / 8 + 32) runs
+before a0, for example 20 runs before column 40, and a0 / 8 + 32 runs before
+any a0 past column 85, so the walk must read four entries a cycle (80 bits) to
+keep pace with the expander. A search by column through the list takes eight
+dependent reads of about three cycles each, too slow for a0 below about 190. A
+V code after an H code that lands behind the window needs the entries passed in
+the last 32 columns, up to 20 of them. Runs in the guard columns take a decoder
+cycle each and count in no group, so full rate there needs two codes a cycle
+from the code buffer, whose read port gives one word, or conditions that count
+those runs.
+
+The run list macro gives one 32-bit word a cycle. Against revf-02's
+floorplan report (961,846 um2 of cells, 780,974 um2 of macros, a core of
+2,651,114 um2) the means are far larger than the room in E's outline. These
+are estimates from the kit's LEF and Liberty areas, with no synthesis run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Means
+     - Added area
+     - Start utilization
+   * - Eight run lists as 256x64 macros, three entries a read
+     - 349,536 um2
+     - 0.789
+   * - A history of 20 passed entries of 20 bits in each lane, in scan flops
+     - 101,606 um2 before its multiplexers and compares
+     - 0.695
+   * - Room in revf-02's outline
+     - 6,915 um2 to the floorplan check's 0.66, 28,154 um2 to the limits' cell
+       area of 990,000 um2
+     - 0.657 now
+
+F keeps E's outline, so it keeps the shortfalls that the interface lists. Full
+rate for every input that meets the conditions needs a larger outline for
+the walk and the history, and a decision on the guard-column runs.
 
 Flow
 ====
