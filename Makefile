@@ -35,6 +35,7 @@ include eco/f_source.mk
 include flow/revision_f.mk
 include flow/revision_f_checks.mk
 include eco/steppings.mk
+include eco/run_ends.mk
 include tools/reset_phases.mk
 include tools/handshake_resolutions.mk
 include formal/run_fifo_proof.mk

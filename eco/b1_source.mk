@@ -2,8 +2,12 @@
 
 REVISION_B1 = $(BUILD)/revision_b1
 REVISION_B1_SOURCE = $(REVISION_B1)/source
-REVISION_B1_FILES = $(sort $(wildcard rtl/*.v tb/*.sv)) eco/b1.patch
+# Release 1.8's B1 applies the run ends after eco/b1.patch (eco/run_ends.mk)
+REVISION_B1_PATCHES ?= eco/b1.patch
+REVISION_B1_FILES = $(sort $(wildcard rtl/*.v tb/*.sv)) $(REVISION_B1_PATCHES)
 REVISION_B1_CONFIG = signoff/$(DESIGN)_b1.toml
+REVISION_B1_DESIGN ?= design_b1.json
+REVISION_B1_START_RTL ?= rtl/
 
 .PHONY: revision-b1-source revision-b1-source-force bench-b1 xcheck-b1
 revision-b1-source: $(REVISION_B1_SOURCE)/applied
@@ -21,11 +25,14 @@ $(REVISION_B1_SOURCE)/applied: $(REVISION_B1_SOURCE)/inputs.sha
 	mkdir -p $(REVISION_B1_SOURCE)/rtl $(REVISION_B1_SOURCE)/tb
 	cp rtl/*.v $(REVISION_B1_SOURCE)/rtl/
 	cp tb/*.sv $(REVISION_B1_SOURCE)/tb/
-	patch -p1 -d $(REVISION_B1_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-		< eco/b1.patch > $(REVISION_B1_SOURCE)/patch.log 2>&1 \
-		|| { cat $(REVISION_B1_SOURCE)/patch.log; echo "eco/b1.patch does not apply to rtl/ and tb/"; exit 1; }
+	rm -f $(REVISION_B1_SOURCE)/patch.log
+	for patch in $(REVISION_B1_PATCHES); do \
+		patch -p1 -d $(REVISION_B1_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			< $$patch >> $(REVISION_B1_SOURCE)/patch.log 2>&1 \
+			|| { cat $(REVISION_B1_SOURCE)/patch.log; echo "$$patch does not apply in turn to rtl/ and tb/"; exit 1; }; \
+	done
 	if grep -E 'offset|fuzz' $(REVISION_B1_SOURCE)/patch.log; then \
-		echo "eco/b1.patch applies only with an offset or fuzz"; exit 1; fi
+		echo "$(REVISION_B1_PATCHES) apply only with an offset or fuzz"; exit 1; fi
 	cat $(REVISION_B1_SOURCE)/patch.log
 	touch $@
 
@@ -47,8 +54,8 @@ REVISION_B1_START_FAULT = not carried out, though the reset fell after the core 
 bench-b1-start: $(REVISION_B1_SOURCE)/applied
 	rm -rf $(REVISION_B1_START)
 	mkdir -p $(REVISION_B1_START)
-	sed -e 's|$(REVISION_B1_SOURCE)/rtl/|rtl/|' -e '/"+test=/d' \
-		-e 's|"plusargs": \[|"plusargs": ["+test=reset_phases"|' design_b1.json > $(REVISION_B1_START)/design.json
+	sed -e 's|$(REVISION_B1_SOURCE)/rtl/|$(REVISION_B1_START_RTL)|' -e '/"+test=/d' \
+		-e 's|"plusargs": \[|"plusargs": ["+test=reset_phases"|' $(REVISION_B1_DESIGN) > $(REVISION_B1_START)/design.json
 	sed 's|^design = .*|design = "$(REVISION_B1_START)/design.json"|' $(REVISION_B1_CONFIG) > $(REVISION_B1_START)/config.toml
 	if signoff run $(REVISION_B1_START)/config.toml --only design,bench -j 3 \
 		--out $(REVISION_B1)/signoff_start > $(REVISION_B1_START)/signoff.log 2>&1; then \

@@ -1,0 +1,61 @@
+# Release 1.8's revisions A, B and B1: revision A's RTL with the run ends of
+# eco/a_full_rate.patch, laid out afresh in A's outline, and B's and B1's ECOs
+# on that layout. Every rule is the released one, run again in $(RUN_ENDS) on
+# the patched copy. The released layouts of A and B stay in $(BUILD) as the
+# start of revision C.
+
+RUN_ENDS = $(BUILD)/run_ends
+RUN_ENDS_SOURCE = $(RUN_ENDS)/source
+RUN_ENDS_PATCH = eco/a_full_rate.patch
+RUN_ENDS_RTL = $(addprefix $(RUN_ENDS_SOURCE)/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
+RUN_ENDS_CONFIG = signoff/run_ends
+RUN_ENDS_MAKE = $(MAKE) --no-print-directory BUILD=$(RUN_ENDS) RTL_FILES="$(RUN_ENDS_RTL)" \
+	FLOW_REVISION_SETTINGS=flow/run_ends_settings.tcl LIMITS=$(RUN_ENDS_CONFIG)/$(DESIGN).toml \
+	REVISION_B_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml REVISION_B1_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml \
+	REVISION_B1_PATCHES="eco/b1.patch $(RUN_ENDS_PATCH)" REVISION_B1_DESIGN=design_run_ends_b1.json \
+	REVISION_B1_START_RTL=$(RUN_ENDS_SOURCE)/rtl/
+
+.PHONY: run-ends-rtl run-ends-force
+run-ends-rtl: $(RUN_ENDS_SOURCE)/rtl.applied
+run-ends-force:
+
+$(RUN_ENDS_SOURCE)/rtl.sha: run-ends-force
+	mkdir -p $(@D)
+	sha256sum rtl/*.v $(RUN_ENDS_PATCH) > $@.next
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# The patch must apply exactly
+$(RUN_ENDS_SOURCE)/rtl.applied: $(RUN_ENDS_SOURCE)/rtl.sha
+	rm -rf $(RUN_ENDS_SOURCE)/rtl $@
+	mkdir -p $(RUN_ENDS_SOURCE)/rtl
+	cp rtl/*.v $(RUN_ENDS_SOURCE)/rtl/
+	patch -p1 -d $(RUN_ENDS_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		< $(RUN_ENDS_PATCH) > $(RUN_ENDS_SOURCE)/patch.log 2>&1 \
+		|| { cat $(RUN_ENDS_SOURCE)/patch.log; echo "$(RUN_ENDS_PATCH) does not apply to rtl/"; exit 1; }
+	if grep -E 'offset|fuzz' $(RUN_ENDS_SOURCE)/patch.log; then \
+		echo "$(RUN_ENDS_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	cat $(RUN_ENDS_SOURCE)/patch.log
+	touch $@
+
+# Layouts, checks and sign-off of A, B and B1 with run ends
+.PHONY: run-ends-layout run-ends-b run-ends-b1 run-ends-bench signoff-run-ends ci-run-ends
+run-ends-layout: $(RUN_ENDS_SOURCE)/rtl.applied
+	$(RUN_ENDS_MAKE) layout layout-check-tests floorplan-check-tests
+
+run-ends-b: run-ends-layout
+	$(RUN_ENDS_MAKE) revision-b revision-b-check-tests
+
+run-ends-b1: run-ends-b
+	$(RUN_ENDS_MAKE) revision-b1-layout revision-b1-checks revision-b1-check-tests revision-b1-equiv revision-b1-equiv-test
+
+run-ends-bench: $(RUN_ENDS_SOURCE)/rtl.applied
+	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench -j 3 --out $(RUN_ENDS)/signoff/bench
+
+signoff-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
+	$(RUN_ENDS_MAKE) signoff-a signoff-b signoff-b1
+	$(RUN_ENDS_MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
+
+ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
+	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(RUN_ENDS)/signoff/ci
+	$(RUN_ENDS_MAKE) ci-flow check-floorplan floorplan-check-tests xcheck equiv
+	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --early $(RUN_ENDS)/scan_stitch/$(DESIGN).def --out $(RUN_ENDS)/signoff/early
