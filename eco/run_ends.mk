@@ -51,9 +51,16 @@ run-ends-b1: run-ends-b
 run-ends-bench: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench -j 3 --out $(RUN_ENDS)/signoff/bench
 
-signoff-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
-	$(RUN_ENDS_MAKE) signoff-a signoff-b signoff-b1
+signoff-run-ends: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
 	$(RUN_ENDS_MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
+
+# One level each, so that the three can run side by side once the layouts stand
+.PHONY: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
+define run_ends_signoff
+signoff-run-ends-$(1): $(RUN_ENDS_SOURCE)/rtl.applied
+	$$(RUN_ENDS_MAKE) signoff-$(1)
+endef
+$(foreach level,a b b1,$(eval $(call run_ends_signoff,$(level))))
 
 ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(RUN_ENDS)/signoff/ci
