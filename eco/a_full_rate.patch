@@ -1,3 +1,6 @@
+Run ends for revision A's RTL (release 1.8's A, B and B1): the run FIFO carries each run's
+end, so the expander resolves a run up to its end as soon as it is decoded. The change is
+revision F's eco/f_full_rate.patch, taken onto rtl/.
 --- a/rtl/care_area_decompressor.v
 +++ b/rtl/care_area_decompressor.v
 @@ -146,6 +146,7 @@

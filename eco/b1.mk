@@ -7,8 +7,10 @@ REVISION_B1_TESTS = $(REVISION_B1)/tests
 REVISION_B1_REPORTS = $(REVISION_B1)/reports
 REVISION_B1_THREADS = 4
 ECO_B1_SCRIPTS = eco/b1_settings.tcl eco/settings.tcl eco/c_room.tcl flow/settings.tcl flow/route_settings.tcl \
-	flow/corner_views.tcl flow/via_rc.tcl
-ECO_B1_RUN = ECO_BASE=$(REVISION_B)/final ECO_BUILD=$(REVISION_B1) ECO_B1_BUILD=$(REVISION_B1) \
+	flow/corner_views.tcl flow/via_rc.tcl $(ECO_B1_SETTINGS)
+# A start laid out afresh may add settings of its own (eco/run_ends.mk)
+ECO_B1_SETTINGS ?=
+ECO_B1_RUN = ECO_BASE=$(REVISION_B)/final ECO_BUILD=$(REVISION_B1) ECO_B1_BUILD=$(REVISION_B1) ECO_B1_SETTINGS=$(ECO_B1_SETTINGS) \
 	FLOW_THREADS=$(REVISION_B1_THREADS) $(PNR) -threads $(REVISION_B1_THREADS)
 ECO_B1_LEFS = $(foreach lef,$(KIT_LIBS)/lef/sg13g2_tech.lef $(KIT_LIBS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS),--lef $(lef))
 
@@ -27,7 +29,7 @@ $(REVISION_B1)/patch/inputs.sha: $(REVISION_B)/final/$(DESIGN).odb $(REVISION_B)
 $(REVISION_B1)/patch/$(DESIGN).def: $(REVISION_B1)/patch/inputs.sha
 	rm -f $@
 	$(ECO_B1_RUN) eco/b1_patch.tcl > $(REVISION_B1)/patch/patch.log 2>&1 || { tail -30 $(REVISION_B1)/patch/patch.log; exit 1; }
-	grep -E '^(clock|tap|hold|patch)' $(REVISION_B1)/patch/patch.log
+	grep -E '^(clock|tap|hold|patch|source buffer)' $(REVISION_B1)/patch/patch.log
 
 # Route of the change. A net that lost pins keeps its wiring, cut back from
 # the pins that left, unless the patch released it; a pin that joins a net

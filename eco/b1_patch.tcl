@@ -182,6 +182,15 @@ foreach iterm [input_loads $acknowledge_second] {
 if {$acknowledged eq ""} {
     error "patch: no gate compares the acknowledge synchronizer with acknowledge_seen"
 }
+# Synthesis may give the compare either polarity
+set acknowledged_master [[$acknowledged_gate getMaster] getName]
+if {[string match sg13g2_xor2_* $acknowledged_master]} {
+    set acknowledged_inverted 0
+} elseif {[string match sg13g2_xnor2_* $acknowledged_master]} {
+    set acknowledged_inverted 1
+} else {
+    error "patch: the acknowledge compare is a $acknowledged_master, neither an XOR nor an XNOR"
+}
 set core_in_reset [find_net u_core_in_reset_sync.stage_second]
 set fabric_side [list $acknowledge_second_flop $acknowledge_seen_flop $acknowledged_gate]
 foreach iterm [input_loads $core_in_reset] {
@@ -189,8 +198,8 @@ foreach iterm [input_loads $core_in_reset] {
         lappend fabric_side [$iterm getInst]
     }
 }
-puts "fabric handshake: acknowledged [$acknowledged getName] from [$acknowledged_gate getName],\
-    combined reset [[pin_net $acknowledge_seen_flop RESET_B] getName]"
+puts "fabric handshake: acknowledged [$acknowledged getName] from [$acknowledged_gate getName]\
+    ($acknowledged_master), combined reset [[pin_net $acknowledge_seen_flop RESET_B] getName]"
 
 # Reset trees
 # A domain's reset tree is every net that its reset root reaches through
@@ -290,10 +299,38 @@ move_pin [$held_inverter findITerm A] $held_n
 foreach iterm [input_loads $acknowledged] {
     move_pin $iterm $acknowledged_masked
 }
-set acknowledged_gate_new [new_cell eco_b1_acknowledged $b1_and2 [center $acknowledged_gate] [list X $acknowledged_masked]]
-move_pin [$acknowledged_gate_new findITerm A] $acknowledged
-move_pin [$acknowledged_gate_new findITerm B] $held_n
+# An XNOR gives the complement, which the held core reset then forces high
+if {$acknowledged_inverted} {
+    set acknowledged_gate_new [new_cell eco_b1_acknowledged $b1_or2 [center $acknowledged_gate] [list X $acknowledged_masked]]
+    move_pin [$acknowledged_gate_new findITerm A] $acknowledged
+    move_pin [$acknowledged_gate_new findITerm B] $held
+} else {
+    set acknowledged_gate_new [new_cell eco_b1_acknowledged $b1_and2 [center $acknowledged_gate] [list X $acknowledged_masked]]
+    move_pin [$acknowledged_gate_new findITerm A] $acknowledged
+    move_pin [$acknowledged_gate_new findITerm B] $held_n
+}
 set fabric_registers [list $acknowledge_third $reset_first]
+
+# Buffers at far sources
+# Where the new cells lie farther than b1_source_reach_um from the driver of
+# the synchronizer output that they tap, they take it through a buffer beside
+# that driver, so that the driver's own net stays short and keeps its slew.
+if {[info exists b1_source_buffer]} {
+    foreach {source loads name} [list \
+            $flush [list [$delay_first findITerm D] [$mask findITerm A]] eco_b1_flush_buffer \
+            $core_in_reset [list [$reset_first findITerm D] [$held_gate findITerm A]] eco_b1_core_in_reset_buffer] {
+        set driver [[net_driver $source] getInst]
+        set reach [expr {double([distance [center $driver] [center [[lindex $loads 0] getInst]]]) / $units}]
+        if {$reach <= $b1_source_reach_um} continue
+        set buffered [new_net ${name}_net]
+        foreach iterm $loads {
+            move_pin $iterm $buffered
+        }
+        set buffer [new_cell $name $b1_source_buffer [center $driver] [list X $buffered]]
+        move_pin [$buffer findITerm A] $source
+        puts [format "source buffer %s: the new loads of %s lie %.1f um from its driver" $name [$source getName] $reach]
+    }
+}
 
 # Clock taps
 # A flop's clock pin (2.6 fF) on a buf_16 net moves that net's sinks by about

@@ -9,6 +9,7 @@ set revision_b1 $::env(ECO_B1_BUILD)
 set b1_register sg13g2_dfrbpq_1
 set b1_nor2 sg13g2_nor2_1
 set b1_and2 sg13g2_and2_1
+set b1_or2 sg13g2_or2_1
 set b1_inverter sg13g2_inv_1
 
 # Clock taps
@@ -42,3 +43,8 @@ set b1_max_fanout 8
 # Route
 # The route of the change is pinned to the thread count of the ECO.
 set b1_route_threads 4
+
+# Settings of a start laid out afresh, read over the above
+if {[info exists ::env(ECO_B1_SETTINGS)] && $::env(ECO_B1_SETTINGS) ne ""} {
+    source $::env(ECO_B1_SETTINGS)
+}

@@ -12,8 +12,8 @@ RUN_ENDS_CONFIG = signoff/run_ends
 RUN_ENDS_MAKE = $(MAKE) --no-print-directory BUILD=$(RUN_ENDS) RTL_FILES="$(RUN_ENDS_RTL)" \
 	FLOW_REVISION_SETTINGS=flow/run_ends_settings.tcl LIMITS=$(RUN_ENDS_CONFIG)/$(DESIGN).toml \
 	REVISION_B_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml REVISION_B1_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml \
-	REVISION_B1_PATCHES="eco/b1.patch $(RUN_ENDS_PATCH)" REVISION_B1_DESIGN=design_run_ends_b1.json \
-	REVISION_B1_START_RTL=$(RUN_ENDS_SOURCE)/rtl/
+	REVISION_B1_PATCHES="eco/b1.patch eco/b1_full_rate.patch" REVISION_B1_DESIGN=design_run_ends_b1.json \
+	REVISION_B1_START_RTL=$(RUN_ENDS_SOURCE)/rtl/ ECO_B1_SETTINGS=eco/run_ends_b1_settings.tcl
 
 .PHONY: run-ends-rtl run-ends-force
 run-ends-rtl: $(RUN_ENDS_SOURCE)/rtl.applied
@@ -46,7 +46,7 @@ run-ends-b: run-ends-layout
 	$(RUN_ENDS_MAKE) revision-b revision-b-check-tests
 
 run-ends-b1: run-ends-b
-	$(RUN_ENDS_MAKE) revision-b1-layout revision-b1-checks revision-b1-check-tests revision-b1-equiv revision-b1-equiv-test
+	$(RUN_ENDS_MAKE) revision-b1-source revision-b1-layout revision-b1-checks revision-b1-check-tests revision-b1-equiv revision-b1-equiv-test
 
 run-ends-bench: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench -j 3 --out $(RUN_ENDS)/signoff/bench
