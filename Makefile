@@ -52,7 +52,7 @@ bench:
 	signoff run $(LIMITS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # What CI runs on every landing
-ci: model-test ci-signoff ci-c ci-d ci-e ci-f ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv ci-steppings
+ci: model-test ci-signoff ci-run-ends ci-c ci-d ci-e ci-f ci-flow ci-early check-floorplan floorplan-check-tests xcheck equiv ci-steppings
 
 # Revision D: lock, design and its bench at 6.25 / 10.0 ns, the locked bench
 # unchanged, and its flow through global placement with the early check
@@ -73,7 +73,7 @@ ci-e: $(REVISION_E_SOURCE)/applied
 # reset-crossing check on its synthesis, and the run FIFO proof with its
 # failing cases
 ci-f: $(REVISION_F_SOURCE)/rtl.applied
-	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 xcheck-f xcheck-f-test revision-f-ci-flow
+	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 bench-v-wait-c2 xcheck-f xcheck-f-test revision-f-ci-flow
 	$(MAKE) reset-crossings-f-synth reset-crossings-f-tests run-fifo-proof run-fifo-proof-tests
 	signoff run signoff/$(DESIGN)_f.toml --early $(REVISION_F)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_f
 
@@ -102,11 +102,19 @@ ci-early: ci-flow
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 REVISION_A_SIGNOFF = $(BUILD)/signoff/revision_a
-signoff: signoff-a signoff-b signoff-c signoff-c1 signoff-d signoff-e signoff-b1 signoff-c2 signoff-d1 signoff-e1 signoff-f
-	$(MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
+signoff: signoff-run-ends signoff-c-start signoff-c signoff-c1 signoff-d signoff-e signoff-c2 signoff-d1 signoff-e1 signoff-f
 	$(MAKE) sink-compare-c1 sink-compare-c1-tests
-	$(MAKE) reset-crossings-released reset-crossings-steppings reset-crossings-tests
-	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests bench-f-full-rate-open
+	$(MAKE) reset-crossings-released reset-crossings-steppings reset-crossings-tests RESET_STEPPINGS="c2 d1 e1"
+	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests bench-f-full-rate-open bench-v-wait bench-v-wait-run-ends
+
+# Revision C's start: revisions A and B as released in 1.7, which release 1.8
+# delivers with run ends instead (eco/run_ends.mk). Their sign-off stands in
+# release 1.7, and only B's extraction and clock reports are made again here,
+# which revision C's sink comparison reads.
+signoff-c-start: revision-b
+	signoff run $(REVISION_B_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(REVISION_B_SIGNOFF)
+	$(MAKE) clock-corners REPORT_NAME=revision_b LAYOUT=$(ECO_FINAL)/$(DESIGN) \
+		SIGNOFF_OUT=$(REVISION_B_SIGNOFF) EXTRA_SDC=constraints/revision_b.sdc
 
 # Steppings B1, C2, D1 and E1: each layout from its start's routed database,
 # its own checks with their failing cases, equivalence with its patched RTL,
@@ -126,7 +134,7 @@ signoff-d1: bench-d1-start
 
 # Each comparison runs, and the failing case of B1's after it, even where
 # the comparison misses
-stepping-sinks: stepping-sinks-b1 stepping-sinks-c2 stepping-sinks-d1 stepping-sinks-e1
+stepping-sinks: stepping-sinks-c2 stepping-sinks-d1 stepping-sinks-e1
 stepping-sinks-b1:
 	$(MAKE) revision-b1-sinks REVISION_B1_SIGNOFF_PARTIAL=$(BUILD)/signoff/revision_b1 \
 		|| { $(MAKE) revision-b1-sink-test; exit 1; }

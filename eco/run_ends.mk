@@ -1,18 +1,20 @@
-# Release 1.8's revisions A, B and B1: revision A's RTL with the run ends of
-# eco/a_full_rate.patch, laid out afresh in A's outline, and B's and B1's ECOs
-# on that layout. Every rule is the released one, run again in $(RUN_ENDS) on
+# Release 1.8's revisions A, B and B1: revision A's RTL with the run ends, the
+# strided reference walk and the early row start, laid out afresh in A's
+# outline, and B's and B1's ECOs on that layout. Every rule is the released one, run again in $(RUN_ENDS) on
 # the patched copy. The released layouts of A and B stay in $(BUILD) as the
 # start of revision C.
 
 RUN_ENDS = $(BUILD)/run_ends
 RUN_ENDS_SOURCE = $(RUN_ENDS)/source
-RUN_ENDS_PATCH = eco/a_full_rate.patch
+RUN_ENDS_PATCHES ?= eco/a_full_rate.patch eco/strided_walk.patch eco/row_start.patch
+# B1 takes the run ends on its own RTL, and the rest as A does
+RUN_ENDS_B1_PATCHES ?= eco/strided_walk.patch eco/row_start.patch
 RUN_ENDS_RTL = $(addprefix $(RUN_ENDS_SOURCE)/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
 RUN_ENDS_CONFIG = signoff/run_ends
 RUN_ENDS_MAKE = $(MAKE) --no-print-directory BUILD=$(RUN_ENDS) RTL_FILES="$(RUN_ENDS_RTL)" \
 	FLOW_REVISION_SETTINGS=flow/run_ends_settings.tcl LIMITS=$(RUN_ENDS_CONFIG)/$(DESIGN).toml \
 	REVISION_B_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml REVISION_B1_CONFIG=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml \
-	REVISION_B1_PATCHES="eco/b1.patch eco/b1_full_rate.patch" REVISION_B1_DESIGN=design_run_ends_b1.json \
+	REVISION_B1_PATCHES="eco/b1.patch eco/b1_full_rate.patch $(RUN_ENDS_B1_PATCHES)" REVISION_B1_DESIGN=design_run_ends_b1.json \
 	REVISION_B1_START_RTL=$(RUN_ENDS_SOURCE)/rtl/ ECO_B1_SETTINGS=eco/run_ends_b1_settings.tcl
 
 .PHONY: run-ends-rtl run-ends-force
@@ -21,24 +23,27 @@ run-ends-force:
 
 $(RUN_ENDS_SOURCE)/rtl.sha: run-ends-force
 	mkdir -p $(@D)
-	sha256sum rtl/*.v $(RUN_ENDS_PATCH) > $@.next
+	sha256sum rtl/*.v $(RUN_ENDS_PATCHES) > $@.next
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-# The patch must apply exactly
+# The patches must apply exactly, in turn
 $(RUN_ENDS_SOURCE)/rtl.applied: $(RUN_ENDS_SOURCE)/rtl.sha
 	rm -rf $(RUN_ENDS_SOURCE)/rtl $@
 	mkdir -p $(RUN_ENDS_SOURCE)/rtl
 	cp rtl/*.v $(RUN_ENDS_SOURCE)/rtl/
-	patch -p1 -d $(RUN_ENDS_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-		< $(RUN_ENDS_PATCH) > $(RUN_ENDS_SOURCE)/patch.log 2>&1 \
-		|| { cat $(RUN_ENDS_SOURCE)/patch.log; echo "$(RUN_ENDS_PATCH) does not apply to rtl/"; exit 1; }
+	rm -f $(RUN_ENDS_SOURCE)/patch.log
+	for patch in $(RUN_ENDS_PATCHES); do \
+		patch -p1 -d $(RUN_ENDS_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			< $$patch >> $(RUN_ENDS_SOURCE)/patch.log 2>&1 \
+			|| { cat $(RUN_ENDS_SOURCE)/patch.log; echo "$$patch does not apply in turn to rtl/"; exit 1; }; \
+	done
 	if grep -E 'offset|fuzz' $(RUN_ENDS_SOURCE)/patch.log; then \
-		echo "$(RUN_ENDS_PATCH) applies only with an offset or fuzz"; exit 1; fi
+		echo "$(RUN_ENDS_PATCHES) apply only with an offset or fuzz"; exit 1; fi
 	cat $(RUN_ENDS_SOURCE)/patch.log
 	touch $@
 
 # Layouts, checks and sign-off of A, B and B1 with run ends
-.PHONY: run-ends-layout run-ends-b run-ends-b1 run-ends-bench signoff-run-ends ci-run-ends
+.PHONY: run-ends-layout run-ends-b run-ends-b1 run-ends-bench signoff-run-ends ci-run-ends bench-v-wait-run-ends
 run-ends-layout: $(RUN_ENDS_SOURCE)/rtl.applied
 	$(RUN_ENDS_MAKE) layout layout-check-tests floorplan-check-tests
 
@@ -51,8 +56,17 @@ run-ends-b1: run-ends-b
 run-ends-bench: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench -j 3 --out $(RUN_ENDS)/signoff/bench
 
+# B's clock tree against A's, the reset-crossing check (A and B must fail on
+# their handshake ends, B1 must pass) and B1's sinks against B's, a listed miss
 signoff-run-ends: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
 	$(RUN_ENDS_MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
+	$(RUN_ENDS_MAKE) reset-crossings-released RESET_RELEASED="a:final b:revision_b/final"
+	$(RUN_ENDS_MAKE) reset-crossings-steppings RESET_STEPPINGS=b1
+	$(RUN_ENDS_MAKE) -k stepping-sinks-b1
+
+# The v_wait run on A's RTL with run ends, which misses as F does
+bench-v-wait-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
+	$(MAKE) bench-v-wait BENCH_V_WAIT_RTL=$(RUN_ENDS_SOURCE)/rtl BENCH_V_WAIT_DEFINES=
 
 # One level each, so that the three can run side by side once the layouts stand
 .PHONY: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
