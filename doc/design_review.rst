@@ -971,7 +971,8 @@ F-7, F-8 and F-10 stay open in F.
        reference at shift -8 with 15 guard runs and 43 edges in groups 0 to 10
        needs 60 reads before column 104.
      - medium
-     - The plan states about c / 8 + 50.
+     - The interface counts runs out of view in the k + 32 condition, and the
+       plan states about c / 8 + 33 reads, a few more across the shifts.
      - the plan
    * - F-10
      - Runs in the guard columns count in no group but take the decoder and
@@ -979,9 +980,10 @@ F-7, F-8 and F-10 stay open in F.
        such runs, the next row starts about 16 cycles late. This holds in
        every revision.
      - high
-     - None in F, for the reason of F-6.
-     - rows 15, 18, 21 and 30 of ``make bench-f-full-rate-open`` (8, 16 and
-       13 cycles late, 265 cycles)
+     - The interface counts runs out of view in the k + 32 condition, as
+       edges of the row's first or last group, so such rows fall outside the
+       conditions.
+     - the interface, "Full rate"
    * - F-11
      - The plan gave the run FIFO's depth as 32 in the units table and in
        "Rates", and 42 in the run FIFO's section. The RTL has 42.

@@ -346,7 +346,9 @@ between two groups counts in the later one.
 * no group of 8 output pixels has more than ``EDGES_PER_CYCLE`` run edges
   (``EDGES_PER_CYCLE`` is 4; a group with more takes extra cycles),
 * no k consecutive groups have more than k + 32 run edges, counted over the
-  lane's groups in output order, across row boundaries,
+  lane's groups in output order, across row boundaries. Runs with no pixel in
+  view at the row's shift count in this condition as edges of the row's first
+  group, or of its last group if they lie right of the view,
 * each row has at most 250 codes besides its END, and
 * codes arrive at least as fast as they are used, and each row's offset sample
   is offered before the previous row ends.
@@ -376,13 +378,8 @@ cases that the conditions above do not exclude:
 * After a row that ends in a burst of edges at the k + 32 limit, the decoder
   leads the expander by only a few cycles. A V code after a long H code then
   stops the output while the decoder reads the reference up to the new a0,
-  when the reference row has a burst of its own before a0, by 36 cycles in
-  the worst row of the full_rate_open case.
-
-In every revision, runs in the guard columns that the shift keeps out of view
-count in no group, yet each takes the decoder a cycle. After a row that ends in
-a burst and such runs, the next row starts late, by 16 cycles in the worst row
-of the full_rate_open case.
+  when the reference row has a burst of its own before a0, by 31 cycles in
+  the worst such row of the full_rate_open case.
 
 Registers
 =========

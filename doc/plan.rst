@@ -363,7 +363,9 @@ rate"). Each comes from one unit:
 * At most k + 32 edges in any k consecutive groups, because the decoder makes
   one run a cycle and the run FIFO holds 42 runs. The burst needs 37 of them,
   since the head, the entry that closes a group and the last run of the row
-  before take room too.
+  before take room too. Runs out of view at the row's shift count as well,
+  in the row's first or last group, because the decoder takes each of them in
+  a cycle even though the expander drops it.
 * At most 250 codes in a row besides its END. Such a row has at most 250 runs,
   so the next row's reference has at most 250 too, and the decoder needs about
   250 + 1 + 3 = 254 cycles against the 256 that the row spends in the output.
@@ -1509,16 +1511,14 @@ start utilization to 0.669 and two port nets past the floorplan's 100 fF
 cap, so F does not carry it.
 
 The other is the walk's pace against the decoder's lead. The walk reads one
-reference entry a cycle from the row start, and the reference row can hold 32 runs more than it has groups in any stretch, plus
-up to 15 runs in the guard columns that its shift keeps out of view, so
-reading it up to column c can take about c / 8 + 50 cycles against c / 8
+reference entry a cycle from the row start, and the reference row can hold
+32 runs more than it has groups in any stretch, out-of-view runs included, so
+reading it up to column c can take about c / 8 + 33 cycles against c / 8
 cycles of output. The decoder's lead at a row start covers that only when
 the row before it ended early. After a row that ends in a burst of edges at
 the k + 32 limit the lead is a few cycles, because the run FIFO holds only
 42 runs, so a V code after a long H code over a dense reference can still
-stop the output. Runs in the guard columns count in no group, yet each takes
-the decoder and the FIFO a cycle, so a row after such a row can start up to
-16 cycles late. The full_rate_open case holds these rows
+stop the output. The full_rate_open case holds these rows
 (``make bench-f-full-rate-open``).
 
 Full rate for every row that meets the conditions needs a walk of four entries
@@ -1526,8 +1526,7 @@ a cycle, as many edges as the expander resolves, because with no lead the
 reference can hold a0 / 2 runs before a0 (up to column 85) while the output
 reaches a0 in a0 / 8 cycles. A search by column takes about 24 cycles, which is
 too slow below column 190. It also needs the entries passed in the last 32
-columns, up to 20, for the landings behind the window, and either two codes a
-cycle or conditions that count the runs in the guard columns. The run list
+columns, up to 20, for the landings behind the window. The run list
 macro gives one 32-bit word a cycle, and the widest 256-word macro of the kit
 (256x64) gives three entries. Eight of those, or a 20-entry history in
 registers in each lane, are estimated to take the start utilization of E's
