@@ -32,6 +32,7 @@ include eco/b1_source.mk
 include eco/b1.mk
 include eco/c2_source.mk
 include eco/f_source.mk
+include eco/v_wait.mk
 include flow/revision_f.mk
 include flow/revision_f_checks.mk
 include eco/steppings.mk
