@@ -7,6 +7,7 @@ set eco_setup_margin 0.15
 set eco_setup_hook tools/eco_setup_hook.tcl
 
 # Nets routed again
-# Sign-off's extraction of the DEF read this net in two pieces, which left one
-# input with no path to its driver. Routed again, it comes out whole.
-set eco_reroute_nets {net4009}
+# Where sign-off's extraction of the DEF reads a net in pieces, which leaves
+# an input with no path to its driver, the net is named here and routed again
+# (net4009 of revf-02). The layout with the strided walk needs none.
+set eco_reroute_nets {}

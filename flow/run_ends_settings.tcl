@@ -3,8 +3,9 @@
 # Clock tree
 # The run FIFO's end columns deepen the band trees, and A's 0.30 ns lead of
 # the SRAM clock pins took the routed skew to 0.625 ns (limit 0.6). A lead of
-# 0.22 ns gives 0.517 ns and still keeps hold.
-set macro_clock_lead 0.22
+# 0.22 ns gave 0.527 ns but left hold into a run list's write data at
+# -0.006 ns. 0.26 ns keeps both.
+set macro_clock_lead 0.26
 
 # Global route
 # The global router's wires take the per-layer values fitted to E's slow-corner
