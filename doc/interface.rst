@@ -356,30 +356,30 @@ between two groups counts in the later one.
 The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
-Revisions A to E1 keep full rate only where no V code waits for the
-reference after an H code. In those revisions the expander resolves a run only
-once the next run is decoded. A V code after an H code that passes many runs of
-the reference row waits while the decoder reads the reference row up to the new
-a0, one reference run a cycle, and a V code after an H code that lands left of
-the entry behind the reference head waits while the decoder reads the
-reference again from 32 runs back. The output stops at the H code's run for
-that time, less the decoder's lead at the row start. For example, over a
-reference row with a run edge at lane column 9 + 8i for i = 0 to 248, a row of
-H(300, 7), H(1326, 8), V(0), H(431, 9) and END in one lane stops ``pix_valid``
-for 128 core cycles before its beat 36.
+Release 1.8's revisions A, B, B1 and F fall short in one case that the
+conditions above do not exclude. A V code with a negative offset can leave a0 left of the start of the
+reference entry behind the window head, and an H code from there lands behind
+the window. The decoder then reads the reference again from 32 entries back,
+and the output loses that wait less the decoder's lead. A row with such a
+landing every seven groups loses about nine cycles a landing: over a
+reference with runs from o(i), o(i) + 40 and o(i) + 48, where
+o(i) = 24 + 56i for i = 0 to 24, the row H(o(i) - a0, 5), V(-30), V(-30),
+H(5, 7), V(0) for each i, then H codes to column 2,064, takes 491 cycles for its
+256 beats.
 
-Revision F resolves each run up to its end as soon as the run is decoded, so
-the example row gives its 256 beats in 256 cycles. F still falls short in two
-cases that the conditions above do not exclude:
-
-* A V code after an H code that lands left of the entry behind the reference
-  head still waits while the reference is read again from 32 runs back, about
-  36 cycles. A row with 25 such landings takes 806 cycles.
-* After a row that ends in a burst of edges at the k + 32 limit, the decoder
-  leads the expander by only a few cycles. A V code after a long H code then
-  stops the output while the decoder reads the reference up to the new a0,
-  when the reference row has a burst of its own before a0, by 31 cycles in
-  the worst such row of the full_rate_open case.
+Revisions C, C1, C2, D, D1, E and E1, as released in 1.7, keep full rate only
+where no V code waits for the reference after an H code. In those revisions
+the expander resolves a run only once the next run is decoded. A V code after
+an H code that passes many runs of the reference row waits while the decoder
+reads the reference row up to the new a0, one reference run a cycle, and a V
+code after an H code that lands left of the entry behind the reference head
+waits while the decoder reads the reference again from 32 runs back. The
+output stops at the H code's run for that time, less the decoder's lead at the
+row start. For example, over a reference row with a run edge at lane column
+9 + 8i for i = 0 to 248, a row of H(300, 7), H(1326, 8), V(0), H(431, 9) and
+END in one lane stops ``pix_valid`` for 128 core cycles before its beat 36.
+After a row that ends in a burst of edges at the k + 32 limit, the next row
+starts one cycle late.
 
 Registers
 =========

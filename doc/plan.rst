@@ -1462,8 +1462,10 @@ cleared by ``stream_rst_n``, the set of every register that feeds them, so
 a core reset no longer leaves a count in them that no discard made. Their
 edges into the slave's unreset read data stay as accepted members (the
 interface, "Resets"). And each run carries its end to the expander (`Run
-ends`_). The RTL is ``eco/f.patch`` and then ``eco/f_full_rate.patch`` on
-revision C1's.
+ends`_), whose reference walk probes ahead (`Strided walk`_) and whose next
+row starts on time after a burst (`Row start after a burst`_). The RTL is
+``eco/f.patch``, ``eco/f_full_rate.patch``, ``eco/strided_walk.patch`` and
+``eco/row_start.patch`` on revision C1's, in turn.
 
 F fixes three things that E and E1 could not fix in the metal layers:
 ``scan_in[5]``'s port net round band 0's code buffer, the spare flops whose
@@ -1500,38 +1502,54 @@ decoder's loop is unchanged, because the end is the value that the run list
 already takes, and the expander's loop gains one term, a compare of
 ``tail_end`` with the group's columns that runs beside the start compares.
 
-Two causes are not mended. A V code with a negative offset can leave a0 left
-of the start of the entry behind the window head, and an H code from there
-lands behind the window. The walk then restarts 32 entries back and reads
-them again, about 36 cycles, and a row that repeats the pattern loses that
-each time (806 cycles for the full_rate_open case's row with 25 such
-landings). A history of the two entries passed before the one behind the
-head answered every such row in simulation, but its 2,200 cells took the
-start utilization to 0.669 and two port nets past the floorplan's 100 fF
-cap, so F does not carry it.
+Strided walk
+------------
 
-The other is the walk's pace against the decoder's lead. The walk reads one
-reference entry a cycle from the row start, and the reference row can hold
-32 runs more than it has groups in any stretch, out-of-view runs included, so
-reading it up to column c can take about c / 8 + 33 cycles against c / 8
-cycles of output. The decoder's lead at a row start covers that only when
-the row before it ended early. After a row that ends in a burst of edges at
-the k + 32 limit the lead is a few cycles, because the run FIFO holds only
-42 runs, so a V code after a long H code over a dense reference can still
-stop the output. The full_rate_open case holds these rows
-(``make bench-f-full-rate-open``).
+Run ends let the output pass an H code's run, but the V code after it still
+waits for the walk, and the walk reads one reference entry a cycle. After a
+row that ends in a burst at the k + 32 limit the decoder leads the expander by
+a few cycles only, because the run FIFO holds 42 runs and the burst needs 37
+of them. Over a reference that holds up to a0 / 8 + 32 runs before a0, a V code
+after H(a0) then stops the output for up to about 32 cycles (31 in the v_wait
+case's row 11, H(493) over 92 runs).
 
-Full rate for every row that meets the conditions needs a walk of four entries
-a cycle, as many edges as the expander resolves, because with no lead the
-reference can hold a0 / 2 runs before a0 (up to column 85) while the output
-reaches a0 in a0 / 8 cycles. A search by column takes about 24 cycles, which is
-too slow below column 190. It also needs the entries passed in the last 32
-columns, up to 20, for the landings behind the window. The run list
-macro gives one 32-bit word a cycle, and the widest 256-word macro of the kit
-(256x64) gives three entries. Eight of those, or a 20-entry history in
-registers in each lane, are estimated to take the start utilization of E's
-outline to 0.79 or 0.70, so F keeps the shortfalls that the interface lists.
-The estimate is worked out in the run record revf-02.
+The reader therefore probes ahead when the walk has far to go. In the cycle
+after an H code that passed every entry in the window, and after a restart far
+behind the head, it stops its sequential reads and reads the last entry of each
+block of eight from the read index on, one a cycle, through the same port and
+capture path. The first probe whose end lies past a0 stops the probing. If an
+earlier probe ended at or left of a0, the walk restarts at the block after that
+probe, and otherwise the sequential reads go on where they paused. A V code
+taken meanwhile found its run in the window, so the reads go on as well. A V
+code after H(a0) then waits about n / 8 + 10 cycles for n entries, which the
+output's a0 / 8 cycles cover wherever the reference holds at most four runs a
+group. The probes add six flops a lane.
+
+A landing behind the window still restarts 32 entries back. The probes cut its
+wait from about 36 cycles to about 9, which the decoder's lead covers only where
+such landings are a few groups apart. The v_wait case's row 5, with 25 landings
+seven groups apart, takes 491 cycles for its 256 beats. A history of the entries
+passed before the head answers those landings, but even two entries took E's
+outline to a start utilization of 0.669, past the 0.65 target's 0.01, and the
+strided walk and the row start below leave about 1,400 um2 of cells in F and
+2,600 um2 in A (the run record mend-01).
+
+Row start after a burst
+-----------------------
+
+A row starts when the next row's first runs are stored and its shift has passed
+the offset handshake, which asks each lane's run FIFO whether the next row is
+ready. After a burst at the k + 32 limit the next row's first run is stored
+only about five cycles before the previous row's last group, while the ready
+flag reached the handshake six cycles after the store, so the row started one
+cycle late. The FIFO now offers the handshake a ready flag that counts the run
+stored in the same cycle, which gains that cycle, while the row itself still
+waits for the stored runs. This costs about two gates a lane, off the expander's
+loop.
+
+With both changes every row of the v_wait case but row 5 gives 256 beats in 256
+cycles, beginning in the cycle after the row before, in F and in A, B and B1 of
+release 1.8.
 
 Floorplan
 ---------
