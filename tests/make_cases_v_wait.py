@@ -6,7 +6,9 @@ other lanes. A row of one run separates the pairs and takes the next pair's shif
 rows at shifts -8 and +8 place the edge of group 0 and the end burst by output group at the row's
 shift (lane columns 12 - s and 8g + 8 + 2i - s), so that the burst keeps its 43 edges in groups
 245 to 255. Left at the columns of shift 0, the edge at column 12 would be hidden at shift -8 and
-the three edges of group 255 at shift +8.
+the three edges of group 255 at shift +8. The last rows start with one or three V(0) codes, or
+an H code, after a reference with one edge a group from group 140 up to the end burst, so that
+the decoder reaches the burst with a full run FIFO.
 """
 
 import os
@@ -118,6 +120,26 @@ def first_v_row(shift):
     return reference, codes, "V(0) first, a run to %d, after the end burst, shift %d" % (edge, shift)
 
 
+def comb_start_row(shift, count, coded):
+    """count V(0) codes, or the same runs in H codes, at the start of a row after a reference with
+    count edges in group 0, one edge a group from group 140 to 244 and the end burst. Group 255
+    gives way to the measured row's own edges, which count with the burst across the boundary."""
+    pixels = {1: (4,), 3: (1, 3, 6)}[count]
+    edges = [column(0, pixel, shift) for pixel in pixels]
+    ends = long_h.every_group(140, 244, shift=shift) + burst(245, 10, shift=shift) + burst(255, 1, 4 - count, shift=shift)
+    reference = long_h.reference_from(edges + ends)
+    if coded == "V":
+        codes = [v_code(0)] * count
+    else:
+        codes = [h_code(reference[index + 1][0] - reference[index][0], reference[index][1]) for index in range(count)]
+    codes += tail(edges[-1])
+    runs = decode_with(reference, codes)
+    assert list(runs[:count]) == list(reference[:count]), runs[:count]
+    note = "%d %s code%s first after one edge a group and the end burst, shift %d" % (
+        count, "V(0)" if coded == "V" else "H", "" if count == 1 else "s", shift)
+    return reference, codes, note
+
+
 # The case
 
 def add_measured(builder, reference, codes, note, offset=0):
@@ -144,6 +166,8 @@ def v_wait_case():
     rows = [(0, first_row()), (0, behind_row())]
     rows += [(0, forward_row(a0)) for a0 in FORWARD_COLUMNS]
     rows += [(offset, first_v_row(model.offset_shift(offset))) for offset in (SHIFT_LEFT, 0, SHIFT_RIGHT)]
+    rows += [(offset, comb_start_row(model.offset_shift(offset), 1, "V")) for offset in (SHIFT_LEFT, 0, SHIFT_RIGHT)]
+    rows += [(0, comb_start_row(0, 3, "V")), (0, comb_start_row(0, 1, "H"))]
 
     builder = long_h.LongHBuilder()
     builder.add([BLANK_ROW] * LANES)
