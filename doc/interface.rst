@@ -356,16 +356,19 @@ between two groups counts in the later one.
 The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
-Release 1.8's revisions A, B, B1 and F fall short in one case that the
-conditions above do not exclude. A V code with a negative offset can leave a0 left of the start of the
-reference entry behind the window head, and an H code from there lands behind
-the window. The decoder then reads the reference again from 32 entries back,
+Release 1.8's revisions A, B, B1 and F fall short in two cases that the
+conditions above do not exclude. First, a V code with a negative offset can
+leave a0 left of the start of the reference entry behind the window head, and
+an H code from there lands behind the window. The decoder then reads the reference again from 32 entries back,
 and the output loses that wait less the decoder's lead. A row with such a
 landing every seven groups loses about nine cycles a landing: over a
 reference with runs from o(i), o(i) + 40 and o(i) + 48, where
 o(i) = 24 + 56i for i = 0 to 24, the row H(o(i) - a0, 5), V(-30), V(-30),
 H(5, 7), V(0) for each i, then H codes to column 2,064, takes 491 cycles for its
-256 beats.
+256 beats. Second, after a row whose groups 140 to 244 hold one edge each
+before a burst of edges at the k + 32 limit in groups 245 to 255, the next
+row begins 5 cycles late where its first code is a V code, and 1 cycle late
+where it is an H code.
 
 Revisions C, C1, C2, D, D1, E and E1, as released in 1.7, keep full rate only
 where no V code waits for the reference after an H code. In those revisions

@@ -1525,10 +1525,10 @@ code after H(a0) then waits about n / 8 + 10 cycles for n entries, which the
 output's a0 / 8 cycles cover wherever the reference holds at most four runs a
 group. The probes add six flops a lane.
 
-A landing behind the window still restarts 32 entries back. The probes cut its
-wait from about 36 cycles to about 9, which the decoder's lead covers only where
-such landings are a few groups apart. The v_wait case's row 5, with 25 landings
-seven groups apart, takes 491 cycles for its 256 beats. A history of the entries
+A landing behind the window still restarts 32 entries back. The probes cut what
+each landing costs the output from about 22 cycles to about 9, and the v_wait
+case's row 5, with 25 landings seven groups apart, takes 491 cycles for its 256
+beats. A history of the entries
 passed before the head answers those landings, but even two entries took E's
 outline to a start utilization of 0.669, past the 0.65 target's 0.01, and the
 strided walk and the row start below leave about 1,400 um2 of cells in F and
@@ -1547,9 +1547,12 @@ stored in the same cycle, which gains that cycle, while the row itself still
 waits for the stored runs. This costs about two gates a lane, off the expander's
 loop.
 
-With both changes every row of the v_wait case but row 5 gives 256 beats in 256
-cycles, beginning in the cycle after the row before, in F and in A, B and B1 of
-release 1.8.
+With both changes the v_wait case's rows 2 to 26, but row 5, give 256 beats in
+256 cycles, beginning in the cycle after the row before, in F and in A, B and B1
+of release 1.8. Its rows 29 to 41 follow a reference with one edge a group up to
+the end burst, which keeps the run FIFO full until the burst, and still begin 6
+cycles late where they start with a V code and 2 where they start with an H code
+(the run record mend-01).
 
 Floorplan
 ---------
