@@ -10,6 +10,10 @@ source flow/revision_e_settings.tcl
 set code_buffer_lift [dict create 0 [expr {$macro_halo + 2 * $row_height}]]
 set port_cells_script flow/port_cells.tcl
 set port_cell sg13g2_buf_4
+# The north inputs take a first cell too: without one, the hold repair hung a
+# delay cell 630 um inside on ahb_hwdata[23]'s port net (112.3 fF against the
+# 100 fF cap). The smallest buffer keeps them to 880 um2 in all.
+set north_port_cell sg13g2_buf_1
 
 # Spare cells
 set spare_cells_script flow/revision_f_spares.tcl
