@@ -30,6 +30,13 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 proc eco_net {name pins paths} {
+    set owner [expr {[dict exists $::branch_of $name] ? [dict get $::branch_of $name] : $name}]
+    foreach pin $pins {
+        lassign $pin inst_name pin_name
+        if {[dict exists $::diodes $inst_name]} {
+            [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] connect [find_net $owner]
+        }
+    }
     if {[dict exists $::branch_of $name]} {
         set net [dict get $::branch_of $name]
         set kept [dict get $::wiring $net]
@@ -43,11 +50,20 @@ proc eco_net {name pins paths} {
         dict set ::wiring $name $paths
     }
 }
-proc eco_cell {args} {
-    error "route: the route added a cell: $args"
-}
-source $reports/wires.tcl
 
+# The router may add an antenna diode on a long branch, and nothing else
+set diodes [dict create]
+proc eco_cell {name master x y orient status} {
+    if {$master ne $::antenna_diode} {
+        error "route: the route added a cell: $name $master $x $y $orient $status"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set ::diodes $name $master
+    puts "route: antenna diode $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
 proc find_net {name} {
     set block [ord::get_db_block]
     foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
@@ -58,6 +74,7 @@ proc find_net {name} {
     }
     error "route: no net $name"
 }
+source $reports/wires.tcl
 
 set encoder [odb::dbWireEncoder]
 dict for {name paths} $wiring {
