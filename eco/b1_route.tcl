@@ -34,7 +34,12 @@ proc eco_net {name pins paths} {
     foreach pin $pins {
         lassign $pin inst_name pin_name
         if {[dict exists $::diodes $inst_name]} {
-            [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] connect [find_net $owner]
+            # A clock branch's net is dont_touch: the mark is lifted for the connection alone
+            set net [find_net $owner]
+            set mark [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] connect $net
+            $net setDoNotTouch $mark
         }
     }
     if {[dict exists $::branch_of $name]} {
