@@ -80,3 +80,9 @@ ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(RUN_ENDS)/signoff/ci
 	$(RUN_ENDS_MAKE) ci-flow check-floorplan floorplan-check-tests xcheck equiv
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --early $(RUN_ENDS)/scan_stitch/$(DESIGN).def --out $(RUN_ENDS)/signoff/early
+
+# Picture of A's routed layout with run ends (doc/images/run_ends.png)
+.PHONY: run-ends-picture
+run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
+	$(RUN_ENDS_MAKE) routed-picture
+	cp $(RUN_ENDS)/final/$(DESIGN).png doc/images/run_ends.png
