@@ -920,8 +920,8 @@ Revision F: run ends
 
 The plan's section "Run ends" was read against the requirements, the plan's
 decoder, run FIFO, expander and latency sections and the interface's "Full
-rate". Nothing was run for the reading. It found F-6 to F-15, of which F-6,
-F-7, F-8 and F-10 stay open in F.
+rate". Nothing was run for the reading. It found F-6 to F-15. F-7 stays open
+in release 1.8's A, B, B1 and F.
 
 .. list-table::
    :header-rows: 1
@@ -941,30 +941,31 @@ F-7, F-8 and F-10 stay open in F.
        V(0) after 32 edges in groups 0 to 7, gives 256 cycles when run; the
        case's rows 3 and 6, H(493), V(0), take 287 and 292.
      - high
-     - None in F. The walk reads one entry a cycle, and a lead that covers
-       the burst would need a run FIFO several times deeper. Keeping pace
-       needs four entries a cycle, which E's outline has no room for (the
-       plan, "Run ends").
-     - ``make bench-f-full-rate-open`` (a listed miss)
+     - The strided walk and the early row start (the plan, "Strided walk"
+       and "Row start after a burst"), in release 1.8's A, B, B1 and F.
+     - rows 8 and 11 of ``make bench-v-wait``, rows 3 and 6 of ``make
+       bench-f-full-rate-open`` (256 cycles)
    * - F-7
      - V(-32) codes over reference runs about 3 columns long leave a0 left of
        the entry behind the head, and H(1) then lands 12 entries back. The
        walk restarts 32 entries back, and the next V code waits for about 25
        reads.
      - high
-     - None in F. A history of the two entries passed before the one behind
-       the head, looked up in the cycle after the H code, answered every
-       shallow landing in simulation, but took E's frozen outline to a start
-       utilization of 0.669 against 0.65 and two port nets past 100 fF.
-     - rows 24 and 33 to 42 of ``make bench-f-full-rate-open`` (259, 806,
-       447, 448 and 281 cycles)
+     - Partly. The strided walk's far restart cuts each landing's cost from
+       about 22 cycles to about 9. A history of the two entries passed before
+       the one behind the head answered every shallow landing in simulation,
+       but took A's outline to 0.547 and E's to 0.669, past their targets'
+       0.01 (run mend-01).
+     - row 5 of ``make bench-v-wait`` (491 cycles, a listed miss), rows 36 to
+       42 of ``make bench-f-full-rate-open`` (256 cycles)
    * - F-8
      - At shift -8, a reference row with runs starting at columns 0 to 15
        and 24 makes a row of 17 V(0) codes ready only with its 16th code,
        after the expander could start it.
      - high
-     - None in F, for the reason of F-6.
-     - row 27 of ``make bench-f-full-rate-open``, 14 cycles late
+     - The interface counts the 15 runs out of view in the k + 32 condition,
+       so the row falls outside the conditions.
+     - the interface, "Full rate"
    * - F-9
      - The plan's bound of c / 8 + 33 reads leaves out the first run, up to 15
        runs in the guard columns and the two rows' different shifts. A

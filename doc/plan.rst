@@ -1448,6 +1448,35 @@ changed nets routed and every other net held.
    * - Recovery and removal of the moved reset pins
      - timed from their own reset synchronizer
 
+Revisions A, B and B1 with run ends
+===================================
+
+Release 1.8 delivers revisions A, B and B1 again with the decoder and run FIFO
+of revision F (`Run ends`_, `Strided walk`_ and `Row start after a burst`_).
+A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``
+and ``eco/row_start.patch``, laid out afresh in A's outline with A's floorplan,
+pins, grid and scripts, and B's and B1's ECOs run on that layout as they ran on
+route-10. The released A and B stay in the build only as revision C's start.
+Synthesis gives 45,376 cells, and the start utilization rises from 0.529 to
+0.539, within the 0.53 target's 0.01.
+
+Three settings of the layout differ from A's (``flow/run_ends_settings.tcl``).
+The global route reads wires with the layer values fitted to E's extraction,
+because with the platform's values its estimate read the run FIFO's new paths
+0.57 ns better than the routed layout. The SRAM clock pins lead their bands'
+registers by 0.22 ns instead of 0.30 ns, because the end columns deepen each
+band's tree and the routed skew reached 0.625 ns against the 0.6 ns limit. And
+repair keeps 0.15 ns of hold margin instead of 0.10 ns, because with the later
+SRAM clock the hold into the run lists' inputs lost about 0.1 ns in the
+detailed route.
+
+B1's patch finds the register handshake by structure, and this layout's
+synthesis gave the acknowledge compare as an XNOR, which now takes an OR with
+the held reset in place of the AND. The flush and core-reset synchronizers
+stand up to 800 um from B1's new cells here, so those cells take them through a
+buffer beside each driver (``eco/run_ends_b1_settings.tcl``), and the route of
+the change may take an antenna diode. The run record ends-01 gives the figures.
+
 Revision F
 ==========
 
@@ -1496,8 +1525,10 @@ are stored.
 
 The change adds the end to the decoder's two-run output queue and the
 editor's three run registers, and 12 flops for ``tail_end`` in each FIFO.
-Synthesis gives 45,310 cells against 44,127, and the start utilization of E's
-outline rises from 0.647 to 0.658, within the 0.65 target's 0.01. The
+With the strided walk and the row start below, synthesis gives 45,774 cells
+against C2's 44,127, and F's start utilization is 0.6598 with the north
+inputs' first cells (below), inside the 0.65 target's 0.01 by about
+500 um2. The
 decoder's loop is unchanged, because the end is the value that the run list
 already takes, and the expander's loop gains one term, a compare of
 ``tail_end`` with the group's columns that runs beside the start compares.
@@ -1570,6 +1601,12 @@ directly over its pin, before global placement, and a soft blockage keeps
 other logic out of the strip. The run lists, the other bands and the pins do
 not move, because the pin script reads the bands' run-list rows, which stay
 where they were.
+
+The 120 north inputs get a first cell as well, an ``sg13g2_buf_1`` on the
+core's last row over each pin. Without them the hold repair of revf-03 hung a
+delay cell 630 um inside on ``ahb_hwdata[23]``'s port net (112.3 fF against the
+100 fF cap). The smallest buffer keeps them to about 880 um2, which F's start
+utilization can still take.
 
 .. list-table::
    :header-rows: 1

@@ -86,3 +86,16 @@ ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
 	$(RUN_ENDS_MAKE) routed-picture
 	cp $(RUN_ENDS)/final/$(DESIGN).png doc/images/run_ends.png
+
+# Hand-off views and reports of A, B and B1 with run ends, after their sign-off.
+# The released layouts are those of run ends-01, signed off in release 1.8.
+RUN_ENDS_RELEASE_DEF_a = bf38bbd9df73e638ade6aebc973453a01d0376961a95fead380bf6c766c902cb
+RUN_ENDS_RELEASE_DEF_b = 28322f0a1f9a08cb117fcdc9f89dcd0efb012c64484ac5c7353ea852795d6315
+RUN_ENDS_RELEASE_DEF_b1 = 01fab17ed4a5db4bd0bd97e747db8e089dc9253fdc5c7df9e1eb87f17776b64f
+.PHONY: handoff-run-ends
+handoff-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
+	$(RUN_ENDS_MAKE) handoff-a handoff-b handoff-b1 handoff-excerpt-tests handoff-check-tests HANDOFF_REVISIONS="a b b1" \
+		HANDOFF_CONFIG_a=$(RUN_ENDS_CONFIG)/$(DESIGN).toml HANDOFF_CONFIG_b=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml \
+		HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-01 HANDOFF_RUN_b=ends-01 HANDOFF_RUN_b1=ends-01 \
+		HANDOFF_RELEASE_DEF_a=$(RUN_ENDS_RELEASE_DEF_a) HANDOFF_RELEASE_DEF_b=$(RUN_ENDS_RELEASE_DEF_b) \
+		HANDOFF_RELEASE_DEF_b1=$(RUN_ENDS_RELEASE_DEF_b1)

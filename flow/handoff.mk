@@ -2,7 +2,10 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
-HANDOFF_REVISIONS = a b c c1 d e b1 c2 d1 e1 f
+# A, B and B1 of release 1.8 take their hand-off in build/run_ends (make
+# handoff-run-ends); the top build holds A and B of release 1.7 only as
+# revision C's start.
+HANDOFF_REVISIONS ?= c c1 d e c2 d1 e1 f
 HANDOFF_STEPPINGS = b1 c2 d1 e1
 HANDOFF_METAL_STEPPINGS = c2 d1 e1
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -57,7 +60,7 @@ HANDOFF_EXTRA_SDC_f ?= constraints/revision_b.sdc
 HANDOFF_CONFIG_f ?= signoff/$(DESIGN)_f.toml
 HANDOFF_SIGNOFF_f ?= $(BUILD)/signoff/revision_f
 HANDOFF_POWER_f ?= $(HANDOFF_SIGNOFF_f)/power/instances.tsv
-HANDOFF_RUN_f ?= revf-01
+HANDOFF_RUN_f ?= revf-03
 
 # Steppings
 # B1 is a functional ECO on revision B's routed database, and C2, D1 and E1
@@ -139,8 +142,8 @@ HANDOFF_RELEASE_DEF_b1 = c486d519016a10dbdfde342976031b97ba0bb4d69aad934238ceaf0
 HANDOFF_RELEASE_DEF_c2 = d167c3c1c45b92751baf36e022b3907c5501a125afd1dc8e703566b7b5db22cc
 HANDOFF_RELEASE_DEF_d1 = 10d4ba6cdfbc3ad99b3d2f9bb8d1cbd4263dd64266434ccd2b1a83076d990e3b
 HANDOFF_RELEASE_DEF_e1 = 8888e074edaf359360c55911f5798c17c9c3c8255d9f61bebfee5ed1dff4158f
-# Revision F's layout of run revf-02, signed off in release 1.7
-HANDOFF_RELEASE_DEF_f = 7b29082bcab14373e38184a587564a88087ad0573b3dcc3d3c857e334e543136
+# Revision F's layout of run revf-03, signed off in release 1.8
+HANDOFF_RELEASE_DEF_f = 426617f0d1641de160169bf00d2272d305af13756f74b441ca494cb8f2acbc63
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
@@ -150,7 +153,7 @@ HANDOFF_WIDE_PITCH = 200
 	handoff-steppings-tests $(HANDOFF_METAL_STEPPINGS:%=handoff-%-tests) handoff-force
 handoff-force:
 
-handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: $(HANDOFF_REVISIONS:%=handoff-%) handoff-run-ends
 
 # Files that the final stage writes beside its DEF
 $(addprefix $(BUILD)/final/$(DESIGN),.odb _power.v): $(BUILD)/final/$(DESIGN).def
