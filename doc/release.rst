@@ -2,6 +2,92 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.8
+===========
+
+Release 1.8 delivers revisions A, B and B1 again with revision F's run ends,
+and lays them and F out with two more changes to the row decoder and run FIFO:
+a strided reference walk and an early row start. Revisions C, C1, C2, D, D1,
+E and E1 are the layouts of release 1.7. Released A and B stay in the build
+as revision C's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What changes against release 1.7
+     - Layout run
+     - Setup / hold (ns)
+   * - A
+     - run ends, strided walk, early row start, laid out afresh in A's outline
+     - ends-01
+     - @A_SH@
+   * - B
+     - B's ECO on the new A
+     - ends-01
+     - @B_SH@
+   * - B1
+     - B1's ECO on the new B
+     - ends-01
+     - @B1_SH@
+   * - F
+     - strided walk, early row start, first cells over the north inputs
+     - revf-03
+     - @F_SH@
+
+Changes since release 1.7
+-------------------------
+
+* Function: after an H code that passes the whole reference window, and after
+  a restart far behind the head, the decoder's reader probes every eighth
+  reference entry, one a cycle, and restarts the walk at the block that holds
+  a0. The run FIFO offers the offset handshake a ready flag that counts the
+  run stored in the same cycle, so a row after a burst at the k + 32 limit
+  starts in the cycle after the last beat of the row before. A, B and B1
+  also gain the run ends, which stop the 128-cycle loss of the interface's
+  long-H example.
+* Conditions: runs out of view at a row's shift count in the k + 32
+  condition, as edges of the row's first or last group (the interface, "Full
+  rate"), because the decoder takes each of them in a cycle.
+* Testbench: the v_wait run (``make bench-v-wait``, ``make
+  bench-v-wait-run-ends``) holds the interface's long-H example, 25 landings
+  behind the reference window, H(a0), V(0) over a reference with bursts at
+  both row ends, V(0) first after a burst at shifts -8, 0 and +8, and rows
+  after a reference with one edge a group up to the end burst. CI runs it on
+  stepping C2's RTL, where it must fail.
+* Layout: A with run ends takes the global router's layer values fitted to
+  E's extraction, a 0.22 ns SRAM clock lead and 0.15 ns of hold margin in
+  repair. B1's patch takes an XNOR acknowledge compare, buffers the far
+  synchronizer outputs that its cells tap, and lets its route add an antenna
+  diode. F's north inputs get first cells over their pins.
+* Build: ``make signoff`` signs off A, B and B1 with run ends in
+  ``build/run_ends`` and builds released A and B only as C's start, with B's
+  extraction for C's sink comparison. CI adds A's lock, design, bench,
+  mutants, coverage, flow, early, four-state and equivalence checks with run
+  ends.
+
+Figures
+-------
+
+@FIGURES@
+
+Known limitations
+-----------------
+
+* In A, B, B1 and F a row that lands behind the reference window every seven
+  groups loses about nine cycles a landing (491 cycles for the v_wait case's
+  row 5), and a row after a reference with one edge a group up to an end
+  burst begins 5 cycles late where it starts with a V code and 1 where it
+  starts with an H code. ``make bench-v-wait`` and ``make
+  bench-f-full-rate-open`` fail on them (``signoff/pending``). A history of
+  passed entries mends the landings but takes A's outline to a start
+  utilization of 0.547 and E's to 0.669 (mend-01).
+* Revisions C to E1 keep the fault of release 1.7 (the interface, "Full
+  rate").
+* @HANDOFF_LIMIT@
+* Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
+  setup and D's locked-bench row stay open as in release 1.7.
+
 Release 1.7
 ===========
 
