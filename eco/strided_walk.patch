@@ -1,8 +1,8 @@
-Row decoder: after an H code that passes every entry in the reference window,
-and after a restart far behind the head, the reader probes the last entry of
-each block of eight ahead, one a cycle, and restarts the walk at the block that
-holds a0, so that a V code after it waits about n / 8 + 10 cycles for n
-entries rather than n.
+Row decoder: after an H code that passes every entry in the reference window and lands
+at least 128 columns past its last entry, and after a restart far behind the head, the
+reader probes the last entry of each block of eight ahead, one a cycle, and restarts the
+walk at the block that holds a0, so that a V code after it waits about n / 8 + 10 cycles
+for n entries rather than n. Nearer landings keep the sequential reads.
 
 --- a/rtl/row_decoder.v
 +++ b/rtl/row_decoder.v
@@ -10,17 +10,18 @@ entries rather than n.
  // reference run at the window head, and an H code seeks the run that covers its new a0 by comparing
  // the window ends with it, so that H codes never wait for the reference. Each run leaves with its
  // end, so that the expander can resolve a run while the next code still waits for the reference.
-+// After an H code past the window, or a restart far behind the head, the reader first probes every
-+// eighth entry ahead and skips the blocks of eight that end at or left of a0.
++// After an H code that lands far past the window, or a restart far behind the head, the reader
++// first probes every eighth entry ahead and skips the blocks of eight that end at or left of a0.
  module row_decoder (
      input         clk,
      input         rst_n,
-@@ -79,6 +81,12 @@
+@@ -79,6 +81,13 @@
  
      // Prefetch queue and reader
      reg        restart_late;
 +    reg        h_taken;
 +    reg        probing;
++    reg        h_far;
 +    reg        probe_skip;
 +    reg        issue_probe;
 +    reg        read_out_probe;
@@ -28,7 +29,21 @@ entries rather than n.
      reg [19:0] queue_entry [0:1];
      reg [1:0]  queue_count;
      reg [1:0]  queue_last;
-@@ -300,16 +308,40 @@
+@@ -177,6 +186,13 @@
+     wire [11:0] end_now = row_finish ? ROW_END : code_end;
+     wire [7:0]  run_region_now = fault_finish ? 8'd0 : code_region_now;
+ 
++    // Far H: the new a0 lies at least 128 columns past the end of the window's last entry. Nearer
++    // landings are left to the sequential reads, which probes would only hold up.
++    wire [11:0] window_tail_end = window_valid[3] ? window_entry[3][19:8] : window_valid[2] ? window_entry[2][19:8] :
++                                  window_valid[1] ? window_entry[1][19:8] : window_entry[0][19:8];
++    wire [13:0] far_margin = {2'b00, column} + {2'b00, code_length} - {2'b00, window_tail_end} - 14'd128;
++    wire        h_far_now = !window_valid[0] | !far_margin[13];
++
+     // H seek compares: window entries that end at or left of the new a0 are passed
+     reg [3:0] h_passed;
+     reg [3:0] seek_passed;
+@@ -300,16 +316,40 @@
          end
      end
  
@@ -54,7 +69,7 @@ entries rather than n.
 +    // Probes start at a far restart, or in the cycle after an H code that passed every entry in
 +    // the window (aligned stays low), once the last probes have drained
 +    wire probe_drained = restart_late | !(issue_probe | read_out_probe | capture_probe);
-+    wire probe_start = h_taken & !aligned & !probing & probe_drained;
++    wire probe_start = h_taken & h_far & !aligned & !probing & probe_drained;
 +
 +    // Reference restarts: a new row, a blank reference, an H code far behind the head, or a jump
 +    // past probed blocks
@@ -72,7 +87,7 @@ entries rather than n.
  
      // Row and code state
      always @(posedge clk or negedge rst_n) begin
-@@ -410,16 +442,16 @@
+@@ -410,16 +450,16 @@
              head_step <= 3'd0;
              head_first <= 1'b1;
              behind_start_known <= 1'b0;
@@ -92,11 +107,12 @@ entries rather than n.
              behind_start_known <= 1'b0;
          end else begin
              window_valid <= shifted_valid | fill_slot;
-@@ -484,6 +516,12 @@
+@@ -484,6 +524,13 @@
  
          if (!rst_n) begin
              restart_late <= 1'b0;
 +            h_taken <= 1'b0;
++            h_far <= 1'b0;
 +            probing <= 1'b0;
 +            probe_skip <= 1'b0;
 +            issue_probe <= 1'b0;
@@ -105,11 +121,12 @@ entries rather than n.
              queue_count <= 2'd0;
              queue_last <= 2'b00;
              read_index <= 8'd0;
-@@ -500,6 +538,12 @@
+@@ -500,6 +547,13 @@
              capture_last <= 1'b0;
          end else if (flush) begin
              restart_late <= 1'b0;
 +            h_taken <= 1'b0;
++            h_far <= 1'b0;
 +            probing <= 1'b0;
 +            probe_skip <= 1'b0;
 +            issue_probe <= 1'b0;
@@ -118,11 +135,12 @@ entries rather than n.
              queue_count <= 2'd0;
              queue_last <= 2'b00;
              read_index <= 8'd0;
-@@ -516,7 +560,20 @@
+@@ -516,7 +570,21 @@
              capture_last <= 1'b0;
          end else begin
              restart_late <= restart;
 +            h_taken <= do_h & !row_finish;
++            h_far <= h_far_now;
              read_out_last <= issue_last;
 +            if (restart) begin
 +                probing <= restart_far;
@@ -139,7 +157,7 @@ entries rather than n.
              capture_select <= read_out[1];
              capture_last <= read_out_last;
              issue_last <= read_index == ref_count - 8'd1;
-@@ -528,7 +585,7 @@
+@@ -528,7 +596,7 @@
                  if (list_store & (ref_select != i[0])) begin
                      list_enable[i] <= 1'b1;
                      list_write[i] <= 1'b1;
@@ -148,7 +166,7 @@ entries rather than n.
                      list_enable[i] <= 1'b1;
                  end
              end
-@@ -548,10 +605,20 @@
+@@ -548,10 +616,20 @@
                  read_index <= head_index;
                  credits <= READ_CREDITS;
                  queue_count <= 2'd0;
@@ -171,7 +189,7 @@ entries rather than n.
                  credits <= credits - {2'd0, read_issue} + drop_count;
                  if (take & !queue_empty) begin
                      if (capture_valid) begin
-@@ -579,7 +646,7 @@
+@@ -579,7 +657,7 @@
              if (list_store & (ref_select != i[0])) begin
                  list_address[i] <= run_count;
              end else begin
