@@ -1,10 +1,11 @@
-# Revision F's RTL and testbench: revision C1's RTL with eco/f.patch, eco/f_full_rate.patch,
-# eco/strided_walk.patch and eco/row_start.patch in turn, and stepping C2's testbench with
-# eco/f_bench.patch, in copies
+# Revision F's RTL and testbench: revision C1's RTL with eco/f.patch, eco/f_full_rate.patch and
+# eco/row_start.patch in turn, and stepping C2's testbench with eco/f_bench.patch, in copies. The
+# strided walk of A, B and B1 takes E's outline past its utilization target (run mend-01).
+
 
 REVISION_F = $(BUILD)/revision_f
 REVISION_F_SOURCE = $(REVISION_F)/source
-REVISION_F_PATCH = eco/f.patch eco/f_full_rate.patch eco/strided_walk.patch eco/row_start.patch
+REVISION_F_PATCH = eco/f.patch eco/f_full_rate.patch eco/row_start.patch
 
 .PHONY: revision-f-rtl revision-f-force
 revision-f-rtl: $(REVISION_F_SOURCE)/rtl.applied
