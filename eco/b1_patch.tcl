@@ -68,6 +68,27 @@ proc input_loads {net} {
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
+# A pin on the scan path: a scan data input, or a buffer whose loads all are,
+# as repair leaves on a long scan hop. Such loads stay on the old net.
+proc scan_path {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    set loads [input_loads [output_net $inst]]
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach load $loads {
+        if {![scan_path $load]} {
+            return 0
+        }
+    }
+    return 1
+}
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -194,7 +215,7 @@ if {[string match sg13g2_xor2_* $acknowledged_master]} {
 set core_in_reset [find_net u_core_in_reset_sync.stage_second]
 set fabric_side [list $acknowledge_second_flop $acknowledge_seen_flop $acknowledged_gate]
 foreach iterm [input_loads $core_in_reset] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    if {![scan_path $iterm]} {
         lappend fabric_side [$iterm getInst]
     }
 }
@@ -245,7 +266,7 @@ set mask_n [new_net eco_b1_mask_n_net]
 set request_new_masked [new_net eco_b1_request_new_net]
 set acknowledge_masked [new_net eco_b1_acknowledge_next_net]
 foreach iterm [input_loads $request_second] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    if {![scan_path $iterm]} {
         move_pin $iterm $request_synced
     }
 }
@@ -278,14 +299,14 @@ set held_n [new_net eco_b1_held_n_net]
 set held [new_net eco_b1_held_net]
 set acknowledged_masked [new_net eco_b1_acknowledged_net]
 foreach iterm [input_loads $acknowledge_second] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    if {![scan_path $iterm]} {
         move_pin $iterm $acknowledge_synced
     }
 }
 set acknowledge_third [new_cell {u_ahb_slave.acknowledge_synced$_DFF_PN0_} $b1_register $fabric_place [list Q $acknowledge_synced]]
 move_pin [$acknowledge_third findITerm D] $acknowledge_second
 foreach iterm [input_loads $core_in_reset] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    if {![scan_path $iterm]} {
         move_pin $iterm $held
     }
 }
