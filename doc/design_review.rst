@@ -921,7 +921,7 @@ Revision F: run ends
 The plan's section "Run ends" was read against the requirements, the plan's
 decoder, run FIFO, expander and latency sections and the interface's "Full
 rate". Nothing was run for the reading. It found F-6 to F-15. F-7 stays open
-in release 1.8's A, B, B1 and F.
+in release 1.8's A, B, B1 and F, and F-6 in F.
 
 .. list-table::
    :header-rows: 1
@@ -942,9 +942,10 @@ in release 1.8's A, B, B1 and F.
        case's rows 3 and 6, H(493), V(0), take 287 and 292.
      - high
      - The strided walk and the early row start (the plan, "Strided walk"
-       and "Row start after a burst"), in release 1.8's A, B, B1 and F.
-     - rows 8 and 11 of ``make bench-v-wait``, rows 3 and 6 of ``make
-       bench-f-full-rate-open`` (256 cycles)
+       and "Row start after a burst"), in release 1.8's A, B and B1. F takes
+       the row start alone, since the walk does not fit E's outline.
+     - rows 8 and 11 of ``make bench-v-wait-run-ends`` (256 cycles); on F
+       ``make bench-v-wait`` (288 cycles, a listed miss)
    * - F-7
      - V(-32) codes over reference runs about 3 columns long leave a0 left of
        the entry behind the head, and H(1) then lands 12 entries back. The
@@ -956,8 +957,8 @@ in release 1.8's A, B, B1 and F.
        the one behind the head answered every shallow landing in simulation,
        but took A's outline to 0.547 and E's to 0.669, past their targets'
        0.01 (run mend-01).
-     - row 5 of ``make bench-v-wait`` (491 cycles, a listed miss), rows 36 to
-       42 of ``make bench-f-full-rate-open`` (256 cycles)
+     - row 5 of ``make bench-v-wait-run-ends`` (491 cycles) and of ``make
+       bench-v-wait`` on F (806 cycles), listed misses
    * - F-8
      - At shift -8, a reference row with runs starting at columns 0 to 15
        and 24 makes a row of 17 V(0) codes ready only with its 16th code,
@@ -1019,3 +1020,63 @@ in release 1.8's A, B, B1 and F.
      - The plan says one of the row's own stored runs; the ready flag is
        kept per queued row and stays set.
      - the plan
+
+Strided walk and row start
+==========================
+
+The plan's sections "Strided walk" and "Row start after a burst" were read
+against the requirements, the plan's decoder and rates and the interface's
+"Full rate", and the changes were run in simulation on cases built for the
+reading, with a check in a copy of the decoder that every entry taken into
+the window is the next reference entry since the last restart. That check
+stayed silent on every case and on 16 random seeds (about 2,400 lane rows)
+and fired on a planted fault. Probes in flight at a row end, a far restart
+near index 0, jumps into a short last block, a flush and a V code during
+probing showed no fault, and the latency run gives 6 cycles in every row.
+It found G-1 to G-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Over a reference with an edge every 8 columns, a row of H(L), V(0)
+       pairs with L from 32 to 96 takes 277 to 330 cycles, where F without
+       the probes gives 256. Each H passes the four window entries, so the
+       probes start, hold the sequential reads for four cycles, and the first
+       probe already ends past a0.
+     - high
+     - Probes start only after an H code that lands 128 columns or more past
+       the window's last entry; far restarts still probe. Every such row then
+       takes 256 cycles.
+     - simulation of the reading's rows; ``make bench-v-wait`` keeps its
+       figures
+   * - G-2
+     - After a row that ends in other burst shapes at the k + 32 limit (three
+       edges a group over 16 groups, two over 32, or two then four over 8
+       each), the next row begins 5 or 6 cycles late whether it starts with a
+       V code or an H code. The next row's first run is stored only as the
+       row before reaches its last group, and the offset handshake then takes
+       five cycles.
+     - medium
+     - None in this release. The interface states that a row after a burst
+       at the k + 32 limit may begin up to six cycles late. With at most
+       k + 26 edges across a row boundary every row of the reading started
+       in the next cycle.
+     - the interface, "Full rate"; the reading's rows (not in the project's
+       cases)
+   * - G-3
+     - The case generators count the k + 32 condition as the stall count
+       does, dropping runs out of view, so they admit rows that the
+       interface's count puts outside the conditions (full_rate_open row 30:
+       32 by the generators' count, 48 by the interface's).
+     - low
+     - None in this release. The v_wait rows were recounted with the
+       interface's count by a script outside the project (mend-01); the
+       generators still use the weaker count.
+     - reading

@@ -356,19 +356,27 @@ between two groups counts in the later one.
 The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
-Release 1.8's revisions A, B, B1 and F fall short in two cases that the
-conditions above do not exclude. First, a V code with a negative offset can
-leave a0 left of the start of the reference entry behind the window head, and
-an H code from there lands behind the window. The decoder then reads the reference again from 32 entries back,
+Release 1.8's revisions A, B and B1 fall short in two cases that the
+conditions above do not exclude, and F in three. First, a V code with a
+negative offset can leave a0 left of the start of the reference entry behind
+the window head, and an H code from there lands behind the window. The decoder then reads the reference again from 32 entries back,
 and the output loses that wait less the decoder's lead. A row with such a
 landing every seven groups loses about nine cycles a landing: over a
 reference with runs from o(i), o(i) + 40 and o(i) + 48, where
 o(i) = 24 + 56i for i = 0 to 24, the row H(o(i) - a0, 5), V(-30), V(-30),
 H(5, 7), V(0) for each i, then H codes to column 2,064, takes 491 cycles for its
-256 beats. Second, after a row whose groups 140 to 244 hold one edge each
-before a burst of edges at the k + 32 limit in groups 245 to 255, the next
-row begins 5 cycles late where its first code is a V code, and 1 cycle late
-where it is an H code.
+256 beats in A, B and B1, and 806 in F, whose walk reads the 32 entries one a
+cycle. Second, a row that follows a row ending in a burst of edges at the
+k + 32 limit can begin up to 6 cycles late (7 cycles after the last beat of
+the row before), because its first runs are decoded only as the row before
+reaches its last group. For example, after a row whose groups 140 to 244 hold
+one edge each and groups 245 to 255 four, a row that starts with a V code
+begins 5 cycles late. Third, in F alone, after a row that ends in such a
+burst the decoder leads the expander by only a few cycles, and a V code after
+a long H code stops the output while the decoder reads the reference up to
+the new a0 one entry a cycle, when the reference row has a burst of its own
+before a0: H(493, 7), V(0) over 92 reference runs before column 493 takes 288
+cycles for the row's 256 beats.
 
 Revisions C, C1, C2, D, D1, E and E1, as released in 1.7, keep full rate only
 where no V code waits for the reference after an H code. In those revisions

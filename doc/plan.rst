@@ -1457,8 +1457,8 @@ A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``
 and ``eco/row_start.patch``, laid out afresh in A's outline with A's floorplan,
 pins, grid and scripts, and B's and B1's ECOs run on that layout as they ran on
 route-10. The released A and B stay in the build only as revision C's start.
-Synthesis gives 45,376 cells, and the start utilization rises from 0.529 to
-0.539, within the 0.53 target's 0.01.
+Synthesis gives 45,601 cells, and the start utilization rises from 0.529 to
+0.5399, within the 0.53 target's 0.01 by about 300 um2.
 
 Three settings of the layout differ from A's (``flow/run_ends_settings.tcl``).
 The global route reads wires with the layer values fitted to E's extraction,
@@ -1470,9 +1470,9 @@ repair keeps 0.15 ns of hold margin instead of 0.10 ns, because with the later
 SRAM clock the hold into the run lists' inputs lost about 0.1 ns in the
 detailed route.
 
-B1's patch finds the register handshake by structure, and this layout's
-synthesis gave the acknowledge compare as an XNOR, which now takes an OR with
-the held reset in place of the AND. The flush and core-reset synchronizers
+B1's patch finds the register handshake by structure, and synthesis may give
+the acknowledge compare as an XNOR (it did in one trial of ends-01), which
+then takes an OR with the held reset in place of the AND. The flush and core-reset synchronizers
 stand up to 800 um from B1's new cells here, so those cells take them through a
 buffer beside each driver (``eco/run_ends_b1_settings.tcl``), and the route of
 the change may take an antenna diode. The run record ends-01 gives the figures.
@@ -1491,10 +1491,10 @@ cleared by ``stream_rst_n``, the set of every register that feeds them, so
 a core reset no longer leaves a count in them that no discard made. Their
 edges into the slave's unreset read data stay as accepted members (the
 interface, "Resets"). And each run carries its end to the expander (`Run
-ends`_), whose reference walk probes ahead (`Strided walk`_) and whose next
-row starts on time after a burst (`Row start after a burst`_). The RTL is
-``eco/f.patch``, ``eco/f_full_rate.patch``, ``eco/strided_walk.patch`` and
-``eco/row_start.patch`` on revision C1's, in turn.
+ends`_), and its next row starts on time after a burst (`Row start after a
+burst`_). The RTL is ``eco/f.patch``, ``eco/f_full_rate.patch`` and
+``eco/row_start.patch`` on revision C1's, in turn. The strided walk of A, B
+and B1 (`Strided walk`_) does not fit E's outline.
 
 F fixes three things that E and E1 could not fix in the metal layers:
 ``scan_in[5]``'s port net round band 0's code buffer, the spare flops whose
@@ -1525,10 +1525,9 @@ are stored.
 
 The change adds the end to the decoder's two-run output queue and the
 editor's three run registers, and 12 flops for ``tail_end`` in each FIFO.
-With the strided walk and the row start below, synthesis gives 45,774 cells
-against C2's 44,127, and F's start utilization is 0.6598 with the north
-inputs' first cells (below), inside the 0.65 target's 0.01 by about
-500 um2. The
+With the row start below, synthesis gives 45,527 cells against C2's 44,127,
+and F's start utilization is 0.6588 with the north inputs' first cells
+(below), inside the 0.65 target's 0.01 by about 3,200 um2. The
 decoder's loop is unchanged, because the end is the value that the run list
 already takes, and the expander's loop gains one term, a compare of
 ``tail_end`` with the group's columns that runs beside the start compares.
@@ -1544,9 +1543,10 @@ of them. Over a reference that holds up to a0 / 8 + 32 runs before a0, a V code
 after H(a0) then stops the output for up to about 32 cycles (31 in the v_wait
 case's row 11, H(493) over 92 runs).
 
-The reader therefore probes ahead when the walk has far to go. In the cycle
-after an H code that passed every entry in the window, and after a restart far
-behind the head, it stops its sequential reads and reads the last entry of each
+In A, B and B1 of release 1.8 the reader therefore probes ahead when the walk
+has far to go. In the cycle after an H code that passed every entry in the
+window and landed 128 columns or more past its last entry, and after a restart
+far behind the head, it stops its sequential reads and reads the last entry of each
 block of eight from the read index on, one a cycle, through the same port and
 capture path. The first probe whose end lies past a0 stops the probing. If an
 earlier probe ended at or left of a0, the walk restarts at the block after that
@@ -1554,7 +1554,12 @@ probe, and otherwise the sequential reads go on where they paused. A V code
 taken meanwhile found its run in the window, so the reads go on as well. A V
 code after H(a0) then waits about n / 8 + 10 cycles for n entries, which the
 output's a0 / 8 cycles cover wherever the reference holds at most four runs a
-group. The probes add six flops a lane.
+group. Nearer landings keep the sequential reads, because there the probes
+only held them up: over a reference with an edge every 8 columns, rows of
+H(L), V(0) pairs with L from 32 to 96 took up to 330 cycles with probes after
+every such H (design review G-1). The probes add seven flops a lane. In E's
+outline they took F's start utilization to 0.6601, 0.6609 and 0.6619 in three
+forms, past the 0.66 that the target allows, so F reads one entry a cycle.
 
 A landing behind the window still restarts 32 entries back. The probes cut what
 each landing costs the output from about 22 cycles to about 9, and the v_wait
@@ -1562,8 +1567,8 @@ case's row 5, with 25 landings seven groups apart, takes 491 cycles for its 256
 beats. A history of the entries
 passed before the head answers those landings, but even two entries took E's
 outline to a start utilization of 0.669, past the 0.65 target's 0.01, and the
-strided walk and the row start below leave about 1,400 um2 of cells in F and
-2,600 um2 in A (the run record mend-01).
+strided walk and the row start below leave about 300 um2 of cells in A's
+outline (the run record mend-01).
 
 Row start after a burst
 -----------------------
@@ -1579,11 +1584,12 @@ waits for the stored runs. This costs about two gates a lane, off the expander's
 loop.
 
 With both changes the v_wait case's rows 2 to 26, but row 5, give 256 beats in
-256 cycles, beginning in the cycle after the row before, in F and in A, B and B1
-of release 1.8. Its rows 29 to 41 follow a reference with one edge a group up to
-the end burst, which keeps the run FIFO full until the burst, and still begin 6
-cycles late where they start with a V code and 2 where they start with an H code
-(the run record mend-01).
+256 cycles, beginning in the cycle after the row before, in A, B and B1 of
+release 1.8. F, with the row start alone, takes 288 cycles in rows 8 and 11.
+The case's rows 29 to 41 follow a reference with one edge a group up to the end
+burst, which keeps the run FIFO full until the burst, and still begin 5 cycles
+late where they start with a V code and 1 where they start with an H code (the
+run record mend-01).
 
 Floorplan
 ---------

@@ -5,9 +5,9 @@ Care-area decompressor: release notes
 Release 1.8
 ===========
 
-Release 1.8 delivers revisions A, B and B1 again with revision F's run ends,
-and lays them and F out with two more changes to the row decoder and run FIFO:
-a strided reference walk and an early row start. Revisions C, C1, C2, D, D1,
+Release 1.8 delivers revisions A, B and B1 again with revision F's run ends
+and two more changes to the row decoder and run FIFO, a strided reference walk
+and an early row start, and lays F out again with the early row start. Revisions C, C1, C2, D, D1,
 E and E1 are the layouts of release 1.7. Released A and B stay in the build
 as revision C's start.
 
@@ -31,17 +31,18 @@ as revision C's start.
      - ends-01
      - @B1_SH@
    * - F
-     - strided walk, early row start, first cells over the north inputs
+     - early row start, first cells over the north inputs
      - revf-03
      - @F_SH@
 
 Changes since release 1.7
 -------------------------
 
-* Function: after an H code that passes the whole reference window, and after
-  a restart far behind the head, the decoder's reader probes every eighth
-  reference entry, one a cycle, and restarts the walk at the block that holds
-  a0. The run FIFO offers the offset handshake a ready flag that counts the
+* Function: in A, B and B1, after an H code that passes the whole reference
+  window and lands 128 columns or more past it, and after a restart far
+  behind the head, the decoder's reader probes every eighth reference entry,
+  one a cycle, and restarts the walk at the block that holds a0. F's outline
+  has no room for it (0.6601 to 0.6619 in three forms). The run FIFO offers the offset handshake a ready flag that counts the
   run stored in the same cycle, so a row after a burst at the k + 32 limit
   starts in the cycle after the last beat of the row before. A, B and B1
   also gain the run ends, which stop the 128-cycle loss of the interface's
@@ -74,11 +75,11 @@ Figures
 Known limitations
 -----------------
 
-* In A, B, B1 and F a row that lands behind the reference window every seven
+* In A, B and B1 a row that lands behind the reference window every seven
   groups loses about nine cycles a landing (491 cycles for the v_wait case's
-  row 5), and a row after a reference with one edge a group up to an end
-  burst begins 5 cycles late where it starts with a V code and 1 where it
-  starts with an H code. ``make bench-v-wait`` and ``make
+  row 5, 806 in F), F loses up to 32 cycles on a V code after a long H code
+  after a burst (288 cycles in rows 8 and 11), and a row after a row that ends in a burst at the k + 32 limit can
+  begin up to 6 cycles late (5 in the v_wait case's rows 29 to 38). ``make bench-v-wait`` and ``make
   bench-f-full-rate-open`` fail on them (``signoff/pending``). A history of
   passed entries mends the landings but takes A's outline to a start
   utilization of 0.547 and E's to 0.669 (mend-01).

@@ -89,9 +89,9 @@ run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
 
 # Hand-off views and reports of A, B and B1 with run ends, after their sign-off.
 # The released layouts are those of run ends-01, signed off in release 1.8.
-RUN_ENDS_RELEASE_DEF_a = bf38bbd9df73e638ade6aebc973453a01d0376961a95fead380bf6c766c902cb
-RUN_ENDS_RELEASE_DEF_b = 28322f0a1f9a08cb117fcdc9f89dcd0efb012c64484ac5c7353ea852795d6315
-RUN_ENDS_RELEASE_DEF_b1 = 01fab17ed4a5db4bd0bd97e747db8e089dc9253fdc5c7df9e1eb87f17776b64f
+RUN_ENDS_RELEASE_DEF_a = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
+RUN_ENDS_RELEASE_DEF_b = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
+RUN_ENDS_RELEASE_DEF_b1 = 2a81d348f8e4da823f715f1ac35135d0706a618ff61c18013d488f1cc578c7f8
 .PHONY: handoff-run-ends
 handoff-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 	$(RUN_ENDS_MAKE) handoff-a handoff-b handoff-b1 handoff-excerpt-tests handoff-check-tests HANDOFF_REVISIONS="a b b1" \

@@ -143,7 +143,7 @@ HANDOFF_RELEASE_DEF_c2 = d167c3c1c45b92751baf36e022b3907c5501a125afd1dc8e703566b
 HANDOFF_RELEASE_DEF_d1 = 10d4ba6cdfbc3ad99b3d2f9bb8d1cbd4263dd64266434ccd2b1a83076d990e3b
 HANDOFF_RELEASE_DEF_e1 = 8888e074edaf359360c55911f5798c17c9c3c8255d9f61bebfee5ed1dff4158f
 # Revision F's layout of run revf-03, signed off in release 1.8
-HANDOFF_RELEASE_DEF_f = 426617f0d1641de160169bf00d2272d305af13756f74b441ca494cb8f2acbc63
+HANDOFF_RELEASE_DEF_f = dcea1362882e595b498f9263ac7b9e6cc67e7e7b76540bb72bad9ddc0b1bbb19
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100

@@ -1,7 +1,6 @@
-===================================================================
-ends-01: revisions A, B and B1 with run ends, the strided walk and
-the early row start
-===================================================================
+==============================================================================
+ends-01: revisions A, B and B1 with run ends, strided walk and early row start
+==============================================================================
 
 ends-01 lays revision A's RTL out afresh in A's outline with the run ends,
 the strided reference walk and the early row start (``eco/a_full_rate.patch``,
@@ -18,9 +17,9 @@ come from the build and the sign-off runs with ``--record`` at commit
 What changed against route-10
 =============================
 
-Synthesis gives @A_CELLS@ cells against route-10's 43,710, and the start
-utilization rises from 0.529 to 0.5392, within A's 0.53 target's 0.01. The
-floorplan, pins, grid and scripts are A's. Three settings of the layout
+Synthesis gives 45,601 cells against route-10's 43,710, and the start
+utilization rises from 0.529 to 0.5399, within A's 0.53 target's 0.01 by
+about 300 um2. The floorplan, pins, grid and scripts are A's. Three settings of the layout
 differ, all in ``flow/run_ends_settings.tcl``:
 
 * The global route reads wires with the layer values fitted to E's
@@ -29,22 +28,86 @@ differ, all in ``flow/run_ends_settings.tcl``:
   extraction at -0.146 ns.
 * The SRAM clock pins lead their band's registers by 0.22 ns, where A's lead
   is 0.30 ns. The end columns deepen each band's tree, and with 0.30 ns the
-  routed skew came to 0.625 ns against the 0.6 ns limit.
+  routed skew came to 0.625 ns against the 0.6 ns limit (run ends alone).
 * Repair keeps 0.15 ns of hold margin, where A keeps 0.10 ns. With the later
   SRAM clock, hold into lane 1's run list inputs left the detailed route at
-  -0.006 ns (lead 0.22 ns) and -0.009 ns (lead 0.26 ns, skew 0.584 ns).
+  -0.006 ns (lead 0.22 ns) and -0.009 ns (lead 0.26 ns, skew 0.584 ns), on the
+  first RTL with the strided walk.
 
-Stepping B1's patch needed two changes to run on this layout. The flush and
-core-reset synchronizers stand 650 to 800 um from the new cells, which took
-their nets to a slew of 0.99 ns against B's 0.9 ns, so the new cells now take
-a far synchronizer output through a buffer beside its driver
-(``eco/run_ends_b1_settings.tcl``). Synthesis also gave the acknowledge compare
-as an XNOR, where the patch had only known an XOR, so its AND gate masked the
-complement and the equivalence check failed on ``ahb_hreadyout``; an XNOR now
-takes an OR with the held reset. And the router hung an antenna diode on the
-fabric clock tap's branch, which B1's route step now takes in. The run ends
-follow ``eco/b1.patch`` as ``eco/b1_full_rate.patch``, the same change moved by
-one line.
+Stepping B1's patch needed three changes to run on these layouts. The flush
+and core-reset synchronizers stand 580 to 800 um from the new cells, which
+took their nets to a slew of 0.99 ns against B's 0.9 ns in the first trial,
+so the new cells now take a far synchronizer output through a buffer beside
+its driver (``eco/run_ends_b1_settings.tcl``; two buffers in the kept
+layout). One trial's synthesis gave the acknowledge compare as an XNOR, where
+the patch had only known an XOR, so its AND gate masked the complement and
+the equivalence check failed on ``ahb_hreadyout``; an XNOR now takes an OR
+with the held reset (the kept layout has an XOR). And in that trial the
+router hung an antenna diode on the fabric clock tap's branch, which B1's
+route step now takes in (none in the kept layout). The run ends follow
+``eco/b1.patch`` as ``eco/b1_full_rate.patch``, the same change moved by one
+line. B1 adds 16 cells to B, none moved.
+
+Trials
+======
+
+Each trial is a whole layout of A, judged on the flow's extraction of the
+routed database (``build/run_ends/final/timing.txt`` and the clock report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL after run ends
+     - Settings against A's
+     - Setup / hold (ns)
+     - Insertion / skew (ns)
+     - Result
+   * - none
+     - none
+     - -0.146 / +0.051
+     - 2.336 / 0.625
+     - setup and skew miss
+   * - none
+     - fitted layer values at global route
+     - +0.397 / +0.022
+     - 2.332 / 0.625
+     - skew misses
+   * - none
+     - and a tree of buf_8 and buf_16 only
+     - +0.372 / +0.021
+     - 2.456 / 0.618
+     - skew misses
+   * - none
+     - fitted values, SRAM lead 0.25 ns
+     - +0.387 / -0.001
+     - 2.344 / 0.534
+     - hold misses
+   * - none
+     - fitted values, SRAM lead 0.22 ns
+     - +0.368 / +0.029
+     - 2.323 / 0.517
+     - met; its sign-off was stopped for the strided walk
+   * - strided walk, row start
+     - fitted values, lead 0.22 ns
+     - +0.301 / -0.006
+     - 2.617 / 0.527
+     - hold misses at a run list's inputs
+   * - strided walk, row start
+     - fitted values, lead 0.26 ns
+     - +0.383 / -0.009
+     - 2.619 / 0.584
+     - hold misses
+   * - strided walk, row start
+     - fitted values, lead 0.22 ns, hold margin 0.15 ns
+     - +0.390 / +0.036
+     - 2.645 / 0.552
+     - SIGNOFF PASS (setup +0.434, hold +0.033), replaced after design
+       review G-1
+   * - strided walk with the landing check, row start
+     - as above
+     - +0.350 / +0.069
+     - 2.234 / 0.421
+     - kept
 
 Figures
 =======

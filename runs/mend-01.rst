@@ -57,12 +57,28 @@ What was tried
    * - strided walk and early row start
      - 45,376 / 45,774
      - 0.5392 / 0.6595
-     - every row from 2 to 26 but 5 (256 cycles, gap 1)
+     - every row from 2 to 26 but 5 (256 cycles, gap 1), but rows of short
+       H, V pairs over a dense reference slow down (design review G-1)
+   * - the same, probing only after an H that lands 128 columns or more past
+       the window
+     - 45,601 / 46,382
+     - 0.5399 / 0.6619, F misses by 5,300 um2
+     - as above, and the short pairs keep 256 cycles
+   * - the same, with the landing compared in 128-column blocks
+     - not run / 46,183
+     - not run / 0.6609, F misses by 2,400 um2
+     - not run
+   * - early row start alone (F of release 1.8)
+     - not run / 45,527
+     - not run / 0.6588 with the north inputs' first cells
+     - gaps of 2 become 1 in rows 8 to 26; rows 8 and 11 take 288
 
 The figures of the two-entry history and of the kept entries come from
-commits 46331c2 and af8c35d, the strided walk's from 76d9c01 and the row
-start's from b222834, all on their own branches of this repository. The two
-combined are the RTL of release 1.8's A, B, B1 and F.
+commits 46331c2 and af8c35d, the first strided walk's from 76d9c01 and the
+row start's from b222834, all on their own branches of this repository, and
+the rest from the builds of this release. A, B and B1 of release 1.8 take
+the strided walk with the landing check and the row start. F takes the row
+start alone, because three forms of the walk took E's outline past 0.66.
 
 Causes
 ======
@@ -79,34 +95,40 @@ mend the second cause, since the V code was never what held the row.
 
 The strided walk probes every eighth entry, one a cycle, and the row start
 counts the run stored in the same cycle. Together they took rows 8 to 26 to
-full rate in both outlines.
+full rate in A's outline. In E's outline the row start alone fits, and F's
+rows 8 and 11 still take 288 cycles.
 
 What stays open
 ===============
 
 Row 5 lands behind the window 25 times, seven groups apart. The walk then
 restarts 32 entries back, and the probes cut what each landing costs the
-output from about 22 cycles to about 9, so the row takes 491 cycles. Three attempts were made at it: the
-two-entry history (256 cycles, but 0.5470 in A's outline and 0.6689 in
-E's), the strided walk's far restart (491 cycles, fits), and, in revf-02,
-a four-entry history (8 overflowed gcell edges at global route in E's
-outline) and a 16-entry one (79,406 cells, stopped at synthesis). With the
-strided walk and row start in place, A's outline has about 2,600 um2 of
-cells left below 0.54 and E's about 1,400 um2 below 0.66, against about
-26,000 um2 and 27,500 um2 that the history took.
+output from about 22 cycles to about 9, so the row takes 491 cycles in A, B
+and B1 and 806 in F. Three attempts were made at it: the two-entry history
+(256 cycles, but 0.5470 in A's outline and 0.6689 in E's), the strided walk's
+far restart (491 cycles, which fits A's outline but not E's), and, in
+revf-02, a four-entry history (8 overflowed gcell edges at global route in
+E's outline) and a 16-entry one (79,406 cells, stopped at synthesis). With
+release 1.8's changes in place, A's outline has about 300 um2 of cells left
+below 0.54 and E's about 3,200 um2 below 0.66, against about 26,000 um2 and
+27,500 um2 that the history took.
 
 Rows 29 to 41 were found by a probe after the changes: a reference with one
 edge a group up to the end burst keeps the run FIFO full while the decoder
-reaches the burst, so the next row's runs are decoded later. On F's RTL with
-both changes the rows that start with V(0) begin 6 cycles after the row
-before at every shift, and the one that starts with an H code 2 cycles. The
-kept entries shortened the V-first start by up to four cycles before the row
-start change, and did not fit either outline. Their cause was not traced
-further.
+reaches the burst, so the next row's runs are decoded later. On the RTL of
+A and of F of release 1.8 the rows that start with V(0) begin 6 cycles after
+the row before at every shift, and the one that starts with an H code 2
+cycles. The kept entries shortened the V-first start by up to four cycles
+before the row start change, and did not fit either outline. The design
+review (G-2) found other burst shapes after which the next row begins up to
+7 cycles after the row before; with at most k + 26 edges across a row
+boundary every such row started on time. The interface states the bound.
 
 Not run
 =======
 
-The attempts were not placed or routed, except the strided walk and the row
-start, which are laid out in ends-01 and revf-03. Mutants and coverage ran
-only on the RTL that was laid out.
+The attempts were not placed or routed, except those laid out in ends-01
+(A, B and B1) and revf-03 (F). Mutants and coverage ran only on the RTL that
+was laid out. The generators of the cases check the k + 32 condition without
+the runs out of view (design review G-3), so the v_wait rows were recounted
+with the interface's count by a script kept outside the project.

@@ -377,6 +377,34 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,599,088
      - `revf-02 <revf-02.rst>`_
+   * - ends-01
+     - revision A with run ends, the strided walk with its landing check and
+       the early row start, A's outline and floorplan, fitted layer values,
+       SRAM lead 0.22 ns, hold margin 0.15 ns; B's and B1's ECOs on it
+     - GDS of A, B and B1, whole sign-off of each with --record, @ENDS_VERDICT@
+     - 45,601
+     - +0.277 (placed), +0.321 (global route), +0.350 (flow extraction),
+       @A_SETUP@ (sign-off A), @B_SETUP@ (B), @B1_SETUP@ (B1)
+     - 0
+     - +0.069 (flow extraction), @A_HOLD@ (sign-off A), @B_HOLD@ (B),
+       @B1_HOLD@ (B1)
+     - 0 (1 gcell edge over the adjusted capacity, with free tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,600,081
+     - `ends-01 <ends-01.rst>`_
+   * - revf-03
+     - revision F with the early row start and first cells over the north
+       inputs, revf-02's flow and floorplan; the ECO stage routes no net again
+     - GDS, whole sign-off with --record, @F_VERDICT@
+     - 45,527
+     - +0.388 (placed), +0.139 (global route), +0.170 (flow
+       extraction), @F_SETUP@ (sign-off)
+     - 0
+     - +0.039 (flow extraction), @F_HOLD@ (sign-off)
+     - 0 (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,601,623
+     - `revf-03 <revf-03.rst>`_
 
 Runs that check a change rather than lay it out:
 
@@ -387,6 +415,13 @@ Runs that check a change rather than lay it out:
      - What it checks
      - Result
      - Record
+   * - mend-01
+     - decoder changes against V codes that wait for the reference walk,
+       synthesized in A's and E's outlines with F's testbench and the v_wait
+       case
+     - the strided walk and row start fit A's outline, the row start alone
+       E's; every history and kept-entry change misses both
+     - `mend-01 <mend-01.rst>`_
    * - reset-crossings
      - reset sets and flagged edges of the released and stepping netlists
      - every released netlist fails on its handshake ends alone, every

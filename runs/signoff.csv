@@ -2,7 +2,7 @@ name,figure,value
 care_area_decompressor,bench_ahb_core_wait_states,6
 care_area_decompressor,bench_beat_cycles,8192
 care_area_decompressor,bench_beats,8192
-care_area_decompressor,bench_cycles,8417
+care_area_decompressor,bench_cycles,8411
 care_area_decompressor,bench_drained_samples,5
 care_area_decompressor,bench_error_count_0,7
 care_area_decompressor,bench_error_count_1,4
@@ -21,7 +21,7 @@ care_area_decompressor,bench_latency_row5,6
 care_area_decompressor,bench_latency_row6,6
 care_area_decompressor,bench_overlong_discards,44
 care_area_decompressor,bench_pixels_per_cycle,32
-care_area_decompressor,bench_resume_beat,1877
+care_area_decompressor,bench_resume_beat,1873
 care_area_decompressor,bench_resume_row,18
 care_area_decompressor,bench_row1_cycles,256
 care_area_decompressor,bench_row3_cycles,256
@@ -29,23 +29,23 @@ care_area_decompressor,bench_row6_cycles,256
 care_area_decompressor,bench_row8_cycles,257
 care_area_decompressor,bench_stripe_major_beats,988
 care_area_decompressor,bench_stripe_major_beats_taken,160
-care_area_decompressor,cell_area_um2,1.11088e+06
+care_area_decompressor,cell_area_um2,1.15547e+06
 care_area_decompressor,core_area_um2,3.22859e+06
 care_area_decompressor,die_area_um2,3.37127e+06
 care_area_decompressor,excepted_endpoints,612
 care_area_decompressor,exceptions,34
-care_area_decompressor,hold_slack_ns,0.031006
+care_area_decompressor,hold_slack_ns,0.064561
 care_area_decompressor,max_delays_ns,7
 care_area_decompressor,period_ns,7
-care_area_decompressor,power_mw,39.0577
-care_area_decompressor,setup_slack_ns,0.248567
-care_area_decompressor,synth_cells,43698
-care_area_decompressor,timed_endpoints,44790
-care_area_decompressor,wire_length_um,3.7649e+06
+care_area_decompressor,power_mw,39.8172
+care_area_decompressor,setup_slack_ns,0.431251
+care_area_decompressor,synth_cells,45589
+care_area_decompressor,timed_endpoints,46110
+care_area_decompressor,wire_length_um,3.90896e+06
 care_area_decompressor_b,bench_ahb_core_wait_states,6
 care_area_decompressor_b,bench_beat_cycles,8192
 care_area_decompressor_b,bench_beats,8192
-care_area_decompressor_b,bench_cycles,8417
+care_area_decompressor_b,bench_cycles,8411
 care_area_decompressor_b,bench_drained_samples,5
 care_area_decompressor_b,bench_error_count_0,7
 care_area_decompressor_b,bench_error_count_1,4
@@ -64,7 +64,7 @@ care_area_decompressor_b,bench_latency_row5,6
 care_area_decompressor_b,bench_latency_row6,6
 care_area_decompressor_b,bench_overlong_discards,44
 care_area_decompressor_b,bench_pixels_per_cycle,32
-care_area_decompressor_b,bench_resume_beat,1877
+care_area_decompressor_b,bench_resume_beat,1873
 care_area_decompressor_b,bench_resume_row,18
 care_area_decompressor_b,bench_row1_cycles,256
 care_area_decompressor_b,bench_row3_cycles,256
@@ -72,19 +72,19 @@ care_area_decompressor_b,bench_row6_cycles,256
 care_area_decompressor_b,bench_row8_cycles,257
 care_area_decompressor_b,bench_stripe_major_beats,988
 care_area_decompressor_b,bench_stripe_major_beats_taken,160
-care_area_decompressor_b,cell_area_um2,1.11088e+06
+care_area_decompressor_b,cell_area_um2,1.15547e+06
 care_area_decompressor_b,core_area_um2,3.22859e+06
 care_area_decompressor_b,die_area_um2,3.37127e+06
 care_area_decompressor_b,excepted_endpoints,612
 care_area_decompressor_b,exceptions,34
-care_area_decompressor_b,hold_slack_ns,0.024101
+care_area_decompressor_b,hold_slack_ns,0.044561
 care_area_decompressor_b,max_delays_ns,7
 care_area_decompressor_b,period_ns,7
-care_area_decompressor_b,power_mw,39.0576
-care_area_decompressor_b,setup_slack_ns,0.248567
-care_area_decompressor_b,synth_cells,43698
-care_area_decompressor_b,timed_endpoints,44790
-care_area_decompressor_b,wire_length_um,3.76489e+06
+care_area_decompressor_b,power_mw,39.8172
+care_area_decompressor_b,setup_slack_ns,0.431251
+care_area_decompressor_b,synth_cells,45589
+care_area_decompressor_b,timed_endpoints,46110
+care_area_decompressor_b,wire_length_um,3.90896e+06
 care_area_decompressor_b1,bench_ahb_core_wait_states,8
 care_area_decompressor_b1,bench_beat_cycles,8192
 care_area_decompressor_b1,bench_beats,8192
@@ -658,16 +658,16 @@ care_area_decompressor_f,bench_stall_saturation_rows,1773
 care_area_decompressor_f,bench_stall_sweep_offset,8
 care_area_decompressor_f,bench_stripe_major_beats,988
 care_area_decompressor_f,bench_stripe_major_beats_taken,160
-care_area_decompressor_f,cell_area_um2,1.17074e+06
+care_area_decompressor_f,cell_area_um2,1.18232e+06
 care_area_decompressor_f,core_area_um2,2.65111e+06
 care_area_decompressor_f,die_area_um2,2.7816e+06
 care_area_decompressor_f,excepted_endpoints,612
 care_area_decompressor_f,exceptions,34
-care_area_decompressor_f,hold_slack_ns,0.045376
+care_area_decompressor_f,hold_slack_ns,0.036836
 care_area_decompressor_f,max_delays_ns,7
 care_area_decompressor_f,period_ns,7
-care_area_decompressor_f,power_mw,45.6942
-care_area_decompressor_f,setup_slack_ns,0.290211
-care_area_decompressor_f,synth_cells,45298
-care_area_decompressor_f,timed_endpoints,46374
-care_area_decompressor_f,wire_length_um,3.90289e+06
+care_area_decompressor_f,power_mw,45.9037
+care_area_decompressor_f,setup_slack_ns,0.402124
+care_area_decompressor_f,synth_cells,45762
+care_area_decompressor_f,timed_endpoints,46518
+care_area_decompressor_f,wire_length_um,3.96222e+06
