@@ -92,10 +92,19 @@ run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
 RUN_ENDS_RELEASE_DEF_a = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
 RUN_ENDS_RELEASE_DEF_b = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
 RUN_ENDS_RELEASE_DEF_b1 = 2a81d348f8e4da823f715f1ac35135d0706a618ff61c18013d488f1cc578c7f8
+RUN_ENDS_HANDOFF_VARS = HANDOFF_REVISIONS="a b b1" \
+	HANDOFF_CONFIG_a=$(RUN_ENDS_CONFIG)/$(DESIGN).toml HANDOFF_CONFIG_b=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml \
+	HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-01 HANDOFF_RUN_b=ends-01 HANDOFF_RUN_b1=ends-01 \
+	HANDOFF_RELEASE_DEF_a=$(RUN_ENDS_RELEASE_DEF_a) HANDOFF_RELEASE_DEF_b=$(RUN_ENDS_RELEASE_DEF_b) \
+	HANDOFF_RELEASE_DEF_b1=$(RUN_ENDS_RELEASE_DEF_b1)
 .PHONY: handoff-run-ends
 handoff-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
-	$(RUN_ENDS_MAKE) handoff-a handoff-b handoff-b1 handoff-excerpt-tests handoff-check-tests HANDOFF_REVISIONS="a b b1" \
-		HANDOFF_CONFIG_a=$(RUN_ENDS_CONFIG)/$(DESIGN).toml HANDOFF_CONFIG_b=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml \
-		HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-01 HANDOFF_RUN_b=ends-01 HANDOFF_RUN_b1=ends-01 \
-		HANDOFF_RELEASE_DEF_a=$(RUN_ENDS_RELEASE_DEF_a) HANDOFF_RELEASE_DEF_b=$(RUN_ENDS_RELEASE_DEF_b) \
-		HANDOFF_RELEASE_DEF_b1=$(RUN_ENDS_RELEASE_DEF_b1)
+	$(RUN_ENDS_MAKE) handoff-a handoff-b handoff-b1 handoff-excerpt-tests handoff-check-tests $(RUN_ENDS_HANDOFF_VARS)
+
+# One level each, once its sign-off stands
+define run_ends_handoff
+.PHONY: handoff-run-ends-$(1)
+handoff-run-ends-$(1): $(RUN_ENDS_SOURCE)/rtl.applied
+	$$(RUN_ENDS_MAKE) handoff-$(1) $$(RUN_ENDS_HANDOFF_VARS)
+endef
+$(foreach level,a b b1,$(eval $(call run_ends_handoff,$(level))))
