@@ -59,6 +59,10 @@ run-ends-bench: $(RUN_ENDS_SOURCE)/rtl.applied
 # B's clock tree against A's, the reset-crossing check (A and B must fail on
 # their handshake ends, B1 must pass) and B1's sinks against B's, a listed miss
 signoff-run-ends: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
+	$(MAKE) run-ends-signoff-checks
+
+.PHONY: run-ends-signoff-checks
+run-ends-signoff-checks: $(RUN_ENDS_SOURCE)/rtl.applied
 	$(RUN_ENDS_MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
 	$(RUN_ENDS_MAKE) reset-crossings-released RESET_RELEASED="a:final b:revision_b/final"
 	$(RUN_ENDS_MAKE) reset-crossings-steppings RESET_STEPPINGS=b1

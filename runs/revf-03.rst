@@ -36,7 +36,52 @@ routes no net again: revf-02's ``net4009`` is not in this layout.
 Figures
 =======
 
-@FIGURES@
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - revf-02
+     - revf-03
+   * - Detailed placement, setup (ideal clocks)
+     - +0.351 ns
+     - +0.388 ns
+   * - Global route, setup / hold
+     - +0.165 / +0.100 ns
+     - +0.139 / +0.098 ns
+   * - Detailed route, flow's extraction, setup / hold
+     - +0.208 / +0.048 ns
+     - +0.170 / +0.039 ns
+   * - ECO stage
+     - 1 net routed again
+     - no change
+   * - Router markers, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Sign-off setup / hold, scan shift setup / hold
+     - +0.290 / +0.045, +5.091 / +0.045 ns
+     - +0.255 / +0.033, +5.425 / +0.033 ns
+   * - Insertion / skew (flow's extraction)
+     - 2.211 / 0.531 ns
+     - 2.240 / 0.574 ns
+   * - IR drop, power on the workload
+     - 0.078%, 45.7 mW
+     - 0.075%, 45.5 mW
+   * - Mutants (control)
+     - 90.0%
+     - 86.7% (100%)
+
+Sign-off ran at commit @COMMIT@ with ``--record``::
+
+    SIGNOFF PASS care_area_decompressor_f: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Global route left 3 gcell edges over the adjusted capacity, each with free
+tracks. The own checks pass: hold buffers 0.92% of the cell area, the scan
+shift through every chain, the floorplan check at 0.659, the largest port net
+``clk_fabric`` at 26.3 fF, 24 spare clusters, the four-state reset check and
+the equivalence of the stitched netlist with the RTL. Four mutants survive
+within the bars: 9 and 10 as before, and 24 and 25 in the run FIFO's
+``complete_next`` and the decoder's ``queue_last``, which F's testbench does
+not reach.
 
 Function
 ========
@@ -55,4 +100,6 @@ runs are listed misses (``signoff/pending``).
 Not run
 =======
 
-@NOTRUN@
+The hand-off's arc comparison with E's views was run after the sign-off
+(``make handoff-f``); its result is in the release notes. The reset-timing
+sweep of the gate-level netlist was not run on revf-03.
