@@ -21,19 +21,19 @@ as revision C's start.
    * - A
      - run ends, strided walk, early row start, laid out afresh in A's outline
      - ends-01
-     - @A_SH@
+     - +0.431 / +0.065
    * - B
      - B's ECO on the new A
      - ends-01
-     - @B_SH@
+     - +0.431 / +0.045
    * - B1
      - B1's ECO on the new B
      - ends-01
-     - @B1_SH@
+     - +0.431 / +0.045
    * - F
      - early row start, first cells over the north inputs
      - revf-03
-     - @F_SH@
+     - +0.255 / +0.033
 
 Changes since release 1.7
 -------------------------
@@ -70,7 +70,23 @@ Changes since release 1.7
 Figures
 -------
 
-@FIGURES@
+Sign-off with ``--record`` at commit 01d2a1a (A and F), 40ecf58 (B1) and cc2ea70 (B):
+
+* A (ends-01): SIGNOFF PASS, 29 checks. Insertion 2.224 ns and skew 0.414 ns
+  on sign-off's extraction, hold buffers 1.35%, IR drop 0.067%, power 39.8 mW
+  on the workload (clock 13.7 mW), mutants 90.0%, start utilization 0.5399.
+* B (ends-01): SIGNOFF OPEN, 29 checks passed and the frozen check open on a
+  ``tool:`` row: B's ECO needed no cell on A, so its DEF is A's and the check
+  stops on it. Hold +0.045 ns at 60 ps, IR drop 0.067%, mutants 90.0%.
+* B1 (ends-01): SIGNOFF PASS, 30 checks. 16 cells added, none moved, hold
+  +0.045 ns, scan shift +5.220 / +0.045 ns, IR drop 0.067%, mutants 86.7%.
+* F (revf-03): SIGNOFF PASS, 30 checks. Insertion 2.240 ns and skew 0.574 ns
+  on the flow's extraction, hold buffers 0.92%, IR drop 0.075%, power
+  45.5 mW (clock 18.6 mW), mutants 86.7%, start utilization 0.6588.
+
+The v_wait and full_rate_open runs fail as ``signoff/pending`` lists. C to E1
+were not signed off again: their sources and layouts are those of release
+1.7.
 
 Known limitations
 -----------------
@@ -85,7 +101,11 @@ Known limitations
   utilization of 0.547 and E's to 0.669 (mend-01).
 * Revisions C to E1 keep the fault of release 1.7 (the interface, "Full
   rate").
-* @HANDOFF_LIMIT@
+* Hand-off: F's views pass the view check on every port (``make handoff-f``),
+  with F's four unused inputs listed as untimed on both sides. The comparison
+  of F's port arcs with E's views was not run, because E's views were not in
+  this release's build. A's, B's and B1's views come from ``make
+  handoff-run-ends``.
 * Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
   setup and D's locked-bench row stay open as in release 1.7.
 

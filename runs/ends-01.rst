@@ -8,7 +8,7 @@ the strided reference walk and the early row start (``eco/a_full_rate.patch``,
 B's ECO and stepping B1's on it. It is built by ``make run-ends-b1`` in
 ``build/run_ends`` and signed off by ``make signoff-run-ends``. The figures
 come from the build and the sign-off runs with ``--record`` at commit
-@COMMIT@.
+01d2a1a (A and F), 40ecf58 (B1) and cc2ea70 (B).
 
 .. image:: ../doc/images/routed.png
    :width: 420
@@ -112,7 +112,58 @@ routed database (``build/run_ends/final/timing.txt`` and the clock report).
 Figures
 =======
 
-@FIGURES@
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+     - B1
+   * - Flow's extraction, setup / hold (ns)
+     - +0.350 / +0.069
+     - +0.350 / +0.049
+     - +0.350 / +0.049
+   * - Sign-off setup / hold (ns)
+     - +0.431 / +0.065
+     - +0.431 / +0.045
+     - +0.431 / +0.045
+   * - Scan shift setup / hold (ns)
+     - +5.292 / +0.065
+     - +5.292 / +0.045
+     - +5.220 / +0.045
+   * - clk_core insertion / skew, sign-off's extraction (ns)
+     - 2.224 / 0.414
+     - 2.224 / 0.414
+     - not reported
+   * - Hold buffers
+     - 1.35%
+     - 1.35%
+     - 1.35%
+   * - Cells added or moved against the start
+     - laid out afresh
+     - 0 of 62,167
+     - 16 added, none moved
+   * - IR drop, power on the workload
+     - 0.067%, 39.8 mW
+     - 0.067%, 39.8 mW
+     - 0.067%, 39.9 mW
+   * - Mutants (control)
+     - 90.0% (95.0%)
+     - same RTL
+     - 86.7% (95.0%)
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 29 checks, frozen open (``tool:``)
+     - SIGNOFF PASS, 30 checks
+
+Global route left 1 gcell edge over the adjusted capacity, with free tracks,
+and the detailed router 0 markers and 0 antenna violations. B's ECO needed no
+cell: A's layout already meets B's 60 ps of hold uncertainty and 0.9 ns on
+every net, so B's final DEF is A's byte for byte, and sign-off's frozen check
+stops on it (``signoff/pending``, a ``tool:`` row). B's clock tree is A's by
+construction. The mutants that survive in A are 9, 10 and 26 and the control
+mutant 100 in the probe flags of the strided walk; no better test was written
+for 100 in this release.
 
 Function
 ========
@@ -126,4 +177,9 @@ cycles with a gap of 1, row 5 takes 491 cycles, and rows 29 to 41 begin 6 and
 Not run
 =======
 
-@NOTRUN@
+The reset-timing sweep of the gate-level netlists (reset-timing-01) was not
+run on these layouts. B1's clock sinks move by up to 7.2 ps against B's at
+the slow corner (379, 289 and 47 sinks past 1 ps at the slow, typical and
+fast corners), a listed miss as for revb1-01. The reset-crossing check fails
+on A and B on their handshake ends alone and passes on B1, and B's clock
+arrivals equal A's within 1 ps at three corners.

@@ -6,7 +6,7 @@ revf-03 lays revision F out again on revf-02's flow, floorplan, pins and
 settings, with ``eco/row_start.patch`` after F's run ends (the plan, "Row
 start after a burst"). It is built by ``make revision-f-eco`` in
 ``build/revision_f``, and the figures come from the build and the sign-off
-run with ``--record`` at commit @COMMIT@. The DEF's sha256 is
+run with ``--record`` at commit 01d2a1a. The DEF's sha256 is
 ``dcea1362882e595b...``.
 
 .. image:: ../doc/images/revision_f.png
@@ -70,7 +70,7 @@ Figures
      - 90.0%
      - 86.7% (100%)
 
-Sign-off ran at commit @COMMIT@ with ``--record``::
+Sign-off ran at commit 01d2a1a with ``--record``::
 
     SIGNOFF PASS care_area_decompressor_f: 30 passed; not applicable: rebuilt, levels, faults, record
 

@@ -381,13 +381,13 @@ scan swap.
      - revision A with run ends, the strided walk with its landing check and
        the early row start, A's outline and floorplan, fitted layer values,
        SRAM lead 0.22 ns, hold margin 0.15 ns; B's and B1's ECOs on it
-     - GDS of A, B and B1, whole sign-off of each with --record, @ENDS_VERDICT@
+     - GDS of A, B and B1, whole sign-off of each with --record, SIGNOFF PASS on A and B1, SIGNOFF OPEN on B (tool row)
      - 45,601
      - +0.277 (placed), +0.321 (global route), +0.350 (flow extraction),
-       @A_SETUP@ (sign-off A), @B_SETUP@ (B), @B1_SETUP@ (B1)
+       +0.431 (sign-off A), +0.431 (B), +0.431 (B1)
      - 0
-     - +0.069 (flow extraction), @A_HOLD@ (sign-off A), @B_HOLD@ (B),
-       @B1_HOLD@ (B1)
+     - +0.069 (flow extraction), +0.065 (sign-off A), +0.045 (B),
+       +0.045 (B1)
      - 0 (1 gcell edge over the adjusted capacity, with free tracks)
      - 0 router markers; sign-off drc passed
      - 1,600,081
@@ -395,12 +395,12 @@ scan swap.
    * - revf-03
      - revision F with the early row start and first cells over the north
        inputs, revf-02's flow and floorplan; the ECO stage routes no net again
-     - GDS, whole sign-off with --record, @F_VERDICT@
+     - GDS, whole sign-off with --record, SIGNOFF PASS
      - 45,527
      - +0.388 (placed), +0.139 (global route), +0.170 (flow
-       extraction), @F_SETUP@ (sign-off)
+       extraction), +0.255 (sign-off)
      - 0
-     - +0.039 (flow extraction), @F_HOLD@ (sign-off)
+     - +0.039 (flow extraction), +0.033 (sign-off)
      - 0 (3 gcell edges over the adjusted capacity, with free tracks)
      - 0 router markers; sign-off drc passed
      - 1,601,623

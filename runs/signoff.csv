@@ -88,7 +88,7 @@ care_area_decompressor_b,wire_length_um,3.90896e+06
 care_area_decompressor_b1,bench_ahb_core_wait_states,8
 care_area_decompressor_b1,bench_beat_cycles,8192
 care_area_decompressor_b1,bench_beats,8192
-care_area_decompressor_b1,bench_cycles,8441
+care_area_decompressor_b1,bench_cycles,8434
 care_area_decompressor_b1,bench_drained_samples,5
 care_area_decompressor_b1,bench_error_count_0,7
 care_area_decompressor_b1,bench_error_count_1,4
@@ -125,7 +125,7 @@ care_area_decompressor_b1,bench_reset_phases_fabric_request,14
 care_area_decompressor_b1,bench_reset_phases_first_access_error,40
 care_area_decompressor_b1,bench_reset_phases_trials,104
 care_area_decompressor_b1,bench_reset_phases_wait_states,8
-care_area_decompressor_b1,bench_resume_beat,1877
+care_area_decompressor_b1,bench_resume_beat,1873
 care_area_decompressor_b1,bench_resume_row,18
 care_area_decompressor_b1,bench_row1_cycles,256
 care_area_decompressor_b1,bench_row3_cycles,256
@@ -133,19 +133,19 @@ care_area_decompressor_b1,bench_row6_cycles,256
 care_area_decompressor_b1,bench_row8_cycles,257
 care_area_decompressor_b1,bench_stripe_major_beats,988
 care_area_decompressor_b1,bench_stripe_major_beats_taken,160
-care_area_decompressor_b1,cell_area_um2,1.11129e+06
+care_area_decompressor_b1,cell_area_um2,1.15586e+06
 care_area_decompressor_b1,core_area_um2,3.22859e+06
 care_area_decompressor_b1,die_area_um2,3.37127e+06
 care_area_decompressor_b1,excepted_endpoints,612
 care_area_decompressor_b1,exceptions,34
-care_area_decompressor_b1,hold_slack_ns,0.024116
+care_area_decompressor_b1,hold_slack_ns,0.044561
 care_area_decompressor_b1,max_delays_ns,7
 care_area_decompressor_b1,period_ns,7
-care_area_decompressor_b1,power_mw,39.1367
-care_area_decompressor_b1,setup_slack_ns,0.248567
-care_area_decompressor_b1,synth_cells,43777
-care_area_decompressor_b1,timed_endpoints,44806
-care_area_decompressor_b1,wire_length_um,3.76743e+06
+care_area_decompressor_b1,power_mw,39.8697
+care_area_decompressor_b1,setup_slack_ns,0.431251
+care_area_decompressor_b1,synth_cells,45802
+care_area_decompressor_b1,timed_endpoints,46126
+care_area_decompressor_b1,wire_length_um,3.91038e+06
 care_area_decompressor_c,bench_ahb_core_wait_states,6
 care_area_decompressor_c,bench_beat_cycles,8192
 care_area_decompressor_c,bench_beats,8192
@@ -658,16 +658,16 @@ care_area_decompressor_f,bench_stall_saturation_rows,1773
 care_area_decompressor_f,bench_stall_sweep_offset,8
 care_area_decompressor_f,bench_stripe_major_beats,988
 care_area_decompressor_f,bench_stripe_major_beats_taken,160
-care_area_decompressor_f,cell_area_um2,1.18232e+06
+care_area_decompressor_f,cell_area_um2,1.17499e+06
 care_area_decompressor_f,core_area_um2,2.65111e+06
 care_area_decompressor_f,die_area_um2,2.7816e+06
 care_area_decompressor_f,excepted_endpoints,612
 care_area_decompressor_f,exceptions,34
-care_area_decompressor_f,hold_slack_ns,0.036836
+care_area_decompressor_f,hold_slack_ns,0.033102
 care_area_decompressor_f,max_delays_ns,7
 care_area_decompressor_f,period_ns,7
-care_area_decompressor_f,power_mw,45.9037
-care_area_decompressor_f,setup_slack_ns,0.402124
-care_area_decompressor_f,synth_cells,45762
-care_area_decompressor_f,timed_endpoints,46518
-care_area_decompressor_f,wire_length_um,3.96222e+06
+care_area_decompressor_f,power_mw,45.5358
+care_area_decompressor_f,setup_slack_ns,0.254749
+care_area_decompressor_f,synth_cells,45515
+care_area_decompressor_f,timed_endpoints,46374
+care_area_decompressor_f,wire_length_um,3.88243e+06
