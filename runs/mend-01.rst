@@ -73,10 +73,13 @@ What was tried
      - not run / 0.6588 with the north inputs' first cells
      - gaps of 2 become 1 in rows 8 to 26; rows 8 and 11 take 288
 
-The figures of the two-entry history and of the kept entries come from
-commits 46331c2 and af8c35d, the first strided walk's from 76d9c01 and the
-row start's from b222834, all on their own branches of this repository, and
-the rest from the builds of this release. A, B and B1 of release 1.8 take
+The two-entry history and the kept entries are ``eco/attempt_history_a.patch``,
+``eco/attempt_history_f.patch``, ``eco/attempt_prefetch_a.patch`` and
+``eco/attempt_prefetch_f.patch``, each after the run ends of its revision;
+no target builds them. The first strided walk is ``eco/strided_walk.patch``
+as of commit b557966, and the row start is ``eco/row_start.patch``. Their
+figures come from synthesis and floorplan runs of this release at
+``make floorplan`` and ``make revision-f-floorplan`` with the patch lists. A, B and B1 of release 1.8 take
 the strided walk with the landing check and the row start. F takes the row
 start alone, because three forms of the walk took E's outline past 0.66.
 
