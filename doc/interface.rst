@@ -359,10 +359,11 @@ and one beat every two fabric cycles into a single lane.
 Release 1.8's revisions A, B and B1 fall short in two cases that the
 conditions above do not exclude, and F in three. First, a V code with a
 negative offset can leave a0 left of the start of the reference entry behind
-the window head, and an H code from there lands behind the window. The decoder then reads the reference again from 32 entries back,
-and the output loses that wait less the decoder's lead. A row with such a
-landing every seven groups loses about nine cycles a landing: over a
-reference with runs from o(i), o(i) + 40 and o(i) + 48, where
+the window head, and an H code from there lands behind the window. The
+decoder then reads the reference again from 32 entries back, and the output
+loses that wait less the decoder's lead. A row with such a landing every
+seven groups loses about nine cycles a landing in A, B and B1 and about 22 in
+F: over a reference with runs from o(i), o(i) + 40 and o(i) + 48, where
 o(i) = 24 + 56i for i = 0 to 24, the row H(o(i) - a0, 5), V(-30), V(-30),
 H(5, 7), V(0) for each i, then H codes to column 2,064, takes 491 cycles for its
 256 beats in A, B and B1, and 806 in F, whose walk reads the 32 entries one a
