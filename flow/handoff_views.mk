@@ -3,6 +3,9 @@
 HANDOFF_VIEW_TOP = $(DESIGN)_stub
 HANDOFF_VIEW_TOLERANCE_PS = 10
 HANDOFF_VIEW_CAUSES = flow/handoff_view_causes.tsv
+# F's list adds its unused inputs, whose first cells over the pins drive nothing
+HANDOFF_VIEW_CAUSES_f = flow/handoff_view_causes_f.tsv
+view_causes = $(or $(HANDOFF_VIEW_CAUSES_$(1)),$(HANDOFF_VIEW_CAUSES))
 HANDOFF_VIEW_SCRIPTS = flow/handoff_corner.tcl flow/settings.tcl flow/route_settings.tcl
 HANDOFF_VIEW_REPORTS = flow/handoff_view_slack.tcl $(HANDOFF_VIEW_SCRIPTS)
 
@@ -57,10 +60,10 @@ $(HANDOFF)/$(1)/work/views/stub.v: $(call view_lef,$(1)) scripts/handoff_view_to
 	python3 scripts/handoff_view_top.py stub --lef $$< --block $(DESIGN) --top $(HANDOFF_VIEW_TOP) --out $$@
 
 $(HANDOFF)/$(1)/reports/view_check.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/work/views/$(mode)_%/top.tsv)) \
-		$(HANDOFF_VIEW_CAUSES) scripts/handoff_view_check.py
+		$(call view_causes,$(1)) scripts/handoff_view_check.py
 	mkdir -p $$(@D)
 	python3 scripts/handoff_view_check.py --work $(HANDOFF)/$(1)/work/views --modes $(HANDOFF_MODES) \
-		--corners $(HANDOFF_CORNERS) --causes $(HANDOFF_VIEW_CAUSES) --tolerance-ps $(HANDOFF_VIEW_TOLERANCE_PS) \
+		--corners $(HANDOFF_CORNERS) --causes $(call view_causes,$(1)) --tolerance-ps $(HANDOFF_VIEW_TOLERANCE_PS) \
 		--revision $(call uppercase,$(1)) --run $(HANDOFF_RUN_$(1)) --def $(call view_def,$(1)) --out $$@.next \
 		|| { echo "handoff-views: FAIL, see $$@.next"; exit 1; }
 	mv $$@.next $$@
