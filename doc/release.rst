@@ -104,8 +104,9 @@ Known limitations
 * Hand-off: F's views pass the view check on every port (``make handoff-f``),
   with F's four unused inputs listed as untimed on both sides. The comparison
   of F's port arcs with E's views was not run, because E's views were not in
-  this release's build. A's, B's and B1's views come from ``make
-  handoff-run-ends``.
+  this release's build. A's, B's and B1's views, from ``make
+  handoff-run-ends-a``, ``-b`` and ``-b1``, pass the view check on every
+  port.
 * Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
   setup and D's locked-bench row stay open as in release 1.7.
 

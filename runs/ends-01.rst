@@ -177,8 +177,12 @@ cycles with a gap of 1, row 5 takes 491 cycles, and rows 29 to 41 begin 6 and
 Not run
 =======
 
-The reset-timing sweep of the gate-level netlists (reset-timing-01) was not
-run on these layouts. B1's clock sinks move by up to 7.2 ps against B's at
+The hand-off ran level by level (``make handoff-run-ends-a``, ``-b`` and
+``-b1``): each DEF is the released one, and the views pass the view check on
+every port (5,412 port checks, 0 failures). The whole ``make handoff-run-ends``
+with its failing cases (``handoff-excerpt-tests``, ``handoff-check-tests``)
+was not run. The reset-timing sweep of the gate-level netlists
+(reset-timing-01) was not run on these layouts. B1's clock sinks move by up to 7.2 ps against B's at
 the slow corner (379, 289 and 47 sinks past 1 ps at the slow, typical and
 fast corners), a listed miss as for revb1-01. The reset-crossing check fails
 on A and B on their handshake ends alone and passes on B1, and B's clock
