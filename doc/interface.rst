@@ -371,8 +371,8 @@ cycle. Second, a row that follows a row ending in a burst of edges at the
 k + 32 limit can begin up to 6 cycles late (7 cycles after the last beat of
 the row before), because its first runs are decoded only as the row before
 reaches its last group. For example, after a row whose groups 140 to 244 hold
-one edge each and groups 245 to 255 four, a row that starts with a V code
-begins 5 cycles late. Third, in F alone, after a row that ends in such a
+one edge each, groups 245 to 254 four and group 255 three, a row that
+starts with a V code begins 5 cycles late. Third, in F alone, after a row that ends in such a
 burst the decoder leads the expander by only a few cycles, and a V code after
 a long H code stops the output while the decoder reads the reference up to
 the new a0 one entry a cycle, when the reference row has a burst of its own
@@ -391,7 +391,7 @@ row start. For example, over a reference row with a run edge at lane column
 9 + 8i for i = 0 to 248, a row of H(300, 7), H(1326, 8), V(0), H(431, 9) and
 END in one lane stops ``pix_valid`` for 128 core cycles before its beat 36.
 After a row that ends in a burst of edges at the k + 32 limit, the next row
-starts one cycle late.
+can begin up to 7 cycles late.
 
 Registers
 =========

@@ -1491,7 +1491,7 @@ cleared by ``stream_rst_n``, the set of every register that feeds them, so
 a core reset no longer leaves a count in them that no discard made. Their
 edges into the slave's unreset read data stay as accepted members (the
 interface, "Resets"). And each run carries its end to the expander (`Run
-ends`_), and its next row starts on time after a burst (`Row start after a
+ends`_), and its next row starts a cycle sooner after a burst (`Row start after a
 burst`_). The RTL is ``eco/f.patch``, ``eco/f_full_rate.patch`` and
 ``eco/row_start.patch`` on revision C1's, in turn. The strided walk of A, B
 and B1 (`Strided walk`_) does not fit E's outline.

@@ -44,7 +44,7 @@ Changes since release 1.7
   one a cycle, and restarts the walk at the block that holds a0. F's outline
   has no room for it (0.6601 to 0.6619 in three forms). The run FIFO offers the offset handshake a ready flag that counts the
   run stored in the same cycle, so a row after a burst at the k + 32 limit
-  starts in the cycle after the last beat of the row before. A, B and B1
+  starts a cycle sooner. A, B and B1
   also gain the run ends, which stop the 128-cycle loss of the interface's
   long-H example.
 * Conditions: runs out of view at a row's shift count in the k + 32
