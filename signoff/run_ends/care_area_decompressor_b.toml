@@ -80,6 +80,11 @@ what = "unread_input"
 names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
 reason = "no register has a writable bit in 30:28"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[20]", "s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]", "s_axis_tdata[24]", "s_axis_tdata[25]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]"]
+reason = "code bits 27:20 of each word of a beat are ignored, so they are not stored"
+
 # Revision A's routed layout, as the flow builds it
 [frozen]
 start = "$revision_a.def"
