@@ -37,6 +37,7 @@ include flow/revision_f.mk
 include flow/revision_f_checks.mk
 include eco/steppings.mk
 include eco/run_ends.mk
+include eco/after_burst.mk
 include tools/reset_phases.mk
 include tools/handshake_resolutions.mk
 include formal/run_fifo_proof.mk
@@ -47,6 +48,7 @@ cases:
 
 model-test:
 	python3 model/cad_model.py --self-test
+	python3 tests/make_cases_after_burst.py --self-test
 
 # Bench, design and lock through the sign-off command
 bench:
@@ -74,7 +76,7 @@ ci-e: $(REVISION_E_SOURCE)/applied
 # reset-crossing check on its synthesis, and the run FIFO proof with its
 # failing cases
 ci-f: $(REVISION_F_SOURCE)/rtl.applied
-	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 bench-v-wait-c2 xcheck-f xcheck-f-test revision-f-ci-flow
+	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 bench-v-wait-c2 bench-after-burst xcheck-f xcheck-f-test revision-f-ci-flow
 	$(MAKE) reset-crossings-f-synth reset-crossings-f-tests run-fifo-proof run-fifo-proof-tests
 	signoff run signoff/$(DESIGN)_f.toml --early $(REVISION_F)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_f
 
@@ -106,7 +108,8 @@ REVISION_A_SIGNOFF = $(BUILD)/signoff/revision_a
 signoff: signoff-run-ends signoff-c-start signoff-c signoff-c1 signoff-d signoff-e signoff-c2 signoff-d1 signoff-e1 signoff-f
 	$(MAKE) sink-compare-c1 sink-compare-c1-tests
 	$(MAKE) reset-crossings-released reset-crossings-steppings reset-crossings-tests RESET_STEPPINGS="c2 d1 e1"
-	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests bench-f-full-rate-open bench-v-wait bench-v-wait-run-ends
+	$(MAKE) -k stepping-sinks sink-compare sink-compare-tests bench-f-full-rate-open bench-v-wait bench-v-wait-run-ends \
+		bench-after-burst-near bench-after-burst-near-run-ends
 
 # Revision C's start: revisions A and B as released in 1.7, which release 1.8
 # delivers with run ends instead (eco/run_ends.mk). Their sign-off stands in
