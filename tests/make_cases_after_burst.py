@@ -6,10 +6,11 @@ of edges at the k + 32 limit, with one run in the other lanes. after_burst start
 row with V(0) or with one H code, after four burst shapes and at shifts from -8 to +8, and holds
 the walk rows whose H code lands 141 to 165 columns in. A walk row starts with that H code, then
 V(0), over a reference with a burst at its start too, so that the V code waits for the
-reference walk while the decoder's lead is short. after_burst_near holds the walk rows that land
-109 to 133 columns in, which miss full rate (signoff/pending, after-burst-near). Edges stay in
-their output groups at every shift, and the k + 32 count takes runs out of view as edges of the
-row's first or last group.
+reference walk while the decoder's lead is short. after_burst_near holds the rows that miss full
+rate (signoff/pending, after-burst-near): the walk rows that land 109 to 133 columns in, and rows
+that start with two to four V(0) codes after each burst shape, less the edges that the next
+row's group 0 takes. Edges stay in their output groups at every shift, and the k + 32 count takes
+runs out of view as edges of the row's first or last group.
 """
 
 import os
@@ -75,6 +76,13 @@ def burst_reference(shape, shift):
     return reference, edge
 
 
+def room_ending(shape, shift, count):
+    """The ending of a shape with count - 1 edges taken off its last groups, so that count edges
+    in group 0 of the next row keep within the k + 32 limit."""
+    columns = ending(shape, shift)
+    return columns[:len(columns) - (count - 1)]
+
+
 def walk_reference(first):
     """Bursts at both ends, and one edge a group from group 12 to first + 2 and from first + 80
     to group 244."""
@@ -98,6 +106,18 @@ def h_first_row(shape, shift, length):
     reference, _ = burst_reference(shape, shift)
     codes = [h_code(length, HEAD_REGION)] + tail(length)
     note = "H(%d) first after %s, shift %d" % (length, SHAPES[shape], shift)
+    return reference, codes, note
+
+
+def v_run_row(shape, shift, count):
+    """count V(0) codes first, each continuing a reference run in group 0."""
+    pixels = {2: (2, 5), 3: (1, 3, 6), 4: (1, 3, 5, 7)}[count]
+    edges = [column(0, pixel, shift) for pixel in pixels]
+    reference = long_h.reference_from(edges + room_ending(shape, shift, count))
+    codes = [v_code(0)] * count + tail(edges[-1])
+    runs = decode_with(reference, codes)
+    assert list(runs[:count]) == list(reference[:count]), runs[:count]
+    note = "%d V(0) codes first after %s, less %d edges, shift %d" % (count, SHAPES[shape], count - 1, shift)
     return reference, codes, note
 
 
@@ -191,7 +211,11 @@ def after_burst_case():
 
 
 def after_burst_near_case():
-    return build("after_burst_near", [(0, walk_row(first)) for first in NEAR_GROUPS])
+    rows = [(0, walk_row(first)) for first in NEAR_GROUPS]
+    for count in (2, 3, 4):
+        for shape in sorted(SHAPES):
+            rows += [(shift, v_run_row(shape, shift, count)) for shift in (-8, 0, 8)]
+    return build("after_burst_near", rows)
 
 
 def self_test():
