@@ -754,6 +754,38 @@ foreach {tap driver} $taps {
         its input [format %.2f [expr {double($length) / $units}]] um from its wiring, about [format %.2f $cost] ps,\
         [format %+.3f [dict get $tap_lateness $net]] ns against its neighbours"
     place_cell $driver [pin_center [$tap findITerm X]] A
+
+    # Branch repeater
+    # A tap far from the new registers leaves a long branch from its driver,
+    # whose edge at the registers can pass the clock slew limit. Where the
+    # settings name a repeater, one halfway along takes the registers.
+    if {[info exists b1_branch_repeater]} {
+        set branch [[$driver findITerm X] getNet]
+        set loads [input_loads $branch]
+        set sinks_at [mean_center [lmap iterm $loads {$iterm getInst}]]
+        set from [pin_center [$driver findITerm X]]
+        if {[distance $from $sinks_at] > round($b1_branch_repeat_um * $units)} {
+            set halfway [list [expr {([lindex $from 0] + [lindex $sinks_at 0]) / 2}] \
+                [expr {([lindex $from 1] + [lindex $sinks_at 1]) / 2}]]
+            set name [string map {_driver _repeater} [$driver getName]]
+            set leaf [new_net ${name}_net CLOCK]
+            set repeater [new_cell $name $b1_branch_repeater $halfway [list X $leaf]]
+            foreach iterm $loads {
+                move_pin $iterm $leaf
+            }
+            move_pin [$repeater findITerm A] $branch
+            set near [held_wires [list $repeater]]
+            lappend metal2 {*}[dict get $near Metal2]
+            lappend blocking {*}[dict get $near Metal1]
+            foreach box [dict get $near Metal2] {
+                if {[[lindex $box 0] getSigType] eq "CLOCK"} {
+                    lappend blocking $box
+                }
+            }
+            puts "clock branch of [$driver getName]: [format %.0f [expr {double([distance $from $sinks_at]) / $units}]] um\
+                to its registers, repeater [$repeater getName] at [place_cell $repeater $halfway A] um from halfway"
+        }
+    }
 }
 foreach inst $added {
     if {$inst ni $placed} {

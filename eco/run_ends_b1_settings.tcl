@@ -7,3 +7,10 @@
 # beside each driver instead.
 set b1_source_buffer sg13g2_buf_4
 set b1_source_reach_um 300.0
+
+# Clock branch
+# The nearest ungated clock nets without a macro lie about 800 um from the
+# new core registers in this layout, and the branch from the tap's driver
+# gave their clock pins 239 ps of slew at the typical corner against 150 ps.
+set b1_branch_repeater sg13g2_buf_16
+set b1_branch_repeat_um 300.0
