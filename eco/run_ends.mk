@@ -94,13 +94,13 @@ run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
 	cp $(RUN_ENDS)/final/$(DESIGN).png doc/images/run_ends.png
 
 # Hand-off views and reports of A, B and B1 with run ends, after their sign-off.
-# The released layouts are those of run ends-01, signed off in release 1.8.
-RUN_ENDS_RELEASE_DEF_a = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
-RUN_ENDS_RELEASE_DEF_b = ad3311a731973316dc72749fab2f2548491b42ac11cb4b47c257e30d6902e260
-RUN_ENDS_RELEASE_DEF_b1 = 2a81d348f8e4da823f715f1ac35135d0706a618ff61c18013d488f1cc578c7f8
+# The released layouts are those of run ends-02, signed off in release 1.9.
+RUN_ENDS_RELEASE_DEF_a = 739476f1faa1f1701107dc705c8df49f7cf70ac3f1447c2118a08cb76e44c2e4
+RUN_ENDS_RELEASE_DEF_b = 739476f1faa1f1701107dc705c8df49f7cf70ac3f1447c2118a08cb76e44c2e4
+RUN_ENDS_RELEASE_DEF_b1 = 5a0212420de9ecc8bc8d6651446cde0e6b4a534204f60e00821e52b9ccfb9c75
 RUN_ENDS_HANDOFF_VARS = HANDOFF_REVISIONS="a b b1" \
 	HANDOFF_CONFIG_a=$(RUN_ENDS_CONFIG)/$(DESIGN).toml HANDOFF_CONFIG_b=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml \
-	HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-01 HANDOFF_RUN_b=ends-01 HANDOFF_RUN_b1=ends-01 \
+	HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-02 HANDOFF_RUN_b=ends-02 HANDOFF_RUN_b1=ends-02 \
 	HANDOFF_RELEASE_DEF_a=$(RUN_ENDS_RELEASE_DEF_a) HANDOFF_RELEASE_DEF_b=$(RUN_ENDS_RELEASE_DEF_b) \
 	HANDOFF_RELEASE_DEF_b1=$(RUN_ENDS_RELEASE_DEF_b1)
 .PHONY: handoff-run-ends
