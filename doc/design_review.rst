@@ -921,7 +921,8 @@ Revision F: run ends
 The plan's section "Run ends" was read against the requirements, the plan's
 decoder, run FIFO, expander and latency sections and the interface's "Full
 rate". Nothing was run for the reading. It found F-6 to F-15. F-7 stays open
-in release 1.8's A, B, B1 and F, and F-6 in F.
+in A, B, B1 and F, and F-6 where the new a0 lies 109 to 133 columns in
+(H-3).
 
 .. list-table::
    :header-rows: 1
@@ -941,11 +942,11 @@ in release 1.8's A, B, B1 and F, and F-6 in F.
        V(0) after 32 edges in groups 0 to 7, gives 256 cycles when run; the
        case's rows 3 and 6, H(493), V(0), take 287 and 292.
      - high
-     - The strided walk and the early row start (the plan, "Strided walk"
-       and "Row start after a burst"), in release 1.8's A, B and B1. F takes
-       the row start alone, since the walk does not fit E's outline.
-     - rows 8 and 11 of ``make bench-v-wait-run-ends`` (256 cycles); on F
-       ``make bench-v-wait`` (288 cycles, a listed miss)
+     - The strided walk and the row start (the plan, "Strided walk" and
+       "Row start after a burst"), in A, B and B1 since release 1.8 and in F
+       since release 1.9.
+     - rows 8 and 11 of ``make bench-v-wait-run-ends`` and ``make
+       bench-v-wait`` (256 cycles); H-3 for nearer landings
    * - F-7
      - V(-32) codes over reference runs about 3 columns long leave a0 left of
        the entry behind the head, and H(1) then lands 12 entries back. The
@@ -957,8 +958,8 @@ in release 1.8's A, B, B1 and F, and F-6 in F.
        the one behind the head answered every shallow landing in simulation,
        but took A's outline to 0.547 and E's to 0.669, past their targets'
        0.01 (run mend-01).
-     - row 5 of ``make bench-v-wait-run-ends`` (491 cycles) and of ``make
-       bench-v-wait`` on F (806 cycles), listed misses
+     - row 5 of ``make bench-v-wait-run-ends`` and ``make bench-v-wait``
+       (487 cycles), a listed miss
    * - F-8
      - At shift -8, a reference row with runs starting at columns 0 to 15
        and 24 makes a row of 17 V(0) codes ready only with its 16th code,
@@ -1064,19 +1065,70 @@ It found G-1 to G-3.
        row before reaches its last group, and the offset handshake then takes
        five cycles.
      - medium
-     - None in this release. The interface states that a row after a burst
-       at the k + 32 limit may begin up to six cycles late. With at most
-       k + 26 edges across a row boundary every row of the reading started
-       in the next cycle.
-     - the interface, "Full rate"; the reading's rows (not in the project's
-       cases)
+     - In release 1.9 the next reference's first entry is read during the
+       row, and the offset handshake counts a row as ready at the run editor
+       (the plan, "Row start after a burst"). Every such row of the
+       after_burst case begins in the next cycle. H-2 stays open.
+     - ``make bench-after-burst``, ``make bench-after-burst-run-ends``
    * - G-3
      - The case generators count the k + 32 condition as the stall count
        does, dropping runs out of view, so they admit rows that the
        interface's count puts outside the conditions (full_rate_open row 30:
        32 by the generators' count, 48 by the interface's).
      - low
-     - None in this release. The v_wait rows were recounted with the
-       interface's count by a script outside the project (mend-01); the
-       generators still use the weaker count.
-     - reading
+     - The after_burst generator counts runs out of view as the interface
+       does and refuses three bad inputs (``--self-test``). The v_wait rows
+       were recounted with the interface's count by a script outside the
+       project (mend-01); the older generators still use the weaker count.
+     - reading; ``make model-test``
+
+Row start after a burst, release 1.9
+====================================
+
+The changes of release 1.9 (``eco/burst_start.patch`` and
+``eco/unused_bits.patch``) were run in simulation on A's and F's RTL with the
+whole testbench, the after_burst and after_burst_near cases and the v_wait
+and full_rate_open cases. No reading of the plan was made for them. The runs
+found H-1 to H-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The first form of the change chose the capture register by the list
+       that a read came out of. When the next reference's first entry and a
+       reference entry were read in the same cycle, the window took the
+       first entry in place of the reference entry, and nine of the
+       testbench's runs failed on wrong regions.
+     - high
+     - The capture register of the current reference is always the one
+       offered, since the other holds the next reference's first entry.
+       Found and fixed before any layout.
+     - ``make run-ends-bench``, ``make bench-f``
+   * - H-2
+     - After a row that ends in a burst at the k + 32 limit, a row that
+       starts with two to four V codes begins up to 3 cycles after the row
+       before (two V codes after each of the four shapes, three or four after
+       two of them). Only the first reference entry is read ahead, and the
+       others reach the window one a cycle from the row finish.
+     - medium
+     - None. Keeping more entries took A's outline past its target in
+       release 1.8 (mend-01). The interface states the bound.
+     - ``make bench-after-burst-near-run-ends``, a listed miss
+   * - H-3
+     - After such a row, H(a0), V(0) with a0 = 109 to 133 over a reference
+       with a burst before a0 takes 260 cycles for 256 beats. The probes
+       start in the cycle after the H code, each result comes three cycles
+       after its read, and the walk then reads the block that holds a0 one
+       entry a cycle, which the decoder's lead of about ten cycles does not
+       cover.
+     - medium
+     - None laid out. Three attempts are in the run record mend-02, the best
+       at 257 cycles in simulation.
+     - ``make bench-after-burst-near-run-ends``, a listed miss

@@ -356,27 +356,29 @@ between two groups counts in the later one.
 The input takes one beat a fabric cycle while the tags rotate among the lanes,
 and one beat every two fabric cycles into a single lane.
 
-Release 1.8's revisions A, B and B1 fall short in two cases that the
-conditions above do not exclude, and F in three. First, a V code with a
-negative offset can leave a0 left of the start of the reference entry behind
-the window head, and an H code from there lands behind the window. The
-decoder then reads the reference again from 32 entries back, and the output
-loses that wait less the decoder's lead. A row with such a landing every
-seven groups loses about nine cycles a landing in A, B and B1 and about 22 in
-F: over a reference with runs from o(i), o(i) + 40 and o(i) + 48, where
+Revisions A, B, B1 and F fall short in three cases that the conditions above
+do not exclude. First, a V code with a negative offset can leave a0 left of
+the start of the reference entry behind the window head, and an H code from
+there lands behind the window. The decoder then reads the reference again
+from 32 entries back, and the output loses that wait less the decoder's lead.
+A row with such a landing every seven groups loses about nine cycles a
+landing: over a reference with runs from o(i), o(i) + 40 and o(i) + 48, where
 o(i) = 24 + 56i for i = 0 to 24, the row H(o(i) - a0, 5), V(-30), V(-30),
-H(5, 7), V(0) for each i, then H codes to column 2,064, takes 491 cycles for its
-256 beats in A, B and B1, and 806 in F, whose walk reads the 32 entries one a
-cycle. Second, a row that follows a row ending in a burst of edges at the
-k + 32 limit can begin up to 6 cycles late (7 cycles after the last beat of
-the row before), because its first runs are decoded only as the row before
-reaches its last group. For example, after a row whose groups 140 to 244 hold
-one edge each, groups 245 to 254 four and group 255 three, a row that
-starts with a V code begins 5 cycles late. Third, in F alone, after a row that ends in such a
-burst the decoder leads the expander by only a few cycles, and a V code after
-a long H code stops the output while the decoder reads the reference up to
-the new a0 one entry a cycle, when the reference row has a burst of its own
-before a0: H(493, 7), V(0) over 92 reference runs before column 493 takes 288
+H(5, 7), V(0) for each i, then H codes to column 2,064, takes 487 cycles for
+its 256 beats. Second, a row that starts with two to four V codes after a row
+that ends in a burst of edges at the k + 32 limit can begin up to 2 cycles
+late (3 cycles after the last beat of the row before), because the reference
+entries after the first reach the decoder one a cycle from the end of the row
+before. For example, after a row with edges at columns 10 and 13 and two
+edges in each of groups 224 to 254 and one in group 255, a row that starts
+with V(0), V(0) begins 2 cycles late. Third, after a row that ends in such a
+burst the decoder leads the expander by about ten cycles, and a V code after
+an H code that lands 109 to 133 columns in, over a reference row with a burst
+of its own before a0, stops the output for 4 cycles while the decoder probes
+the reference and reads the block of eight entries that holds a0. Over a
+reference with four edges in each of groups 1 to 10, three in group 11, one
+in each of groups 12 to 15 and 93 to 244, four in each of groups 245 to 254
+and three in group 255, H(117, 7), V(0) and H codes to the end take 260
 cycles for the row's 256 beats.
 
 Revisions C, C1, C2, D, D1, E and E1, as released in 1.7, keep full rate only

@@ -1451,14 +1451,15 @@ changed nets routed and every other net held.
 Revisions A, B and B1 with run ends
 ===================================
 
-Release 1.8 delivers revisions A, B and B1 again with the decoder and run FIFO
+Revisions A, B and B1 are delivered with the decoder, run FIFO and expander
 of revision F (`Run ends`_, `Strided walk`_ and `Row start after a burst`_).
-A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``
-and ``eco/row_start.patch``, laid out afresh in A's outline with A's floorplan,
+A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``,
+``eco/row_start.patch``, ``eco/unused_bits.patch`` and
+``eco/burst_start.patch``, laid out afresh in A's outline with A's floorplan,
 pins, grid and scripts, and B's and B1's ECOs run on that layout as they ran on
 route-10. The released A and B stay in the build only as revision C's start.
-Synthesis gives 45,601 cells, and the start utilization rises from 0.529 to
-0.5399, within the 0.53 target's 0.01 by about 300 um2.
+Synthesis gives 45,760 cells, and the start utilization is 0.5388 against the
+released 0.529, within the 0.53 target's 0.01 by about 3,800 um2.
 
 Three settings of the layout differ from A's (``flow/run_ends_settings.tcl``).
 The global route reads wires with the layer values fitted to E's extraction,
@@ -1491,10 +1492,11 @@ cleared by ``stream_rst_n``, the set of every register that feeds them, so
 a core reset no longer leaves a count in them that no discard made. Their
 edges into the slave's unreset read data stay as accepted members (the
 interface, "Resets"). And each run carries its end to the expander (`Run
-ends`_), and its next row starts a cycle sooner after a burst (`Row start after a
-burst`_). The RTL is ``eco/f.patch``, ``eco/f_full_rate.patch`` and
-``eco/row_start.patch`` on revision C1's, in turn. The strided walk of A, B
-and B1 (`Strided walk`_) does not fit E's outline.
+ends`_), with the strided walk and the row start of A, B and B1 (`Strided
+walk`_, `Row start after a burst`_). The RTL is ``eco/f.patch``,
+``eco/f_full_rate.patch``, ``eco/strided_walk.patch``, ``eco/row_start.patch``,
+``eco/unused_bits.patch`` and ``eco/burst_start.patch`` on revision C1's, in
+turn. From the row decoder to the output, F's RTL is A's.
 
 F fixes three things that E and E1 could not fix in the metal layers:
 ``scan_in[5]``'s port net round band 0's code buffer, the spare flops whose
@@ -1525,9 +1527,9 @@ are stored.
 
 The change adds the end to the decoder's two-run output queue and the
 editor's three run registers, and 12 flops for ``tail_end`` in each FIFO.
-With the row start below, synthesis gives 45,527 cells against C2's 44,127,
-and F's start utilization is 0.6588 with the north inputs' first cells
-(below), inside the 0.65 target's 0.01 by about 3,200 um2. The
+With the walk and the row start below, synthesis gives 46,222 cells against
+C2's 44,127, and F's start utilization is 0.6589 with the north inputs' first
+cells (below), inside the 0.65 target's 0.01 by about 2,900 um2. The
 decoder's loop is unchanged, because the end is the value that the run list
 already takes, and the expander's loop gains one term, a compare of
 ``tail_end`` with the group's columns that runs beside the start compares.
@@ -1543,8 +1545,7 @@ of them. Over a reference that holds up to a0 / 8 + 32 runs before a0, a V code
 after H(a0) then stops the output for up to about 32 cycles (31 in the v_wait
 case's row 11, H(493) over 92 runs).
 
-In A, B and B1 of release 1.8 the reader therefore probes ahead when the walk
-has far to go. In the cycle after an H code that passed every entry in the
+The reader therefore probes ahead when the walk has far to go. In the cycle after an H code that passed every entry in the
 window and landed 128 columns or more past its last entry, and after a restart
 far behind the head, it stops its sequential reads and reads the last entry of each
 block of eight from the read index on, one a cycle, through the same port and
@@ -1558,38 +1559,70 @@ group. Nearer landings keep the sequential reads, because there the probes
 only held them up: over a reference with an edge every 8 columns, rows of
 H(L), V(0) pairs with L from 32 to 96 took up to 330 cycles with probes after
 every such H (design review G-1). The probes add seven flops a lane. In E's
-outline they took F's start utilization to 0.6601, 0.6609 and 0.6619 in three
-forms, past the 0.66 that the target allows, so F reads one entry a cycle.
+outline they first took F's start utilization to 0.6601 to 0.6619 in three
+forms, past the 0.66 that the target allows; they fit once the unused bits
+below are no longer stored.
 
 A landing behind the window still restarts 32 entries back. The probes cut what
 each landing costs the output from about 22 cycles to about 9, and the v_wait
-case's row 5, with 25 landings seven groups apart, takes 491 cycles for its 256
-beats. A history of the entries
-passed before the head answers those landings, but even two entries took E's
-outline to a start utilization of 0.669, past the 0.65 target's 0.01, and the
-strided walk and the row start below leave about 300 um2 of cells in A's
-outline (the run record mend-01).
+case's row 5, with 25 landings seven groups apart, takes 487 cycles for its 256
+beats. A history of the entries passed before the head answers those landings,
+but even two entries took about 26,000 um2 of cells, against the 3,800 um2
+that A's outline has left and 2,900 um2 in E's (the run records mend-01 and
+mend-02).
+
+The probes start in the cycle after the H code, and a probe's result comes
+three cycles after its read. After a row that ends in a burst, the decoder
+leads the expander by about ten cycles, so H(a0), V(0) over a reference with a
+burst of its own before a0 still loses 4 cycles where the block that holds a0
+takes five to eight sequential reads after the probes (a0 = 109 to 133 in the
+after_burst_near case). Starting the probes in the H code's own cycle, reading
+the block's first entry in the restart cycle and passing a run through the
+editor when it holds none cut that to 1 cycle in simulation (mend-02), which
+is still a miss, so none of them was laid out.
 
 Row start after a burst
 -----------------------
 
-A row starts when the next row's first runs are stored and its shift has passed
-the offset handshake, which asks each lane's run FIFO whether the next row is
-ready. After a burst at the k + 32 limit the next row's first run is stored
-only about five cycles before the previous row's last group, while the ready
-flag reached the handshake six cycles after the store, so the row started one
-cycle late. The FIFO now offers the handshake a ready flag that counts the run
-stored in the same cycle, which gains that cycle, while the row itself still
-waits for the stored runs. This costs about two gates a lane, off the expander's
-loop.
+A row starts when its ready run is stored (a run that ends at column 24 or
+later, or its last) and its shift has passed the offset handshake. After a row
+that ends in a burst at the k + 32 limit, the decoder finishes that row only
+about ten cycles before the expander reaches its last group, because the run
+FIFO holds the burst. In those ten cycles the new reference's first entry
+took six cycles to reach the window after the row finished, a run takes three
+cycles from the decoder to the FIFO, and the handshake took five from the
+store to the row start. A row that starts with V(0) therefore began 6 cycles
+after the row before, and one that starts with a short H code 2.
 
-With both changes the v_wait case's rows 2 to 26, but row 5, give 256 beats in
-256 cycles, beginning in the cycle after the row before, in A, B and B1 of
-release 1.8. F, with the row start alone, takes 288 cycles in rows 8 and 11.
-The case's rows 29 to 41 follow a reference with one edge a group up to the end
-burst, which keeps the run FIFO full until the burst, and still begin 5 cycles
-late where they start with a V code and 1 where they start with an H code (the
-run record mend-01).
+Two changes bring the start inside those ten cycles:
+
+* While a row is decoded, the decoder reads entry 0 of the list that it
+  writes back into that list's capture register, in a cycle with no write,
+  once the entry is final. No read of the reference uses that register. When
+  the row finishes and the lists swap, the window takes the entry in the
+  second cycle and the reads go on from entry 1, so a V code first waits two
+  cycles instead of six.
+* Each lane counts the rows whose ready run has entered its run editor and
+  that have not started, and the offset handshake takes that count. The run
+  is stored two cycles later, before the shift arrives. Only while the row
+  before still fills the FIFO can it be later, and then the row could not
+  start anyway. Because a sample can now be taken before the runs are stored,
+  the FIFO finds the run left of the first group again in every cycle, from
+  the stored runs and the pending shift, instead of once when the shift
+  arrives.
+
+The changes add six flops a lane. To keep A's outline, code bits 27:20, which
+the decoder ignores, and the run lists' start column, which is never read
+back, are written as zero (``eco/unused_bits.patch``). The flops that only
+carried them drop out at synthesis, and A's netlist has 88 flops fewer with
+both patches.
+
+With them every row of the after_burst case begins in the cycle after the row
+before: V(0) or H(L) first after four burst shapes at shifts -8 to +8. A row
+that starts with two to four V codes after such a burst still begins up to 3
+cycles after the row before, because the entries after the first reach the
+window one a cycle from the row finish. Keeping them as well took A's outline
+past its target in release 1.8 (0.5452 with three entries, mend-01).
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@ name,figure,value
 care_area_decompressor,bench_ahb_core_wait_states,6
 care_area_decompressor,bench_beat_cycles,8192
 care_area_decompressor,bench_beats,8192
-care_area_decompressor,bench_cycles,8411
+care_area_decompressor,bench_cycles,8410
 care_area_decompressor,bench_drained_samples,5
 care_area_decompressor,bench_error_count_0,7
 care_area_decompressor,bench_error_count_1,4
@@ -29,19 +29,19 @@ care_area_decompressor,bench_row6_cycles,256
 care_area_decompressor,bench_row8_cycles,257
 care_area_decompressor,bench_stripe_major_beats,988
 care_area_decompressor,bench_stripe_major_beats_taken,160
-care_area_decompressor,cell_area_um2,1.15547e+06
+care_area_decompressor,cell_area_um2,1.14573e+06
 care_area_decompressor,core_area_um2,3.22859e+06
 care_area_decompressor,die_area_um2,3.37127e+06
 care_area_decompressor,excepted_endpoints,612
 care_area_decompressor,exceptions,34
-care_area_decompressor,hold_slack_ns,0.064561
+care_area_decompressor,hold_slack_ns,0.036922
 care_area_decompressor,max_delays_ns,7
 care_area_decompressor,period_ns,7
-care_area_decompressor,power_mw,39.8172
-care_area_decompressor,setup_slack_ns,0.431251
-care_area_decompressor,synth_cells,45589
-care_area_decompressor,timed_endpoints,46110
-care_area_decompressor,wire_length_um,3.90896e+06
+care_area_decompressor,power_mw,39.3022
+care_area_decompressor,setup_slack_ns,0.334893
+care_area_decompressor,synth_cells,45748
+care_area_decompressor,timed_endpoints,45806
+care_area_decompressor,wire_length_um,3.79813e+06
 care_area_decompressor_b,bench_ahb_core_wait_states,6
 care_area_decompressor_b,bench_beat_cycles,8192
 care_area_decompressor_b,bench_beats,8192
@@ -133,19 +133,19 @@ care_area_decompressor_b1,bench_row6_cycles,256
 care_area_decompressor_b1,bench_row8_cycles,257
 care_area_decompressor_b1,bench_stripe_major_beats,988
 care_area_decompressor_b1,bench_stripe_major_beats_taken,160
-care_area_decompressor_b1,cell_area_um2,1.15586e+06
+care_area_decompressor_b1,cell_area_um2,1.14625e+06
 care_area_decompressor_b1,core_area_um2,3.22859e+06
 care_area_decompressor_b1,die_area_um2,3.37127e+06
 care_area_decompressor_b1,excepted_endpoints,612
 care_area_decompressor_b1,exceptions,34
-care_area_decompressor_b1,hold_slack_ns,0.044561
+care_area_decompressor_b1,hold_slack_ns,0.016922
 care_area_decompressor_b1,max_delays_ns,7
 care_area_decompressor_b1,period_ns,7
-care_area_decompressor_b1,power_mw,39.8697
-care_area_decompressor_b1,setup_slack_ns,0.431251
-care_area_decompressor_b1,synth_cells,45802
-care_area_decompressor_b1,timed_endpoints,46126
-care_area_decompressor_b1,wire_length_um,3.91038e+06
+care_area_decompressor_b1,power_mw,39.4362
+care_area_decompressor_b1,setup_slack_ns,0.334892
+care_area_decompressor_b1,synth_cells,45896
+care_area_decompressor_b1,timed_endpoints,45822
+care_area_decompressor_b1,wire_length_um,3.80183e+06
 care_area_decompressor_c,bench_ahb_core_wait_states,6
 care_area_decompressor_c,bench_beat_cycles,8192
 care_area_decompressor_c,bench_beats,8192
@@ -658,16 +658,16 @@ care_area_decompressor_f,bench_stall_saturation_rows,1773
 care_area_decompressor_f,bench_stall_sweep_offset,8
 care_area_decompressor_f,bench_stripe_major_beats,988
 care_area_decompressor_f,bench_stripe_major_beats_taken,160
-care_area_decompressor_f,cell_area_um2,1.17499e+06
+care_area_decompressor_f,cell_area_um2,1.17597e+06
 care_area_decompressor_f,core_area_um2,2.65111e+06
 care_area_decompressor_f,die_area_um2,2.7816e+06
 care_area_decompressor_f,excepted_endpoints,612
 care_area_decompressor_f,exceptions,34
-care_area_decompressor_f,hold_slack_ns,0.033102
+care_area_decompressor_f,hold_slack_ns,0.026686
 care_area_decompressor_f,max_delays_ns,7
 care_area_decompressor_f,period_ns,7
-care_area_decompressor_f,power_mw,45.5358
-care_area_decompressor_f,setup_slack_ns,0.254749
-care_area_decompressor_f,synth_cells,45515
-care_area_decompressor_f,timed_endpoints,46374
-care_area_decompressor_f,wire_length_um,3.88243e+06
+care_area_decompressor_f,power_mw,45.5806
+care_area_decompressor_f,setup_slack_ns,0.286955
+care_area_decompressor_f,synth_cells,46210
+care_area_decompressor_f,timed_endpoints,46238
+care_area_decompressor_f,wire_length_um,3.78921e+06
