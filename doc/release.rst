@@ -2,6 +2,110 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.9
+===========
+
+Release 1.9 delivers revisions A, B, B1 and F again with a row start that
+keeps full rate after a row that ends in a burst at the k + 32 limit, and F
+with the strided walk of A, B and B1. Revisions C, C1, C2, D, D1, E and E1 are
+the layouts of release 1.7. Released A and B stay in the build as revision
+C's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What changes against release 1.8
+     - Layout run
+     - Setup / hold (ns)
+   * - A
+     - next reference's first entry read during the row, handshake counted at
+       the run editor, unused bits not stored, laid out afresh in A's outline
+     - ends-02
+     - +0.335 / +0.037
+   * - B
+     - B's ECO on the new A
+     - ends-02
+     - +0.335 / +0.017
+   * - B1
+     - B1's ECO on the new B, with a repeater on each long clock branch
+     - ends-02
+     - +0.335 / +0.017
+   * - F
+     - as A, and the strided walk
+     - revf-04
+     - +0.287 / +0.027
+
+Changes since release 1.8
+-------------------------
+
+* Function: while a row is decoded, the decoder reads the first entry of
+  the list that it writes back into that list's capture register, so the
+  next row's reference starts with it, and each lane counts a row as ready
+  for the offset handshake once its ready run enters the run editor. A row
+  after a burst at the k + 32 limit that starts with V(0) or one H code now
+  begins in the cycle after the row before (6 and 2 cycles after in release
+  1.8). F gains the strided walk, so a V code after a long H code over a
+  dense reference after a burst no longer stops its output (288 cycles in
+  the v_wait case's rows 8 and 11 in release 1.8, 256 now), and 25 landings
+  behind the window take 487 cycles in every revision (806 in F).
+* Code bits 27:20 and the run lists' start column are no longer stored,
+  which makes room for the change in A's outline (start utilization 0.5388)
+  and for the walk in E's (0.6589). Sign-off allows the 16 code-bit inputs of
+  ``s_axis_tdata`` as unread.
+* Testbench: the after_burst run (``make bench-after-burst``, ``make
+  bench-after-burst-run-ends``) holds V(0) and H codes first after four burst
+  shapes at shifts -8 to +8 and H(a0), V(0) after bursts for a0 = 141 to 165.
+  CI runs it on A, B1's lane RTL and F, and on release 1.8's A, where it must
+  fail. The after_burst_near run holds the rows that still miss.
+* Layout: B1's ECO puts a repeater halfway along each clock branch longer
+  than 300 um, which the new tree's far taps needed for the 150 ps clock slew
+  at the typical corner.
+
+Figures
+-------
+
+Sign-off with ``--record`` at commit e0ecb95 (A and F) and 256a8f6 (B and B1):
+
+* A (ends-02): SIGNOFF PASS, 29 checks. Insertion 2.274 ns and skew 0.385 ns
+  on the flow's extraction, hold buffers 1.52%, IR drop 0.086%, power
+  39.3 mW on the workload (clock 13.5 mW), mutants 86.7% (control 90.0%),
+  start utilization 0.5388.
+* B (ends-02): SIGNOFF OPEN, 29 checks passed and the frozen check open on a
+  ``tool:`` row: B's ECO needed no cell on A, so its DEF is A's and the check
+  stops on it. Hold +0.017 ns at 60 ps, IR drop 0.086%, mutants 86.7%.
+* B1 (ends-02): SIGNOFF PASS, 30 checks. 20 cells added, none moved, hold
+  +0.017 ns, scan shift +5.378 / +0.017 ns, IR drop 0.086%, mutants 90.0%.
+* F (revf-04): SIGNOFF PASS, 30 checks. Insertion 2.255 ns and skew 0.583 ns
+  on the flow's extraction, hold buffers 0.96%, IR drop 0.076%, power
+  45.6 mW (clock 18.7 mW), mutants 86.7% (control 100%), start utilization
+  0.6589.
+
+The v_wait, full_rate_open and after_burst_near runs fail as
+``signoff/pending`` lists. C to E1 were not signed off again.
+
+Known limitations
+-----------------
+
+* In A, B, B1 and F a row that lands behind the reference window every seven
+  groups loses about nine cycles a landing (487 cycles for the v_wait case's
+  row 5). After a row that ends in a burst at the k + 32 limit, a row that
+  starts with two to four V codes can begin up to 2 cycles late, and H(a0),
+  V(0) with a0 = 109 to 133 over a reference with a burst before a0 loses 4
+  cycles (the interface, "Full rate"). ``make bench-v-wait``, ``make
+  bench-f-full-rate-open`` and ``make bench-after-burst-near`` fail on them
+  (``signoff/pending``). Two more changes cut the last loss to 1 cycle in
+  simulation and were not laid out (mend-02).
+* Revisions C to E1 keep the fault of release 1.7 (the interface, "Full
+  rate").
+* Hand-off: A's, B's, B1's and F's views pass the view check on every port
+  (``make handoff-run-ends-a``, ``-b``, ``-b1`` and ``make handoff-f``), with
+  the unused inputs untimed on both sides. The comparison of F's port arcs
+  with E's views was not run, because E's views were not in this release's
+  build.
+* Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
+  setup and D's locked-bench row stay open as in release 1.7.
+
 Release 1.8
 ===========
 

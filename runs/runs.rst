@@ -405,6 +405,35 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,601,623
      - `revf-03 <revf-03.rst>`_
+   * - ends-02
+     - revision A with the row start after a burst and the unused bits
+       written as zero, ends-01's outline, floorplan and settings; B's ECO
+       and B1's, with a repeater on each long clock branch
+     - GDS of A, B and B1, whole sign-off of each with --record, SIGNOFF PASS
+       on A and B1, SIGNOFF OPEN on B (tool row)
+     - 45,760
+     - +0.171 (placed), +0.236 (global route), +0.271 (flow extraction),
+       +0.335 (sign-off A), +0.335 (B), +0.335 (B1)
+     - 0
+     - +0.041 (flow extraction), +0.037 (sign-off A), +0.017 (B),
+       +0.017 (B1)
+     - 0 (9 gcell edges over the adjusted capacity, none short of tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,597,833
+     - `ends-02 <ends-02.rst>`_
+   * - revf-04
+     - revision F with A's decoder, run FIFO and expander (strided walk, row
+       start after a burst, unused bits), revf-03's flow and floorplan
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 46,222
+     - +0.134 (placed), +0.190 (global route), +0.219 (flow
+       extraction), +0.287 (sign-off)
+     - 0
+     - +0.028 (flow extraction), +0.027 (sign-off)
+     - 0 (9 gcell edges over the adjusted capacity, none short of tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,604,039
+     - `revf-04 <revf-04.rst>`_
 
 Runs that check a change rather than lay it out:
 
@@ -422,6 +451,12 @@ Runs that check a change rather than lay it out:
      - the strided walk and row start fit A's outline, the row start alone
        E's; every history and kept-entry change misses both
      - `mend-01 <mend-01.rst>`_
+   * - mend-02
+     - row start and walk changes against rows after a burst at the k + 32
+       limit, with the after_burst cases
+     - the row start mends every after_burst row in A's and E's outlines;
+       three attempts at the near walk reach 257 cycles at best
+     - `mend-02 <mend-02.rst>`_
    * - reset-crossings
      - reset sets and flagged edges of the released and stepping netlists
      - every released netlist fails on its handshake ends alone, every

@@ -45,7 +45,7 @@ care_area_decompressor,wire_length_um,3.79813e+06
 care_area_decompressor_b,bench_ahb_core_wait_states,6
 care_area_decompressor_b,bench_beat_cycles,8192
 care_area_decompressor_b,bench_beats,8192
-care_area_decompressor_b,bench_cycles,8411
+care_area_decompressor_b,bench_cycles,8410
 care_area_decompressor_b,bench_drained_samples,5
 care_area_decompressor_b,bench_error_count_0,7
 care_area_decompressor_b,bench_error_count_1,4
@@ -72,19 +72,19 @@ care_area_decompressor_b,bench_row6_cycles,256
 care_area_decompressor_b,bench_row8_cycles,257
 care_area_decompressor_b,bench_stripe_major_beats,988
 care_area_decompressor_b,bench_stripe_major_beats_taken,160
-care_area_decompressor_b,cell_area_um2,1.15547e+06
+care_area_decompressor_b,cell_area_um2,1.14573e+06
 care_area_decompressor_b,core_area_um2,3.22859e+06
 care_area_decompressor_b,die_area_um2,3.37127e+06
 care_area_decompressor_b,excepted_endpoints,612
 care_area_decompressor_b,exceptions,34
-care_area_decompressor_b,hold_slack_ns,0.044561
+care_area_decompressor_b,hold_slack_ns,0.016922
 care_area_decompressor_b,max_delays_ns,7
 care_area_decompressor_b,period_ns,7
-care_area_decompressor_b,power_mw,39.8172
-care_area_decompressor_b,setup_slack_ns,0.431251
-care_area_decompressor_b,synth_cells,45589
-care_area_decompressor_b,timed_endpoints,46110
-care_area_decompressor_b,wire_length_um,3.90896e+06
+care_area_decompressor_b,power_mw,39.3022
+care_area_decompressor_b,setup_slack_ns,0.334893
+care_area_decompressor_b,synth_cells,45748
+care_area_decompressor_b,timed_endpoints,45806
+care_area_decompressor_b,wire_length_um,3.79813e+06
 care_area_decompressor_b1,bench_ahb_core_wait_states,8
 care_area_decompressor_b1,bench_beat_cycles,8192
 care_area_decompressor_b1,bench_beats,8192
