@@ -38,6 +38,7 @@ include flow/revision_f_checks.mk
 include eco/steppings.mk
 include eco/run_ends.mk
 include eco/after_burst.mk
+include eco/head_read.mk
 include tools/reset_phases.mk
 include tools/handshake_resolutions.mk
 include formal/run_fifo_proof.mk
@@ -76,7 +77,7 @@ ci-e: $(REVISION_E_SOURCE)/applied
 # reset-crossing check on its synthesis, and the run FIFO proof with its
 # failing cases
 ci-f: $(REVISION_F_SOURCE)/rtl.applied
-	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 bench-v-wait-c2 bench-after-burst xcheck-f xcheck-f-test revision-f-ci-flow
+	$(MAKE) bench-f bench-f-c2 bench-f-long-h-c2 bench-v-wait-c2 bench-after-burst bench-head-read xcheck-f xcheck-f-test revision-f-ci-flow
 	$(MAKE) reset-crossings-f-synth reset-crossings-f-tests run-fifo-proof run-fifo-proof-tests
 	signoff run signoff/$(DESIGN)_f.toml --early $(REVISION_F)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early_f
 

@@ -5,7 +5,7 @@
 
 REVISION_F = $(BUILD)/revision_f
 REVISION_F_SOURCE = $(REVISION_F)/source
-REVISION_F_PATCH = eco/f.patch eco/f_full_rate.patch eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch
+REVISION_F_PATCH = eco/f.patch eco/f_full_rate.patch eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch eco/head_read.patch
 
 .PHONY: revision-f-rtl revision-f-force
 revision-f-rtl: $(REVISION_F_SOURCE)/rtl.applied

@@ -6,9 +6,9 @@
 
 RUN_ENDS = $(BUILD)/run_ends
 RUN_ENDS_SOURCE = $(RUN_ENDS)/source
-RUN_ENDS_PATCHES ?= eco/a_full_rate.patch eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch
+RUN_ENDS_PATCHES ?= eco/a_full_rate.patch eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch eco/head_read.patch
 # B1 takes the run ends on its own RTL, and the rest as A does
-RUN_ENDS_B1_PATCHES ?= eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch
+RUN_ENDS_B1_PATCHES ?= eco/strided_walk.patch eco/row_start.patch eco/unused_bits.patch eco/burst_start.patch eco/head_read.patch
 RUN_ENDS_RTL = $(addprefix $(RUN_ENDS_SOURCE)/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
 RUN_ENDS_CONFIG = signoff/run_ends
 RUN_ENDS_MAKE = $(MAKE) --no-print-directory BUILD=$(RUN_ENDS) RTL_FILES="$(RUN_ENDS_RTL)" \
@@ -63,7 +63,7 @@ signoff-run-ends: signoff-run-ends-a signoff-run-ends-b signoff-run-ends-b1
 
 .PHONY: run-ends-signoff-checks
 run-ends-signoff-checks: $(RUN_ENDS_SOURCE)/rtl.applied
-	$(MAKE) bench-after-burst-run-ends bench-after-burst-b1-shares
+	$(MAKE) bench-after-burst-run-ends bench-after-burst-b1-shares bench-head-read-run-ends
 	$(RUN_ENDS_MAKE) clock-compare REPORT_NAME=revision_b REFERENCE_NAME=revision_a
 	$(RUN_ENDS_MAKE) reset-crossings-released RESET_RELEASED="a:final b:revision_b/final"
 	$(RUN_ENDS_MAKE) reset-crossings-steppings RESET_STEPPINGS=b1
@@ -84,6 +84,7 @@ $(foreach level,a b b1,$(eval $(call run_ends_signoff,$(level))))
 ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(RUN_ENDS)/signoff/ci
 	$(MAKE) bench-after-burst-run-ends bench-after-burst-1-8 bench-after-burst-b1-shares
+	$(MAKE) bench-head-read-run-ends bench-head-read-1-9
 	$(RUN_ENDS_MAKE) ci-flow check-floorplan floorplan-check-tests xcheck equiv
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --early $(RUN_ENDS)/scan_stitch/$(DESIGN).def --out $(RUN_ENDS)/signoff/early
 

@@ -164,7 +164,7 @@ REVISION_F_CHECK_DEPS = revision-f-eco
 
 signoff-f: revision-f-checks revision-f-check-tests revision-f-correlation \
 		revision-f-spare-check revision-f-spare-check-test revision-f-port-nets revision-f-port-nets-test \
-		bench-f-c2 bench-after-burst xcheck-f-test
+		bench-f-c2 bench-after-burst bench-head-read xcheck-f-test
 	$(MAKE) reset-crossings-f-synth reset-crossings-f-final reset-crossings-f-tests
 	signoff run $(REVISION_F_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(REVISION_F_SIGNOFF)
 
