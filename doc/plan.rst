@@ -1454,12 +1454,12 @@ Revisions A, B and B1 with run ends
 Revisions A, B and B1 are delivered with the decoder, run FIFO and expander
 of revision F (`Run ends`_, `Strided walk`_ and `Row start after a burst`_).
 A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``,
-``eco/row_start.patch``, ``eco/unused_bits.patch`` and
-``eco/burst_start.patch``, laid out afresh in A's outline with A's floorplan,
+``eco/row_start.patch``, ``eco/unused_bits.patch``, ``eco/burst_start.patch``
+and ``eco/head_read.patch``, laid out afresh in A's outline with A's floorplan,
 pins, grid and scripts, and B's and B1's ECOs run on that layout as they ran on
 route-10. The released A and B stay in the build only as revision C's start.
-Synthesis gives 45,760 cells, and the start utilization is 0.5388 against the
-released 0.529, within the 0.53 target's 0.01 by about 3,800 um2.
+Synthesis gives 45,765 cells, and the start utilization is 0.5390 against the
+released 0.529, within the 0.53 target's 0.01 by about 2,500 um2.
 
 Three settings of the layout differ from A's (``flow/run_ends_settings.tcl``).
 The global route reads wires with the layer values fitted to E's extraction,
@@ -1495,8 +1495,8 @@ interface, "Resets"). And each run carries its end to the expander (`Run
 ends`_), with the strided walk and the row start of A, B and B1 (`Strided
 walk`_, `Row start after a burst`_). The RTL is ``eco/f.patch``,
 ``eco/f_full_rate.patch``, ``eco/strided_walk.patch``, ``eco/row_start.patch``,
-``eco/unused_bits.patch`` and ``eco/burst_start.patch`` on revision C1's, in
-turn. From the row decoder to the output, F's RTL is A's.
+``eco/unused_bits.patch``, ``eco/burst_start.patch`` and ``eco/head_read.patch``
+on revision C1's, in turn. From the row decoder to the output, F's RTL is A's.
 
 F fixes three things that E and E1 could not fix in the metal layers:
 ``scan_in[5]``'s port net round band 0's code buffer, the spare flops whose
@@ -1601,7 +1601,12 @@ Two changes bring the start inside those ten cycles:
   once the entry is final. No read of the reference uses that register. When
   the row finishes and the lists swap, the window takes the entry in the
   second cycle and the reads go on from entry 1, so a V code first waits two
-  cycles instead of six.
+  cycles instead of six. The read reaches the register one cycle after it is
+  issued. A restart of the reference walk in that cycle, which only a probe
+  jump can be without a store in the same cycle, drops the reads of the
+  reference and keeps this one. An END that finishes the row and blanks the
+  reference in one cycle leaves the entry out, because the next reference is
+  then the blank one (``eco/head_read.patch``).
 * Each lane counts the rows whose ready run has entered its run editor and
   that have not started, and the offset handshake takes that count. The run
   is stored two cycles later, before the shift arrives. Only while the row
