@@ -1132,3 +1132,53 @@ found H-1 to H-3.
      - None laid out. Three attempts are in the run record mend-02, the best
        at 257 cycles in simulation.
      - ``make bench-after-burst-near-run-ends``, a listed miss
+
+Head read, release 1.10
+=======================
+
+Release 1.9 carried two faults of the head read (the plan, "Row start after a
+burst") that its testbench did not find: no case let a probe jump meet the
+head read, and no case blanked the reference with the END that finished a
+short row. Both give wrong region IDs in legal streams, and on F a random
+stream with V codes stopped its output for good. ``eco/head_read.patch``
+mends both in A, B, B1 and F. The head_read run was written for them and
+run on release 1.9's A, where four of its five cases give wrong pixels, and
+on the mended A and F, where all five pass. No reading of the plan was made
+for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-4
+     - The head read of the list being written was dropped when the next
+       cycle restarted the reference walk, which a probe jump does with no
+       store in the same cycle, but it was still counted as read. At the row
+       finish the capture register, still holding the last entry read when
+       that list was the reference, became the next reference's first entry.
+       In the head_read case, lane 1's row 59 starts with region 77 where
+       region 5 is specified (H(800), 14 codes H(1), V(0)).
+     - high
+     - The restart in the cycle after a read drops only reads of the
+       reference, so the head read reaches its capture register.
+     - ``make bench-head-read``, ``-run-ends``; ``-1-9`` must fail
+   * - H-5
+     - An END that finished a short row and blanked the reference in one
+       cycle still queued the finished row's entry 0 behind the blank entry
+       and read on from entry 1, so the next row's V code took a run of the
+       finished row: region 24 from column 500 where region 0 is specified.
+     - high
+     - A new reference with no entries takes no head entry.
+     - ``make bench-head-read``, ``-run-ends``; ``-1-9`` must fail
+   * - H-6
+     - The head_read cases sweep the head read's timing by the number of
+       H(1) codes at three shifts, with the code buffers full ahead; other
+       stream timings meet the head read only in the two random streams.
+     - low
+     - None; listed as a weakness of the test.
+     - reading
