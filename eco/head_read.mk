@@ -4,9 +4,9 @@
 
 HEAD_READ_BENCH = $(REVISION_F_SOURCE)/tb_head_read
 HEAD_READ_BENCH_PATCH = eco/head_read_bench.patch
-HEAD_READ_CASES = head_read head_read_blank head_read_shifts head_read_random head_read_random_2
+HEAD_READ_CASES = head_read head_read_blank head_read_shifts head_read_swapped head_read_random head_read_random_2
 # The cases that release 1.9's RTL fails; head_read_random_2 passes on it
-HEAD_READ_1_9_FAILS = head_read head_read_blank head_read_shifts head_read_random
+HEAD_READ_1_9_FAILS = head_read head_read_blank head_read_shifts head_read_swapped head_read_random
 
 .PHONY: head-read-bench bench-head-read bench-head-read-run-ends bench-head-read-b1-shares bench-head-read-1-9 \
 	head-read-run cases-head-read
@@ -92,8 +92,9 @@ bench-head-read-1-9: $(HEAD_READ_BENCH)/tb.applied
 		cat $(HEAD_READ_1_9)/run.log; echo "the head_read run passes on release 1.9's A"; exit 1; fi
 	for name in $(HEAD_READ_1_9_FAILS); do \
 		log=$(HEAD_READ_1_9_OUT)/signoff/bench/run.test=$$name.log; \
-		grep -hE "^MISMATCH test=$$name .*: row [0-9]+ beat [0-9]+: lane [0-3] pixel [0-9]+ expected [0-9]+ got [0-9]+$$" $$log | head -1 \
-			|| { echo "the $$name case gives no wrong pixel on release 1.9's A"; exit 1; }; \
+		grep -hE "^MISMATCH test=$$name .*: row [0-9]+ beat [0-9]+: lane [0-3] pixel [0-9]+ expected [0-9]+ got [0-9]+$$" $$log \
+			> $(HEAD_READ_1_9)/$$name.pixels || { echo "the $$name case gives no wrong pixel on release 1.9's A"; exit 1; }; \
+		head -1 $(HEAD_READ_1_9)/$$name.pixels; \
 		if grep -h 'BENCH FAIL' $$log | grep -vE "^BENCH FAIL $$name: [0-9]+ mismatches(, stopping)?$$"; then \
 			echo "the $$name case ends on release 1.9's A for another reason"; exit 1; fi; \
 	done
@@ -101,3 +102,28 @@ bench-head-read-1-9: $(HEAD_READ_BENCH)/tb.applied
 # The cases
 cases-head-read:
 	python3 tests/make_cases_head_read.py
+
+# Sign-off's control mutant 100 inverts bit 0 of a constant of the head read's restart mask in
+# one lane, which the locked testbench does not see. The head_read run must fail on each such
+# change, made in every lane: the mask that drops the head read of list 0 (head_read,
+# head_read_swapped), and the one that lets a read of the reference through (head_read_random).
+HEAD_READ_MUTANTS = $(RUN_ENDS)/head_read_mutants
+HEAD_READ_MASK = (ref_select ? 2'b01 : 2'b10)
+HEAD_READ_MUTANT_1 = (ref_select ? 2'b00 : 2'b10)
+HEAD_READ_MUTANT_2 = (ref_select ? 2'b01 : 2'b11)
+
+.PHONY: bench-head-read-mutants
+bench-head-read-mutants: $(RUN_ENDS_SOURCE)/rtl.applied $(HEAD_READ_BENCH)/tb.applied
+	for number in 1 2; do \
+		folder=$(HEAD_READ_MUTANTS)/$$number; \
+		rm -rf $$folder; mkdir -p $$folder/rtl; cp $(RUN_ENDS_SOURCE)/rtl/*.v $$folder/rtl/; \
+		test "$$(grep -cF "$(HEAD_READ_MASK)" $$folder/rtl/row_decoder.v)" = 1 || { echo "the head read's mask is not in row_decoder.v once"; exit 1; }; \
+		if [ $$number = 1 ]; then mutant="$(HEAD_READ_MUTANT_1)"; else mutant="$(HEAD_READ_MUTANT_2)"; fi; \
+		sed -i "s/$(HEAD_READ_MASK)/$$mutant/" $$folder/rtl/row_decoder.v; \
+		grep -qF "$$mutant" $$folder/rtl/row_decoder.v || exit 1; \
+		if $(MAKE) head-read-run HEAD_READ_RTL=$$folder/rtl HEAD_READ_DEFINES= HEAD_READ_OUT=$$folder/out > $$folder/run.log 2>&1; then \
+			cat $$folder/run.log; echo "the head_read run passes with $$mutant"; exit 1; fi; \
+		grep -hE "^MISMATCH test=head_read[a-z_0-9]* .*: row [0-9]+ beat [0-9]+: lane [0-3] pixel [0-9]+ expected [0-9]+ got [0-9]+$$" \
+			$$folder/out/signoff/bench/run.test=*.log > $$folder/pixels.txt || { echo "no wrong pixel with $$mutant"; exit 1; }; \
+		head -2 $$folder/pixels.txt; \
+	done

@@ -84,7 +84,7 @@ $(foreach level,a b b1,$(eval $(call run_ends_signoff,$(level))))
 ci-run-ends: $(RUN_ENDS_SOURCE)/rtl.applied
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out $(RUN_ENDS)/signoff/ci
 	$(MAKE) bench-after-burst-run-ends bench-after-burst-1-8 bench-after-burst-b1-shares
-	$(MAKE) bench-head-read-run-ends bench-head-read-1-9
+	$(MAKE) bench-head-read-run-ends bench-head-read-1-9 bench-head-read-mutants
 	$(RUN_ENDS_MAKE) ci-flow check-floorplan floorplan-check-tests xcheck equiv
 	signoff run $(RUN_ENDS_CONFIG)/$(DESIGN).toml --early $(RUN_ENDS)/scan_stitch/$(DESIGN).def --out $(RUN_ENDS)/signoff/early
 
@@ -95,13 +95,13 @@ run-ends-picture: $(RUN_ENDS_SOURCE)/rtl.applied
 	cp $(RUN_ENDS)/final/$(DESIGN).png doc/images/run_ends.png
 
 # Hand-off views and reports of A, B and B1 with run ends, after their sign-off.
-# The released layouts are those of run ends-02, signed off in release 1.9.
-RUN_ENDS_RELEASE_DEF_a = 739476f1faa1f1701107dc705c8df49f7cf70ac3f1447c2118a08cb76e44c2e4
-RUN_ENDS_RELEASE_DEF_b = 739476f1faa1f1701107dc705c8df49f7cf70ac3f1447c2118a08cb76e44c2e4
-RUN_ENDS_RELEASE_DEF_b1 = 5a0212420de9ecc8bc8d6651446cde0e6b4a534204f60e00821e52b9ccfb9c75
+# The released layouts are those of run ends-03, signed off in release 1.10.
+RUN_ENDS_RELEASE_DEF_a = 285cb03b2e364097a961d36aead21eddd70c0d42d5c5f85d60bba9fe98d1926c
+RUN_ENDS_RELEASE_DEF_b = 1e5a7c1d6ed645d373577c513fd47fe661cfd0287b1dc1339afd9b52d9c7e4b4
+RUN_ENDS_RELEASE_DEF_b1 = 068e1d225a4bbb1826a707ed03031622e7ee632fe01ade6ab0d93fc2fdf89ec9
 RUN_ENDS_HANDOFF_VARS = HANDOFF_REVISIONS="a b b1" \
 	HANDOFF_CONFIG_a=$(RUN_ENDS_CONFIG)/$(DESIGN).toml HANDOFF_CONFIG_b=$(RUN_ENDS_CONFIG)/$(DESIGN)_b.toml \
-	HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-02 HANDOFF_RUN_b=ends-02 HANDOFF_RUN_b1=ends-02 \
+	HANDOFF_CONFIG_b1=$(RUN_ENDS_CONFIG)/$(DESIGN)_b1.toml HANDOFF_RUN_a=ends-03 HANDOFF_RUN_b=ends-03 HANDOFF_RUN_b1=ends-03 \
 	HANDOFF_RELEASE_DEF_a=$(RUN_ENDS_RELEASE_DEF_a) HANDOFF_RELEASE_DEF_b=$(RUN_ENDS_RELEASE_DEF_b) \
 	HANDOFF_RELEASE_DEF_b1=$(RUN_ENDS_RELEASE_DEF_b1)
 .PHONY: handoff-run-ends

@@ -6,12 +6,14 @@ row's reference can start with it (the plan, "Row start after a burst"). Every c
 that each row is decoded against the interface's reference, in data and error counts; none
 measures rate.
 
-- head_read and head_read_shifts: the head read against a probe jump. Lane 1 has a reference
+- head_read and head_read_shifts: the head read against a probe jump. A lane has a reference
   of 80 runs of 8 columns and 15 of 64, and a row H(800), n codes H(1), V(0), H(1232), with n
   from 0 to 24, so that V(0), the row's first code that waits, waits first in some cycle around
   the jump of the probes that H(800) starts. The next row, V(0) H(1264), starts with the first
-  run of that row. The sweep runs at shift 0 in head_read and at -8 and +8 in
-  head_read_shifts. The other lanes carry one run a row.
+  run of that row. head_read runs the sweep in lane 1 at shift 0, with one run a row in the
+  other lanes, twice: the second time each count comes after one more row, so that the two
+  lists swap roles. head_read_shifts runs it in every lane at shift -8, and head_read_swapped
+  in every lane at +8 with the lists swapped.
 - head_read_blank: an END that completes a short row and blanks the reference. In every lane
   H(100) three times and H(600), then an END with the swath mark, or an END two rows on without
   it (one filled row), and then H(500) V(0), whose V code continues the blank reference's run.
@@ -102,9 +104,9 @@ class Builder:
         return case
 
 
-def others(lane_codes, region=3):
-    """The probe lane's codes, and one run in every other lane."""
-    return [lane_codes if lane == PROBE_LANE else [h_code(ROW_COLUMNS, region)] for lane in range(LANES)]
+def others(lane_codes, lanes, region=3):
+    """The codes in the lanes given, and one run in every other lane."""
+    return [lane_codes if lane in lanes else [h_code(ROW_COLUMNS, region)] for lane in range(LANES)]
 
 
 def dense_codes():
@@ -115,21 +117,27 @@ def dense_codes():
     return codes
 
 
-def probe_jump_rows(builder, count, shift):
+def probe_jump_rows(builder, count, shift, pad, lanes):
+    """The rows of one count of H(1) codes, after pad rows of one run, so that the lists swap
+    roles between the sweeps that differ in pad."""
     offset = offset_for(shift)
-    builder.add(others([h_code(ROW_COLUMNS, 77)]), offset)
-    builder.add(others(dense_codes()), offset)
+    where = "lane 1" if lanes == (PROBE_LANE,) else "every lane"
+    for _ in range(pad):
+        builder.add(others([], ()), offset)
+    builder.add(others([h_code(ROW_COLUMNS, 77)], lanes), offset)
+    builder.add(others(dense_codes(), lanes), offset)
     codes = [h_code(800, 5)] + [h_code(1, 20 + index % 2) for index in range(count)]
     a0 = 800 + count
-    reference = builder.reference(PROBE_LANE)
+    reference = builder.reference(lanes[0])
     p = max(index for index, (start, _) in enumerate(reference) if start <= a0)
     end = reference[p + 1][0]
     codes += [v_code(0), h_code(ROW_COLUMNS - end, 30)]
-    builder.add(others(codes), offset,
-                note="lane 1: H(800), %d codes H(1), V(0) to %d, H(%d), shift %d" % (count, end, ROW_COLUMNS - end, shift))
-    builder.add(others([v_code(0), h_code(ROW_COLUMNS - 800, 31)]), offset,
-                note="lane 1: V(0) H(1264), whose V(0) continues the row before's first run")
-    assert builder.decoders[PROBE_LANE].rows[-1] == ((0, 5), (800, 31)), builder.decoders[PROBE_LANE].rows[-1]
+    builder.add(others(codes, lanes), offset, note="%s: H(800), %d codes H(1), V(0) to %d, H(%d), shift %d, %d rows before" % (
+        where, count, end, ROW_COLUMNS - end, shift, pad))
+    builder.add(others([v_code(0), h_code(ROW_COLUMNS - 800, 31)], lanes), offset,
+                note="%s: V(0) H(1264), whose V(0) continues the row before's first run" % where)
+    for lane in lanes:
+        assert builder.decoders[lane].rows[-1] == ((0, 5), (800, 31)), builder.decoders[lane].rows[-1]
 
 
 def short_row_end(builder, marked, first):
@@ -156,8 +164,9 @@ def short_row_end(builder, marked, first):
 
 def head_read_case():
     builder = Builder(0x61)
-    for count in H1_COUNTS:
-        probe_jump_rows(builder, count, 0)
+    for pad in (0, 1):
+        for count in H1_COUNTS:
+            probe_jump_rows(builder, count, 0, pad, (PROBE_LANE,))
     return builder.case("head_read")
 
 
@@ -169,12 +178,11 @@ def head_read_blank_case():
     return builder.case("head_read_blank")
 
 
-def head_read_shifts_case():
+def head_read_shifts_case(name, shift, pad):
     builder = Builder(0x65)
-    for shift in SHIFTS[1:]:
-        for count in H1_COUNTS:
-            probe_jump_rows(builder, count, shift)
-    return builder.case("head_read_shifts")
+    for count in H1_COUNTS:
+        probe_jump_rows(builder, count, shift, pad, tuple(range(LANES)))
+    return builder.case(name)
 
 
 # Random streams
@@ -255,7 +263,8 @@ def random_case(name, seeds):
 def main():
     cases.HEADER = "// generated by tests/make_cases_head_read.py from model/cad_model.py, do not edit\n"
     os.makedirs(cases.CASES, exist_ok=True)
-    makers = [head_read_case, head_read_blank_case, head_read_shifts_case]
+    makers = [head_read_case, head_read_blank_case, lambda: head_read_shifts_case("head_read_shifts", SHIFTS[1], 0),
+              lambda: head_read_shifts_case("head_read_swapped", SHIFTS[2], 1)]
     makers += [lambda index=index, seeds=seeds: random_case("head_read_random%s" % ("_%d" % (index + 1) if index else ""), seeds)
                for index, seeds in enumerate(RANDOM_SEEDS)]
     for case_maker in makers:
