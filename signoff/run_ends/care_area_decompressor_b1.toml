@@ -91,15 +91,15 @@ reason = "code bits 27:20 of each word of a beat are ignored, so they are not st
 # third stage and the core-in-reset delay in the slave) join clk_core and
 # clk_fabric as sinks of their own. Each clock reaches them through a tap
 # cell on one of its buf_16 nets and a buf_16 of their own, because a flop's
-# clock pin there would move that net's sinks by more than 1 ps. The nearest
-# such nets lie 700 to 1,500 um from the new flops on this layout, so a
-# repeater halfway along each branch keeps its clock slew within the limit.
+# clock pin there would move that net's sinks by more than 1 ps. A branch
+# longer than 300 um takes a repeater halfway, which keeps its clock slew
+# within the limit; on this layout only clk_fabric's branch (377 um) does.
 [frozen]
 start = "$revision_b.def"
 except = ["u_register_file.request_synced$_DFF_PN0_", "u_register_file.flush_delay$_DFF_PN0_",
     "u_ahb_slave.acknowledge_synced$_DFF_PN0_", "u_ahb_slave.core_in_reset_delay$_DFF_PN0_",
     "eco_b1_clk_core_tap", "eco_b1_clk_core_driver", "eco_b1_clk_fabric_tap", "eco_b1_clk_fabric_driver",
-    "eco_b1_clk_core_repeater", "eco_b1_clk_fabric_repeater"]
+    "eco_b1_clk_fabric_repeater"]
 
 # Supply feed points where the assumed TopMetal2 grid of the top crosses the
 # block's TopMetal1 straps, written by scripts/power_sources.py from the final DEF
