@@ -21,18 +21,18 @@ below). Revision E has revision C1's RTL and clocks in a smaller outline with
 pins at new places on the same edges, for a second chip (see Revision E
 below).
 
-Release 1.9 hands A, B and stepping B1 over again, laid out afresh in the same
-outline with the same pins, pin order and macros, with the decoder's run ends,
-strided walk and the row start after a burst (run ends-02). ``make
+Release 1.10 hands A, B and stepping B1 over again, laid out afresh in the
+same outline with the same pins, pin order and macros, with the decoder's run
+ends, strided walk and the row start after a burst (run ends-03). ``make
 handoff-run-ends`` writes their views and reports to
 ``build/run_ends/handoff/a``, ``b`` and ``b1`` from ``build/run_ends`` and its
-sign-off runs, and checks their DEFs against ends-02's (sha256
-``739476f1faa1f170...`` for A and B, whose ECO needed no cell). Their clock
-tree, port timing and IR figures differ from the ones that the sections below
-give for release 1.0's A and B; the hand-off reports and the run record
-ends-02 hold the new ones. The 16 inputs ``s_axis_tdata[27:20]`` and
+sign-off runs, and checks their DEFs against ends-03's (sha256
+``285cb03b2e364097...`` for A, ``1e5a7c1d6ed645d3...`` for B and
+``068e1d225a4bbb18...`` for B1). Their clock tree, port timing and IR figures
+differ from the ones that the sections below give for release 1.0's A and B;
+the hand-off reports and the run record ends-03 hold the new ones. The 16 inputs ``s_axis_tdata[27:20]`` and
 ``[59:52]`` now reach no register in A, B, B1 and F, as code bits 27:20 are
-ignored. C to E1 stay as they were, and F is laid out again in revf-04.
+ignored. C to E1 stay as they were, and F is laid out again in revf-05.
 
 .. image:: images/revision_c_change.png
    :width: 480

@@ -60,7 +60,7 @@ HANDOFF_EXTRA_SDC_f ?= constraints/revision_b.sdc
 HANDOFF_CONFIG_f ?= signoff/$(DESIGN)_f.toml
 HANDOFF_SIGNOFF_f ?= $(BUILD)/signoff/revision_f
 HANDOFF_POWER_f ?= $(HANDOFF_SIGNOFF_f)/power/instances.tsv
-HANDOFF_RUN_f ?= revf-04
+HANDOFF_RUN_f ?= revf-05
 
 # Steppings
 # B1 is a functional ECO on revision B's routed database, and C2, D1 and E1
@@ -142,8 +142,8 @@ HANDOFF_RELEASE_DEF_b1 = c486d519016a10dbdfde342976031b97ba0bb4d69aad934238ceaf0
 HANDOFF_RELEASE_DEF_c2 = d167c3c1c45b92751baf36e022b3907c5501a125afd1dc8e703566b7b5db22cc
 HANDOFF_RELEASE_DEF_d1 = 10d4ba6cdfbc3ad99b3d2f9bb8d1cbd4263dd64266434ccd2b1a83076d990e3b
 HANDOFF_RELEASE_DEF_e1 = 8888e074edaf359360c55911f5798c17c9c3c8255d9f61bebfee5ed1dff4158f
-# Revision F's layout of run revf-04, signed off in release 1.9
-HANDOFF_RELEASE_DEF_f = d918fd227628297d482376885d08953ddbd29d66bf3bf34f55a1f0584145ff1c
+# Revision F's layout of run revf-05, signed off in release 1.10
+HANDOFF_RELEASE_DEF_f = ef4556a4c72ae44ad74a818abedba3fac214560f78c7143fa01b593ba2618f03
 
 # Top grid assumed by the IR figures, and the sparser one of the margin estimate
 HANDOFF_TOP_PITCH = 100
