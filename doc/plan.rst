@@ -1458,8 +1458,8 @@ A's RTL is ``rtl/`` with ``eco/a_full_rate.patch``, ``eco/strided_walk.patch``,
 and ``eco/head_read.patch``, laid out afresh in A's outline with A's floorplan,
 pins, grid and scripts, and B's and B1's ECOs run on that layout as they ran on
 route-10. The released A and B stay in the build only as revision C's start.
-Synthesis gives 45,765 cells, and the start utilization is 0.5390 against the
-released 0.529, within the 0.53 target's 0.01 by about 2,500 um2.
+Synthesis gives 45,711 cells, and the start utilization is 0.5386 against the
+released 0.529, within the 0.53 target's 0.01 by about 4,500 um2.
 
 Three settings of the layout differ from A's (``flow/run_ends_settings.tcl``).
 The global route reads wires with the layer values fitted to E's extraction,
@@ -1527,9 +1527,9 @@ are stored.
 
 The change adds the end to the decoder's two-run output queue and the
 editor's three run registers, and 12 flops for ``tail_end`` in each FIFO.
-With the walk and the row start below, synthesis gives 46,222 cells against
-C2's 44,127, and F's start utilization is 0.6589 with the north inputs' first
-cells (below), inside the 0.65 target's 0.01 by about 2,900 um2. The
+With the walk and the row start below, synthesis gives 46,031 cells against
+C2's 44,127, and F's start utilization is 0.6592 with the north inputs' first
+cells (below), inside the 0.65 target's 0.01 by about 2,100 um2. The
 decoder's loop is unchanged, because the end is the value that the run list
 already takes, and the expander's loop gains one term, a compare of
 ``tail_end`` with the group's columns that runs beside the start compares.
@@ -1567,8 +1567,8 @@ A landing behind the window still restarts 32 entries back. The probes cut what
 each landing costs the output from about 22 cycles to about 9, and the v_wait
 case's row 5, with 25 landings seven groups apart, takes 487 cycles for its 256
 beats. A history of the entries passed before the head answers those landings,
-but even two entries took about 26,000 um2 of cells, against the 3,800 um2
-that A's outline has left and 2,900 um2 in E's (the run records mend-01 and
+but even two entries took about 26,000 um2 of cells, against the 4,500 um2
+that A's outline has left and 2,100 um2 in E's (the run records mend-01 and
 mend-02).
 
 The probes start in the cycle after the H code, and a probe's result comes
@@ -1627,7 +1627,8 @@ before: V(0) or H(L) first after four burst shapes at shifts -8 to +8. A row
 that starts with two to four V codes after such a burst still begins up to 3
 cycles after the row before, because the entries after the first reach the
 window one a cycle from the row finish. Keeping them as well took A's outline
-past its target in release 1.8 (0.5452 with three entries, mend-01).
+past its target in release 1.8 (0.5452 with three entries, mend-01), about
+20,000 um2 of cells against the room above.
 
 Floorplan
 ---------

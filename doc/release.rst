@@ -2,6 +2,109 @@
 Care-area decompressor: release notes
 =======================================
 
+Release 1.10
+============
+
+Release 1.10 delivers revisions A, B, B1 and F again with the head read of
+the next reference mended, laid out afresh in their outlines. Release 1.9's
+A, B, B1 and F decode some legal streams with V codes against a wrong
+reference (the design review, H-4 and H-5): wrong region IDs, error counts
+above the malformed codes, and on F an output that could stop for good.
+Revisions C, C1, C2, D, D1, E and E1 are the layouts of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What changes against release 1.9
+     - Layout run
+     - Setup / hold (ns)
+   * - A
+     - head read mended, laid out afresh in A's outline
+     - ends-03
+     - +0.344 / +0.025
+   * - B
+     - B's ECO on the new A (4 cells added, 1 moved)
+     - ends-03
+     - +0.344 / +0.011
+   * - B1
+     - B1's ECO on the new B (19 cells added)
+     - ends-03
+     - +0.344 / +0.011
+   * - F
+     - head read mended, laid out afresh in E's outline
+     - revf-05
+     - +0.178 / +0.024
+
+Changes since release 1.9
+-------------------------
+
+* Function (``eco/head_read.patch``): the read of the next reference's first
+  entry, which the decoder makes during the row, now reaches its capture
+  register when the walk restarts in the next cycle (a probe jump), and a
+  reference that an END blanks as it finishes a row no longer takes the
+  finished row's first entry after the blank one. The six-cycle latency and
+  every full-rate figure of release 1.9 are unchanged.
+* Testbench: the head_read run (``make bench-head-read``, ``make
+  bench-head-read-run-ends``) holds the probe jump against the head read
+  with 0 to 24 codes H(1) in lane 1 and in every lane, with both lists as the
+  reference, at shifts 0, -8 and +8; both blanking ENDs; and two random
+  streams with V codes, short rows, swath marks and skipped rows. CI runs it
+  on A's and F's RTL, on release 1.9's A, where five of its six cases must
+  give wrong pixels, and on two one-bit changes of the restart mask, where it
+  must fail (sign-off's control mutant 100).
+* Sign-off: B's ECO changes cells again, so its frozen check runs and passes;
+  the ``tool:`` row of release 1.9 is gone. B1's frozen table allows only the
+  clock repeater that this layout takes.
+
+Figures
+-------
+
+Sign-off with ``--record`` at commit 3d17d3b (A, B and F) and bef8b2b (B1):
+
+* A (ends-03): SIGNOFF PASS, 29 checks. Insertion 2.285 ns and skew 0.384 ns
+  on the flow's extraction, hold buffers 1.72%, IR drop 0.081%, power
+  40.1 mW on the workload (clock 14.2 mW), mutants 90.0% (control 90.0%),
+  start utilization 0.5386.
+* B (ends-03): SIGNOFF PASS, 30 checks. Hold +0.011 ns at 60 ps, scan shift
+  +5.637 / +0.011 ns, IR drop 0.081%; clock arrivals within 1 ps of A's at
+  three corners.
+* B1 (ends-03): SIGNOFF PASS, 30 checks. 19 cells added, none moved, hold
+  +0.011 ns, scan shift +5.637 / +0.011 ns, IR drop 0.081%, mutants 90.0%.
+  Its clock sinks move by up to 2.90 ps against B's (1.10 ps in release 1.9),
+  past the 1 ps target (``signoff/pending``).
+* F (revf-05): SIGNOFF PASS, 30 checks. Insertion 2.206 ns and skew 0.529 ns
+  on the flow's extraction, hold buffers 0.87%, IR drop 0.150%, power
+  45.9 mW (clock 19.1 mW), mutants 86.7% (control 100%), start utilization
+  0.6592.
+
+The v_wait, full_rate_open and after_burst_near runs fail as
+``signoff/pending`` lists, with release 1.9's figures. C to E1 were not
+signed off again.
+
+Known limitations
+-----------------
+
+* In A, B, B1 and F a row that lands behind the reference window every seven
+  groups loses about nine cycles a landing (487 cycles for the v_wait case's
+  row 5). After a row that ends in a burst at the k + 32 limit, a row that
+  starts with two to four V codes can begin up to 2 cycles late, and H(a0),
+  V(0) with a0 = 109 to 133 over a reference with a burst before a0 loses 4
+  cycles (the interface, "Full rate"). ``make bench-v-wait``, ``make
+  bench-f-full-rate-open`` and ``make bench-after-burst-near`` fail on them
+  (``signoff/pending``). The mends that exist keep more reference entries in
+  flops and need about 20,000 um2 or more, against about 4,500 um2 left in
+  A's outline and 2,100 um2 in E's; none was laid out in this release.
+* Revisions C to E1 keep the fault of release 1.7 (the interface, "Full
+  rate").
+* Hand-off: A's, B's, B1's and F's views pass the view check on every port
+  (``make handoff-run-ends-a``, ``-b``, ``-b1`` and ``make handoff-f``), with
+  the unused inputs untimed on both sides. The whole ``make
+  handoff-run-ends`` with its failing cases and the comparison of F's port
+  arcs with E's views were not run.
+* Power, the steppings' 1 ps sink targets, revision C's sink check, C2's thin
+  setup and D's locked-bench row stay open as in release 1.7.
+
 Release 1.9
 ===========
 

@@ -434,6 +434,33 @@ scan swap.
      - 0 router markers; sign-off drc passed
      - 1,604,039
      - `revf-04 <revf-04.rst>`_
+   * - ends-03
+     - revision A with the head read mended (``eco/head_read.patch``),
+       ends-02's outline, floorplan and settings; B's ECO and B1's
+     - GDS of A, B and B1, whole sign-off of each with --record, SIGNOFF PASS
+       on all three
+     - 45,711
+     - +0.333 (placed), +0.238 (global route), +0.267 (flow extraction),
+       +0.344 (sign-off A), +0.344 (B), +0.344 (B1)
+     - 0
+     - +0.029 (flow extraction), +0.025 (sign-off A), +0.011 (B),
+       +0.011 (B1)
+     - 0 (1 gcell edge over the adjusted capacity, none short of tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,597,144
+     - `ends-03 <ends-03.rst>`_
+   * - revf-05
+     - revision F with the head read mended, revf-04's flow and floorplan
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - 46,031
+     - +0.164 (placed), +0.105 (global route), +0.107 (flow
+       extraction), +0.178 (sign-off)
+     - 0
+     - +0.025 (flow extraction), +0.024 (sign-off)
+     - 0 (12 gcell edges over the adjusted capacity, none short of tracks)
+     - 0 router markers; sign-off drc passed
+     - 1,603,564
+     - `revf-05 <revf-05.rst>`_
 
 Runs that check a change rather than lay it out:
 

@@ -29,19 +29,19 @@ care_area_decompressor,bench_row6_cycles,256
 care_area_decompressor,bench_row8_cycles,257
 care_area_decompressor,bench_stripe_major_beats,988
 care_area_decompressor,bench_stripe_major_beats_taken,160
-care_area_decompressor,cell_area_um2,1.14573e+06
+care_area_decompressor,cell_area_um2,1.15422e+06
 care_area_decompressor,core_area_um2,3.22859e+06
 care_area_decompressor,die_area_um2,3.37127e+06
 care_area_decompressor,excepted_endpoints,612
 care_area_decompressor,exceptions,34
-care_area_decompressor,hold_slack_ns,0.036922
+care_area_decompressor,hold_slack_ns,0.02499
 care_area_decompressor,max_delays_ns,7
 care_area_decompressor,period_ns,7
-care_area_decompressor,power_mw,39.3022
-care_area_decompressor,setup_slack_ns,0.334893
-care_area_decompressor,synth_cells,45748
+care_area_decompressor,power_mw,40.086
+care_area_decompressor,setup_slack_ns,0.343569
+care_area_decompressor,synth_cells,45699
 care_area_decompressor,timed_endpoints,45806
-care_area_decompressor,wire_length_um,3.79813e+06
+care_area_decompressor,wire_length_um,3.85751e+06
 care_area_decompressor_b,bench_ahb_core_wait_states,6
 care_area_decompressor_b,bench_beat_cycles,8192
 care_area_decompressor_b,bench_beats,8192
@@ -72,19 +72,19 @@ care_area_decompressor_b,bench_row6_cycles,256
 care_area_decompressor_b,bench_row8_cycles,257
 care_area_decompressor_b,bench_stripe_major_beats,988
 care_area_decompressor_b,bench_stripe_major_beats_taken,160
-care_area_decompressor_b,cell_area_um2,1.14573e+06
+care_area_decompressor_b,cell_area_um2,1.15425e+06
 care_area_decompressor_b,core_area_um2,3.22859e+06
 care_area_decompressor_b,die_area_um2,3.37127e+06
 care_area_decompressor_b,excepted_endpoints,612
 care_area_decompressor_b,exceptions,34
-care_area_decompressor_b,hold_slack_ns,0.016922
+care_area_decompressor_b,hold_slack_ns,0.011118
 care_area_decompressor_b,max_delays_ns,7
 care_area_decompressor_b,period_ns,7
-care_area_decompressor_b,power_mw,39.3022
-care_area_decompressor_b,setup_slack_ns,0.334893
-care_area_decompressor_b,synth_cells,45748
+care_area_decompressor_b,power_mw,40.0864
+care_area_decompressor_b,setup_slack_ns,0.343569
+care_area_decompressor_b,synth_cells,45699
 care_area_decompressor_b,timed_endpoints,45806
-care_area_decompressor_b,wire_length_um,3.79813e+06
+care_area_decompressor_b,wire_length_um,3.85757e+06
 care_area_decompressor_b1,bench_ahb_core_wait_states,8
 care_area_decompressor_b1,bench_beat_cycles,8192
 care_area_decompressor_b1,bench_beats,8192
@@ -133,19 +133,19 @@ care_area_decompressor_b1,bench_row6_cycles,256
 care_area_decompressor_b1,bench_row8_cycles,257
 care_area_decompressor_b1,bench_stripe_major_beats,988
 care_area_decompressor_b1,bench_stripe_major_beats_taken,160
-care_area_decompressor_b1,cell_area_um2,1.14625e+06
+care_area_decompressor_b1,cell_area_um2,1.15471e+06
 care_area_decompressor_b1,core_area_um2,3.22859e+06
 care_area_decompressor_b1,die_area_um2,3.37127e+06
 care_area_decompressor_b1,excepted_endpoints,612
 care_area_decompressor_b1,exceptions,34
-care_area_decompressor_b1,hold_slack_ns,0.016922
+care_area_decompressor_b1,hold_slack_ns,0.011129
 care_area_decompressor_b1,max_delays_ns,7
 care_area_decompressor_b1,period_ns,7
-care_area_decompressor_b1,power_mw,39.4362
-care_area_decompressor_b1,setup_slack_ns,0.334892
-care_area_decompressor_b1,synth_cells,45896
+care_area_decompressor_b1,power_mw,40.167
+care_area_decompressor_b1,setup_slack_ns,0.343569
+care_area_decompressor_b1,synth_cells,45803
 care_area_decompressor_b1,timed_endpoints,45822
-care_area_decompressor_b1,wire_length_um,3.80183e+06
+care_area_decompressor_b1,wire_length_um,3.86128e+06
 care_area_decompressor_c,bench_ahb_core_wait_states,6
 care_area_decompressor_c,bench_beat_cycles,8192
 care_area_decompressor_c,bench_beats,8192
@@ -658,16 +658,16 @@ care_area_decompressor_f,bench_stall_saturation_rows,1773
 care_area_decompressor_f,bench_stall_sweep_offset,8
 care_area_decompressor_f,bench_stripe_major_beats,988
 care_area_decompressor_f,bench_stripe_major_beats_taken,160
-care_area_decompressor_f,cell_area_um2,1.17597e+06
+care_area_decompressor_f,cell_area_um2,1.17812e+06
 care_area_decompressor_f,core_area_um2,2.65111e+06
 care_area_decompressor_f,die_area_um2,2.7816e+06
 care_area_decompressor_f,excepted_endpoints,612
 care_area_decompressor_f,exceptions,34
-care_area_decompressor_f,hold_slack_ns,0.026686
+care_area_decompressor_f,hold_slack_ns,0.024365
 care_area_decompressor_f,max_delays_ns,7
 care_area_decompressor_f,period_ns,7
-care_area_decompressor_f,power_mw,45.5806
-care_area_decompressor_f,setup_slack_ns,0.286955
-care_area_decompressor_f,synth_cells,46210
+care_area_decompressor_f,power_mw,45.9384
+care_area_decompressor_f,setup_slack_ns,0.177933
+care_area_decompressor_f,synth_cells,46019
 care_area_decompressor_f,timed_endpoints,46238
-care_area_decompressor_f,wire_length_um,3.78921e+06
+care_area_decompressor_f,wire_length_um,3.80957e+06
