@@ -1139,12 +1139,12 @@ Head read, release 1.10
 Release 1.9 carried two faults of the head read (the plan, "Row start after a
 burst") that its testbench did not find: no case let a probe jump meet the
 head read, and no case blanked the reference with the END that finished a
-short row. Both give wrong region IDs in legal streams, and on F a random
-stream with V codes stopped its output for good. ``eco/head_read.patch``
-mends both in A, B, B1 and F. The head_read run was written for them and
-run on release 1.9's A, where four of its five cases give wrong pixels, and
-on the mended A and F, where all five pass. No reading of the plan was made
-for the change.
+short row. Both give wrong region IDs in legal streams, and a wrong
+reference can make legal V codes count as malformed; whether it can also stop
+the output was not run here. ``eco/head_read.patch`` mends both in A, B, B1
+and F. The head_read run was written for them and run on release 1.9's A,
+where five of its six cases give wrong pixels, and on the mended A and F,
+where all six pass. No reading of the plan was made for the change.
 
 .. list-table::
    :header-rows: 1
@@ -1176,9 +1176,12 @@ for the change.
      - A new reference with no entries takes no head entry.
      - ``make bench-head-read``, ``-run-ends``; ``-1-9`` must fail
    * - H-6
-     - The head_read cases sweep the head read's timing by the number of
-       H(1) codes at three shifts, with the code buffers full ahead; other
-       stream timings meet the head read only in the two random streams.
+     - The head_read cases sweep the head read's timing only by the number
+       of H(1) codes, at three shifts, with both lists as the reference and
+       the stream offered in every cycle; other stream timings (gaps in the
+       stream, samples held back, ``pix_ready`` low) meet the head read only
+       where the released cases happen to, and the two random streams run
+       without gaps too.
      - low
      - None; listed as a weakness of the test.
      - reading

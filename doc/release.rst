@@ -8,8 +8,8 @@ Release 1.10
 Release 1.10 delivers revisions A, B, B1 and F again with the head read of
 the next reference mended, laid out afresh in their outlines. Release 1.9's
 A, B, B1 and F decode some legal streams with V codes against a wrong
-reference (the design review, H-4 and H-5): wrong region IDs, error counts
-above the malformed codes, and on F an output that could stop for good.
+reference (the design review, H-4 and H-5): wrong region IDs, and error
+counts above the malformed codes.
 Revisions C, C1, C2, D, D1, E and E1 are the layouts of release 1.7.
 
 .. list-table::
